@@ -1,0 +1,26 @@
+# Channel partition dmap_chan, hardened and placed four times in dmap_top
+include = "signoff/dmap_chan.limits.toml"
+design = "designs/dmap_chan.json"
+patience = 4
+
+[files]
+synth = "build/dmap_chan/results/asap7/dmap_chan/base/1_2_yosys.v"
+odb = "build/dmap_chan/final/dmap_chan.odb"
+gds = "build/dmap_chan/final/dmap_chan.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmap_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmap_chan.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched in the flow, after synthesis"
