@@ -1,0 +1,204 @@
+=======================
+Ecrins-DMAP plan review
+=======================
+
+The plan was reviewed before any design work by engineers who had no part in it
+and worked only from the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Every finding below was checked against
+the plan and the kit, and the plan in ``doc/specification.rst`` carries the fix.
+
+Bench runs are named by the testbench's ``+test`` value. Flow runs are named by
+level and stage. A run marked planned does not exist yet.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - At 4096-QAM a codeword is 1,350 bins. If decisions had to come back in
+       the order of all LLR words, no pass 3 decision of one codeword could
+       return before the first decision of the next, which needs that whole
+       codeword, at 2,700 slots plus decode time. The ring holds 2,560.
+     - serious
+     - Decisions keep order only within pass 1 and within pass 3, and the two
+       streams may interleave. The turnaround that five passes need is stated
+       for each bit loading.
+     - replay
+   * - R2
+     - With one history per kind of pass, the refine of one codeword (pass 4)
+       interleaves with the refine of the next (pass 2) bin by bin. The history
+       restarts on every bin, the correlations never update and re-demaps
+       whiten nothing.
+     - serious
+     - One history per pass, five in all, selected by the 3-bit pass number
+       that travels with the item.
+     - replay, with non-zero taps and LLRs compared with the model
+   * - R3
+     - A refine at S0, a three-cycle stall and a re-demap four cycles later
+       reads the record at R one cycle before the refine writes it at W.
+     - moderate
+     - The re-demap gap is counted in partition advances, at least W-R+1 = 3.
+     - backpressure, with LLR back-pressure bursts of one to five cycles
+       during replay
+   * - L1
+     - With ``llrN_ready`` low the skid buffer fills, refines stop, the
+       decision FIFO fills and ``decN_ready`` falls. A decoder that waits for
+       ``decN_ready`` before raising ``llrN_ready`` deadlocks the channel.
+     - serious
+     - The decoder contract says ``llrN_ready`` never waits on ``decN_ready``.
+       The message model checks deadlock under the contract and shows the
+       counterexample without it.
+     - message model (``doc/model_checking.rst``), backpressure with long LLR
+       back-pressure while decisions arrive
+   * - L2
+     - A one-bit epoch passes a decision that is 5,120 to 7,679 ring writes
+       late, or one from before ``rst_n``, and refines a new bin with an old
+       decision.
+     - serious
+     - An 8-bit epoch in the tag, stored in each ring word's spare bits and
+       compared on every replay read. The decoder is reset with ``rst_n``.
+     - stale, which returns decisions for overwritten slots and checks the
+       counter and the LLRs
+   * - L3
+     - ASAP7 scan flops have no reset pin, so asynchronously reset flops cannot
+       be scanned, and shifting through a reset synchronizer would pulse resets
+       in mid-shift.
+     - serious
+     - Resets act synchronously from a scannable synchronizer per domain,
+       held inactive while ``test_mode`` is 1.
+     - scan shift simulation through every chain, with the synchronizers on a
+       chain (planned)
+   * - L4
+     - The 256-cycle clearing sweep at 0.174 live bins a cycle overflows the
+       16-bin live FIFO, and a top released ahead of its partitions would pass
+       bins into logic still in reset.
+     - moderate
+     - The sweep is part of the reset sequence, and a channel's ports accept
+       nothing until it reports ready.
+     - reset_clk, reset_both, each with an access in the first cycle after
+       ready
+   * - L5
+     - A run of qam 0 bins leaves a partly filled ring word in the packing
+       register for microseconds, long enough for its decisions to come back.
+     - moderate
+     - Replays of a word still in the packing register are served from it.
+     - packing, with the last data bins of a symbol followed by a long run of
+       qam 0 bins and early decisions
+   * - L6
+     - After a switch from 4K to 8K in traffic, a replay of a 4K bin updates
+       the record of bin/2.
+     - moderate
+     - Indexing and demapping settings are written only while the channel is
+       disabled and idle. Other writes are refused and flagged.
+     - config, which writes the mode while the channel is enabled
+   * - B1
+     - With 0.7% in the partition and 1.7% at the top, a clock cell could see
+       2.4% at virus power against its 1.6%.
+     - serious
+     - Rails split 0.6% partition and 1.8% top (2.4% at virus power, 3% at
+       1.25 times). Clock cells get 0.4% plus 1.2%, checked by our own script
+       over both levels' maps.
+     - partition IR map and top IR map at the virus load, before and after the
+       grid and clock fixes (planned)
+   * - B2
+     - A 256-QAM codeword is 2,025 bins. Its refines and re-demaps take 4,050
+       partition slots, during which 854 more live bins arrive, 2,879 against
+       the ring's 2,560 with no decode time at all.
+     - serious
+     - The ring size is fixed, so the specification states the loadings and
+       turnaround for which five passes hold. Replays of bins that have left
+       the ring are skipped and counted, and the integration notes say so.
+     - qam256, which checks the skip counter and the words that are sent
+   * - B3
+     - Scan flops are 0.3645 um², so 5,000 flops take 1,820 um², and each SRAM
+       input may need five hold buffers (2,760 in a partition, about 5,300 at
+       the top). The cell and area estimates were low.
+     - moderate
+     - Area re-derived from flops and other cells, macro clocks tapped to cut
+       hold buffers, and the outline set from the first synthesis.
+     - first synthesis of dmap_chan and dmap_top, first placement of dmap_chan
+   * - B4
+     - The degree-three determinant needs two multiplier levels in series and
+       does not fit in 18 stages.
+     - moderate
+     - 20 stages at three taps (latency 23), with R, W and the re-demap gap
+       given for each tap count.
+     - placed timing of dmap_chan at the tap count chosen
+   * - B5
+     - Straps were thinned over the macros, where a record macro draws 4 mW
+       over 1,404 um² (2.85 W/mm²) through its M4 pins.
+     - moderate
+     - Strap pitch follows current density, at least as dense over and beside
+       the macros, with M5 straps across every macro's supply pins at both
+       levels.
+     - partition IR map (planned)
+
+
+Second review
+=============
+
+A second review worked the fixed plan through again. Its five cases and their
+fixes are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - When a replay finds its slot overwritten, no re-demap word is sent. The
+       decoder waits for a pass 3 or pass 5 word that will not come and cannot
+       tell a lost word from a late one.
+     - serious
+     - A skipped re-demap sends the skip word (every slot -32) with its tag,
+       and the decoder contract says what it means.
+     - stale, qam256
+   * - 2
+     - The 640 figure assumed a codeword's first replay round has the spare
+       partition slots to itself. It overlaps the second round of the
+       codeword before, so a decoder that spends most of 640 on one decode, or
+       serves pass 3 decisions ahead of pass 1, still loses second-round bins.
+     - serious
+     - The contract bounds each decode at 320 live-bin times and returns pass 1
+       decisions before pass 3 decisions when both wait.
+     - replay
+   * - 3
+     - Two adjacent items that miss in one bank, both with dirty victims from
+       it, need two write-buffer entries, because the first item's read keeps
+       the buffer from draining. The second victim is lost.
+     - serious
+     - The pipeline stalls while the item at S1 misses and its bank's buffer
+       is full. The buffer drains during the stall.
+     - traffic, record pipeline model (``doc/model_checking.rst``)
+   * - 4
+     - A reset of one clock domain alone leaves the other half of the register
+       handshake mid-access. The ``clk`` side can act on a stale request, or
+       the ``reg_clk`` side can wait for an acknowledge that will not come.
+     - serious
+     - The ``clk`` side acts only while armed, which needs ``req_level`` seen
+       low after its reset. The ``reg_clk`` side ends a request when the
+       ``clk`` side is not up. Either reset returns both halves to idle, and
+       each reset has a minimum length.
+     - reset_clk, reset_reg, reset_both
+   * - 5
+     - Hanging the macro clocks late on the register tree makes the data at the
+       macro inputs change earlier relative to the macro's clock edge, so the
+       50 ps input hold gets worse, not better.
+     - moderate
+     - Tap the macro clock pins about 50 ps earlier than the launching
+       registers, taken from the setup budget of the SRAM input paths.
+     - clock tree of dmap_chan and dmap_top, hold at the FF corner (planned
+       for the clock tree stage)

@@ -1,0 +1,972 @@
+================================
+Ecrins-DMAP design specification
+================================
+
+Ecrins-DMAP is the downstream interference-whitening demapper of our DOCSIS 3.1
+cable-modem chip. It is built in ASAP7 for a 1.125 GHz main clock and carries
+four 192 MHz OFDM channels. Each channel has its own hardened partition
+(``dmap_chan``, placed four times as ``u_chan0`` to ``u_chan3``, channel 0 at
+the west), and a shared top (``dmap_top``) holds the channel distributors, the
+replay rings, the LLR and decision ports and the register port.
+
+A partition slices every equalized bin, keeps an exponentially averaged
+interference record for each 50 kHz bin, solves whitening taps from that record,
+subtracts the interference predicted from the neighboring bins' residuals and
+emits twelve 6-bit max-log LLRs. When the LDPC decoder returns hard decisions,
+the top replays those bins from its ring. The partition then refines its records
+from the decoded symbols and demaps the bins again.
+
+This document is the plan of the design. Port and register detail, with the
+outcome wherever two requests meet on one resource, is in ``doc/interface.rst``.
+The chip team's view is in ``doc/integration.rst``, the findings of the plan's
+review in ``doc/design_review.rst`` and the protocol models in
+``doc/model_checking.rst``.
+
+The RTL freeze has not been declared. Until it is, the outline and every figure
+below marked as an estimate can still move.
+
+
+Names
+=====
+
+These names are fixed because the sign-off limits and the chip team use them.
+
+===================  ==========================================================
+Item                 Name
+===================  ==========================================================
+Levels               ``dmap_top`` (top), ``dmap_chan`` (partition)
+Partition instances  ``u_chan0`` to ``u_chan3``, channel 0 at the west end
+Clocks               ``clk`` (0.889 ns), ``reg_clk`` (8 ns, asynchronous to ``clk``)
+Resets               ``rst_n`` for ``clk``, ``reg_rst_n`` for ``reg_clk``, both active low
+Modes                ``func``, ``shift``
+Sizing parameter     ``WINDOW_TAPS``, neighbor taps, 1 to 3, default 2
+===================  ==========================================================
+
+
+Units
+=====
+
+The partition is one pipeline. Its units, hardest first:
+
+=================  ============================================================
+Unit               Job
+=================  ============================================================
+``chan_solve``     Tap solve from the bin's record, reciprocal of the
+                   determinant, taps, whitened variance and its reciprocal
+``chan_records``   Record store with four ``sram_256x128`` banks, an 8-line
+                   write-back cache, one write buffer per bank and the clearing
+                   sweep
+``chan_slicer``    Slicing to the bin's grid, or mapping the decision bits on a
+                   replay, and the residual
+``chan_stats``     Residual power, correlations with the pass's previous
+                   residuals, per-pass histories and the exponential average
+``chan_whiten``    Predicted interference from the history, subtracted from the
+                   bin
+``chan_llr``       Max-log distances per axis, scaled by the reciprocal variance
+                   and the gain, rounded and saturated to 6 bits
+``chan_out``       Registered output and 2-entry skid buffer
+=================  ============================================================
+
+The top has one distributor, ring and port pair for each channel, and one
+register port and reset block.
+
+=====================  ========================================================
+Unit                   Job
+=====================  ========================================================
+``top_dist`` (four)    Live FIFO, slot and epoch assignment, ring write packing,
+                       decision intake, refine and re-demap scheduling, tags
+``top_ring`` (four)    Ring of 2,560 bins in one ``sram_256x256``
+``top_ports`` (four)   Registered LLR output and decision input with skid
+                       buffers
+``top_csr``            Register port handshake on ``reg_clk``, the crossing into
+                       ``clk``, the register file and the register bus to the
+                       channels
+``top_reset``          Reset synchronizers and pipelined release to the
+                       partitions
+=====================  ========================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``sram_256x128`` and ``sram_256x256`` around the kit's ``fakeram_256x128`` and
+``fakeram7_256x256``, ``clock_gate`` around ``ICGx1_ASAP7_75t_R`` (test enable
+is ``scan_en | test_mode``) and ``sync_2ff`` (two plain scannable flops). No flop
+in the design has an asynchronous reset, because no ASAP7 scan flop has one.
+
+
+Passes
+======
+
+Every bin goes through five passes, all in its channel's partition at one item
+per cycle.
+
+====  ==========  ========================  ====================  ================
+Pass  Name        Source                    Record                Output
+====  ==========  ========================  ====================  ================
+1     live        equalizer                 updated from the      LLR word, pass
+                                            sliced residual       code 0
+2     refine      ring and first decision   updated from the      none
+                                            decoded residual
+3     re-demap    ring and first decision   read only             LLR word, pass
+                                                                  code 1
+4     refine      ring and second decision  updated from the      none
+                                            decoded residual
+5     re-demap    ring and second decision  read only             LLR word, pass
+                                                                  code 2
+====  ==========  ========================  ====================  ================
+
+A decision that comes back for a pass 1 word makes the distributor issue a
+refine (pass 2) of that bin and then its re-demap (pass 3). A decision for a
+pass 3 word does the same with passes 4 and 5. Decisions for pass 5 words are
+counted and dropped. Passes 2 and 3 both carry the decision, because the
+residual on every pass after the first is formed from the decoded symbol.
+
+For example, a bin accepted on channel 2 in ring word 37, position 4, in epoch
+9, leaves as a pass 1 word with slot 0x254 and epoch 9 in its tag. Its pass 1
+decision carries the same tag back, the distributor reads ring word 37, finds
+epoch 9 there and issues the refine and then the re-demap with the decision
+attached.
+
+
+Throughput and latency
+======================
+
+We size for 196 M live bins a second per channel. That is the whole 4K FFT
+(4,096 bins) in every symbol of 20.94 us (20 us plus the shortest cyclic prefix).
+A 192 MHz channel has only 3,840 bins in its band at 4K (7,680 at 8K), at most
+188 M bins a second, so the sizing has about 4% in hand.
+
+Five passes make 5 x 196 M = 980 M items a second against the 1,125 M cycles of
+``clk``, 87% of the partition. One live bin arrives every 5.74 cycles on average
+(5.1 ns), and we call that interval a live-bin time. The ring, the turnaround
+and the FIFO depths below are counted in it.
+
+Bin-in to LLR-out latency is counted from the cycle in which a bin is on
+``eqN_data`` to the cycle in which its word is first on ``llrN_data``, without
+contention.
+
+=========================  ============  ============  ============
+Item                       1 tap         2 taps        3 taps
+=========================  ============  ============  ============
+``eqN`` port register      1             1             1
+Distributor register       1             1             1
+Partition stages           18            18            20
+``llrN`` port register     1             1             1
+Latency (cycles)           21            21            23
+Limit (cycles)             24            24            24
+Margin (cycles)            3             3             1
+=========================  ============  ============  ============
+
+The limit comes from the ring depth and the decoder turnaround, which are sized
+around it.
+
+
+Datapath arithmetic
+===================
+
+This is the arithmetic that the reference model (``model/dmap_model.sv``) and
+the RTL both follow, bit for bit. All values are two's complement integers.
+``>>>`` is an arithmetic (floor) shift and ``<<<`` a left shift.
+``sat(x, n)`` clamps ``x`` to the signed n-bit range and
+``rshr(x, s) = (x + 2^(s-1)) >>> s`` for ``s >= 1``. ``T`` is ``WINDOW_TAPS``.
+
+1. Bit loading
+--------------
+
+``m = qam`` is 1 to 12 inside the partition (bins with qam 0 and 13 to 15 never
+enter it). The I axis carries ``bI = (m+1)>>1`` bits and the Q axis
+``bQ = m>>1`` bits. Odd loadings are rectangular, with the extra bit on I.
+
+2. Axis grid
+------------
+
+For an axis with ``b >= 1`` bits the unit is ``u = 2^(10-b)`` and the levels
+sit at odd multiples of u::
+
+    level(n) = (2n - (2^b - 1)) * u        n = 0 .. 2^b - 1
+    g = n ^ (n >> 1)                       Gray label
+
+A value ``x`` is sliced as::
+
+    k = x >>> (11 - b)
+    k = clamp(k, -2^(b-1), 2^(b-1) - 1)
+    n = k + 2^(b-1)
+    level = (2k + 1) * u
+
+An axis with ``b = 0`` has level 0.
+
+For example, 16-QAM gives ``b = 2`` and ``u = 256`` on each axis. Slicing
+``x = 300`` gives ``k = 0``, ``n = 2``, level 256 and Gray label ``g = 3``
+(bits 1, 1, MSB first).
+
+3. Decision bits
+----------------
+
+Decision and LLR slots are numbered j = 0 to 11. Slots 0 to ``bI-1`` hold the I
+bits, MSB of the Gray label first. Slots ``bI`` to ``bI+bQ-1`` hold the Q bits,
+MSB first. Higher slots are unused (0). A decision bit of 1 means bit value 1.
+
+A decision is mapped back to a level by taking g from the slots, converting Gray
+to binary (``n[b-1] = g[b-1]``, ``n[i] = n[i+1] ^ g[i]``) and setting
+``level = (2n - (2^b - 1)) * u``.
+
+4. Residual
+-----------
+
+Per axis ``e = y - level`` (13-bit signed). On pass 1 the level comes from
+slicing y, and on passes 2 to 5 from the decision bits, which every replay
+carries. The scaled residual on both axes uses the I axis's ``bI``::
+
+    es = sat(((e <<< bI) >>> 4), 8)
+
+5. History
+----------
+
+Each pass p (1 to 5) keeps its own history of the last T scaled residuals
+``h[p][1..T]`` (complex, 8 + 8 bits), the bin index of its last item and a depth
+from 0 to T. After reset every history has depth 0, zero residuals and last bin
+0.
+
+An item follows when its bin equals the last bin + 1 and its sof is 0. The sum
+is taken without wrap, so bin 0 does not follow any bin. Replays carry sof 0, because the
+ring does not store it. When the item follows, lags ``t <= depth`` are valid,
+and otherwise no lag is valid.
+
+After the item, its es becomes ``h[p][1]`` and the others shift down. The depth
+becomes ``min(depth + 1, T)`` if the item followed, and 1 otherwise. Skip items
+neither read nor change any history. The history is read and written in one
+stage, so an item always sees its pass's immediately preceding item.
+
+6. Sample products
+------------------
+
+With ``es = ei + j*eq`` and ``h_t = hi + j*hq``::
+
+    p0      = ei^2 + eq^2
+    c_t.re  = ei*hi + eq*hq
+    c_t.im  = eq*hi - ei*hq            (c_t = es * conj(h_t))
+
+7. Record format
+----------------
+
+A record is 32 bits in block floating point, with the exponent E (3 bits) at
+[31:29]. The unpacked linear values are::
+
+    P   = Pm   << (ES*E)
+    R_t = Rm_t << (ES*E + SR)
+
+===  ==========================================  ======  ======  ==  ==
+T    Fields below E                              PMBITS  RMBITS  ES  SR
+===  ==========================================  ======  ======  ==  ==
+1    Pm [28:20], R1 re [19:10], R1 im [9:0]      9       10      1   0
+2    Pm [28:20], R1 re [19:15], R1 im [14:10],   9       5       1   5
+     R2 re [9:5], R2 im [4:0]
+3    Pm [28:24], R1 re [23:20], R1 im [19:16],   5       4       2   1
+     R2 re [15:12], R2 im [11:8],
+     R3 re [7:4], R3 im [3:0]
+===  ==========================================  ======  ======  ==  ==
+
+Pm is unsigned and every Rm field is signed. Linear values ``P' >= 0`` and
+``R'_t`` are packed as::
+
+    E    = smallest value 0..7 with (P' >> (ES*E)) < 2^PMBITS, else 7
+    Pm   = min(P' >> (ES*E), 2^PMBITS - 1)
+    Rm_t = sat(R'_t >>> (ES*E + SR), RMBITS)        re and im
+
+The reset value of every record is 0.
+
+For example, at two taps ``P' = 1000`` packs to E = 1 and Pm = 500, and
+``R'_1 = 300 - 40j`` packs to ``Rm_1 = 4 - 1j``, which unpacks to
+``256 - 64j``. The coarse correlation fields are the price of holding two taps
+in 32 bits.
+
+8. Record update
+----------------
+
+Passes 1, 2 and 4 update the record. Passes 3 and 5, and skip items, only read
+it. With ``s = max(cfg_avg_shift, 1)``::
+
+    P'   = P   + ((p0  - P)   >>> s)
+    R'_t = R_t + ((c_t - R_t) >>> s)        re and im, valid lags only
+
+Invalid lags keep ``R_t``. The result is then packed. The update is a
+read-modify-write at W on a fresh read of the cache, so no update is lost.
+
+9. Record index
+---------------
+
+In 4K mode (``cfg_fft8k = 0``) the index is ``bin[11:0]``, and in 8K mode
+``bin[12:1]``, so the two bins of an 8K pair share a record. Index bits [1:0]
+select the lane in the 128-bit line (lane k at bits ``[32k+31:32k]``), [3:2] the
+bank and [11:4] the word.
+
+10. Solve
+---------
+
+The solve uses the record as read at R, before the item's own update, in
+mantissa units: ``p = Pm`` and ``r_t = Rm_t << SR`` (complex).
+
+If ``cfg_taps_on = 0`` the taps are 0, ``det = 1`` and ``vnum = p``. Otherwise::
+
+    T=1:  det = p
+          n1  = r1
+    T=2:  det = p^2 - |r1|^2
+          n1  = p*r1 - conj(r1)*r2
+          n2  = p*r2 - r1*r1
+    T=3:  A = [[p, r1*, r2*], [r1, p, r1*], [r2, r1, p]],  b = [r1, r2, r3]
+          det = det(A)                                        (real)
+          n_t = det(A with column t replaced by b)            (complex, exact)
+
+    vnum = p*det - sum_t Re(n_t * conj(r_t))
+
+If ``det <= 0`` or ``p = 0`` the taps are 0, ``det = 1`` and ``vnum = p``.
+
+The reciprocal of the determinant::
+
+    k = index of the leading 1 of det
+    a = det >> (k-11)  if k >= 11,  else  det << (11-k)      (12 bits)
+    q = floor(2^23 / a)                                       (2048 .. 4096)
+
+With ``shift(x, s)`` meaning ``x >>> s`` for ``s >= 0`` and ``x << -s`` for
+``s < 0``, the taps in Q.10 and the whitened variance in mantissa units are::
+
+    w_t = sat(shift(n_t * q, 24 - k), 12)                     re and im
+    vm  = min(max(shift(vnum * q, 34 - k), 1), 2^20 - 1)
+
+11. Whitening
+-------------
+
+For each valid lag of the item's own pass history::
+
+    acc  = sum_t w_t * h_t                     complex, Q.10 times es units
+    ehat = rshr(acc, 6 + bI)                   per axis, back to input LSBs
+    x'   = sat(y - ehat, 13)                   per axis
+
+Passes 2 and 4 compute nothing further.
+
+12. LLR
+-------
+
+Passes 1, 3 and 5 compute LLRs. On each axis with b bits (I: ``bI``, Q: ``bQ``)
+and its whitened value x'::
+
+    d_1 = -x'
+    d_k = |d_(k-1)| - 2^(11-k)          k = 2 .. b, 13-bit signed
+
+The reciprocal of the variance follows the same normalization as the
+determinant's::
+
+    k2   = index of the leading 1 of vm
+    a2   = vm normalized to 12 bits
+    q2   = floor(2^23 / a2)
+    beff = bI on I,  2*bI - bQ on Q
+    sh   = 30 + ES*E - k2 - beff            (E from the record read at R)
+    LLR_k = clamp(rshr(d_k * cfg_gain * q2, sh), -31, 31)
+
+The LLRs go to the slots in the order of item 3. The word is
+``{slot11, ..., slot0}`` with slot j at ``out_data[6j+5:6j]``, and unused slots
+are 0. A positive LLR favors bit value 0.
+
+13. Skip items
+--------------
+
+A skip item (``in_skip = 1``, only with pass 3 or 5) emits the reserved skip
+word, every slot ``6'b100000`` (-32, which no LLR takes). It tells the decoder to
+keep its earlier LLRs for that bin. A skip item touches no record or history.
+
+14. Output tag
+--------------
+
+The output tag is ``in_tag`` with bits [38:37] set from the pass: 0 for pass 1,
+1 for pass 3 and 2 for pass 5.
+
+
+Partition pipeline
+==================
+
+The partition is one pipeline with a common advance enable::
+
+    advance = !(skid buffer full) && !(records stall)
+
+Every stage register moves only on advance, through a clock gate per stage group
+with ``advance`` as its enable. ``in_ready`` equals ``advance``, and a transfer
+into the partition happens in a cycle with ``in_valid & in_ready``. Refines
+stall with the rest of the pipeline, which is safe under the decoder contract.
+
+The stage plan at two taps is a budget. The RTL may move work between stages
+within the count.
+
+==========  ===================================================================
+Stage       Work
+==========  ===================================================================
+S0          Input register, record index
+S1          Cache lookup, bank address on a miss, slicer scaling
+S2          SRAM read, slicer decision
+S3          Record unpacked (read point R), residual
+S4          Power and correlation products, solve products
+S5          Record read-modify-write in the cache (write point W), determinant
+S6 to S8    Reciprocal of the determinant
+S9, S10     Taps
+S11, S12    Prediction and whitened bin, noise variance
+S13 to S15  Reciprocal of the variance, LLR distances
+S16, S17    Scaling, saturation, output register
+==========  ===================================================================
+
+At three taps the determinant has degree three and needs two more multiplier
+levels in series. They go in after S5, and every later stage moves down by two,
+ending at S19. At one tap the solve is trivial, but we keep 18 stages so that
+R, W and the latency match the two-tap design.
+
+==========  ======  ===  ===  ===========================  ===================
+T           Stages  R    W    Re-demap gap (advances)      Latency (cycles)
+==========  ======  ===  ===  ===========================  ===================
+1           18      S3   S5   3                            21
+2           18      S3   S5   3                            21
+3           20      S3   S5   3                            23
+==========  ======  ===  ===  ===========================  ===================
+
+The record is read at R in S3 and written back at W in S5, at the end of that
+item's S5 cycle. There is no bypass from W to R. An item that enters the
+partition d advances after another therefore sees the other's record update
+when d is at least W-R+1 = 3, and not when d is 1 or 2. This is why a re-demap
+must follow its refine by at least three advances, counted in advances and not
+in cycles, since the whole pipeline stalls at once.
+
+Each pass keeps its own history, selected by the 3-bit pass number that travels
+with the item. Passes 2 and 4, and 3 and 5, interleave in steady state (the
+second round of one codeword beside the first round of the next), so a history
+shared between passes would restart on every item.
+
+Record store
+------------
+
+``chan_records`` holds the records in four ``sram_256x128`` banks, four
+records to a 128-bit word. A contiguous stream reads and writes each line once
+per four records, which leaves each single-port bank idle in most cycles.
+
+An 8-line fully associative write-back cache sits in front of the banks. Each
+line holds one bank word, tagged with {bank, word}.
+
+* S1 looks the index up. On a hit the line is known.
+* On a miss a victim line is allocated that no item in S1 to S5 uses (lock bits,
+  round robin among the unlocked lines). Eight lines against five items in
+  flight means one is always free. A dirty victim moves to its bank's one-entry
+  write buffer, and the bank is read (``ce`` on advance).
+* S2 is the SRAM read. The read data are captured in the cycle after the read
+  whether or not the pipeline advances, because the macro's read output is not
+  valid in a cycle without ``ce``.
+* At S3 (R) the line is filled from the captured data on a miss, and the item's
+  record is read from the line. A hit reads the line array, where a fill by an
+  earlier item is already present. This fill-then-read order is the only bypass.
+* At S5 (W) the line is read again, updated, written and marked dirty.
+
+A write buffer drains into its bank in any cycle in which that bank has no read,
+and a buffer that drains in a cycle can take a new victim in that cycle. The
+pipeline stalls when the item at S1 misses and its bank's write buffer is full.
+This covers a dirty victim with nowhere to go and a read of a word that is still
+in the buffer. The buffer drains during the stall.
+
+For example, two adjacent items that both miss in bank 2 with dirty victims from
+bank 2 would need two buffer entries, because the first item's read keeps the
+buffer from draining. The second item stalls for one cycle, the buffer drains,
+and the second item goes on.
+
+After reset a clearing sweep writes 0 to every word of all four banks at once,
+256 cycles, with the cache invalid. ``cfg_ready`` is 0 and ``in_ready`` is 0
+until the sweep is done.
+
+The SRAMs are treated as ordinary single-port RAMs with a one-cycle read in
+which a write replaces the word. Note that the kit's behavioral model of these
+macros ORs the write data into the stored word. Simulation must use a model that
+replaces it, or the clearing sweeps clear nothing.
+
+
+Top
+===
+
+Distributor
+-----------
+
+A bin from the equalizer is accepted only when the channel is enabled and ready
+and its qam is 1 to 12. Bins with qam 0 or 13 to 15 are ignored and take no
+ring slot. An accepted bin goes into the 16-bin live FIFO, and a bin that finds
+the FIFO full is dropped and counted. The equalizer stream has no ready, so the
+FIFO rides out stalls of the partition. At 0.174 live bins a cycle it fills
+after about 90 cycles of stall.
+
+Each accepted bin takes the next slot. The position in the word counts 0 to 9,
+the word 0 to 255, and the 8-bit epoch increments when the word wraps from 255
+to 0. The tag is built from the epoch, slot, qam and bin at acceptance.
+
+Decisions come in through a 4-entry FIFO. For a decision with pass code 0 or 1
+the distributor reads the ring word, or the packing register (see below). When
+the stored epoch equals the tag's epoch, it makes a job {i, q, dec, tag}. When
+they differ, the slot has been overwritten, so the decision is counted as a
+replay skip and the job is marked skip. Decisions with pass code 2 or 3 are
+counted and dropped.
+
+One item goes into the partition per advance, chosen in this order:
+
+1. the head of the live FIFO,
+2. a re-demap that is due,
+3. a refine.
+
+A refine is pass 2 for a pass code 0 decision and pass 4 for pass code 1. Its
+re-demap (pass 3 or 5) becomes due three partition advances after the refine
+entered. Re-demaps are issued in the order of their refines. A skip job issues
+no refine, only its re-demap with ``in_skip = 1``, and takes a refine's place in
+the order above. A skip word can therefore leave ahead of re-demaps that are
+still waiting for their gap.
+
+Ring
+----
+
+Each channel's ring is one ``sram_256x256`` of 256 words. A word holds ten bins
+of 24 bits ({q, i} at ``[24k+23:24k]``), the epoch of its write at [247:240] and
+zeros at [255:248], so the ring holds 2,560 bins.
+
+The packing register collects ten accepted bins and the current epoch, and is
+written to the ring word when full. A ring write has priority over a replay
+read. A replay whose (epoch, word) equals the packing register's current (epoch,
+word) is served from the packing register. That happens routinely, for example
+when the last data bins of a symbol are followed by a long run of qam 0 bins and
+the word waits for microseconds.
+
+A bin stays in the ring from its acceptance until its word is written again one
+lap later, which is at least 2,560 accepted bins (the last bin of a word) and at
+most 2,569 (the first). At 196 M bins a second that is 13.1 us.
+
+The epoch check catches a decision that is a whole lap late or more, up to 255
+laps (655,360 bins, 3.3 ms). The decoder is reset with ``rst_n``, so no decision
+from before a reset can come back.
+
+After reset a clearing sweep writes every ring word with epoch ``8'hFF`` and
+zero data, 256 cycles. No tag can carry epoch ``FF`` before the word counter
+has wrapped 255 times, by which point every word has been written with real
+data, so no replay can match a cleared word.
+
+Ports and register port
+-----------------------
+
+``top_ports`` registers the LLR output through a 2-entry skid buffer and the
+decision input through a registered skid. ``top_csr`` runs a four-phase
+request and acknowledge handshake between ``reg_clk`` and ``clk`` and holds the
+register file on ``clk``. The handshake, including the "armed" rule that makes
+it recover from a reset of either side, is given cycle by cycle in
+``doc/interface.rst``.
+
+
+Decoder contract and turnaround
+===============================
+
+Five passes rely on the decoder keeping this contract:
+
+* Each decision returns with the tag of the LLR word that it decodes.
+* Decisions for pass 1 words and for pass 3 words each return in the order in
+  which those words left. The two streams may interleave.
+* ``llrN_ready`` never waits on ``decN_ready`` or on a decision being taken.
+* The decoder is reset with ``rst_n``.
+* Each decode finishes within 320 live-bin times (1.63 us).
+* When pass 1 and pass 3 decisions are both waiting, pass 1 decisions go first.
+* Skip words (all slots -32) are decoded like other words, with the decoder
+  keeping its earlier LLRs for those bins, and their decisions return too.
+
+The turnaround follows from the ring life. A codeword of N bins (16,200 bits
+over m bits a bin) is complete N live-bin times after its first bin. Its first
+decode then takes D1, and the first round of replays takes X. The partition has
+5.74 - 1 = 4.74 spare slots per live-bin time, and a refine and re-demap pair
+takes two, so a round of N bins takes ``X = N / 2.37``. The first bin's second
+refine must read the ring before the bin's word is written again::
+
+    N + D1 + X + D2 <= 2560
+
+==========  =====  =====  ========  ==============================  ===========
+Loading     Bits   N      X         D1 + D2 (live-bin times)        D1 + D2
+==========  =====  =====  ========  ==============================  ===========
+4096-QAM    12     1350   570       640                             3.3 us
+2048-QAM    11     1473   622       466                             2.4 us
+1024-QAM    10     1620   684       256                             1.3 us
+512-QAM     9      1800   760       none                            none
+256-QAM     8      2025   855       none                            none
+==========  =====  =====  ========  ==============================  ===========
+
+The 640 figure assumes that a codeword's first round has the spare slots to
+itself. In steady state it overlaps the second round of the codeword before. If
+a decoder spends most of the 640 on one decode, or serves waiting pass 3
+decisions ahead of pass 1 decisions, the first round runs at about half rate and
+the second round of the codeword's first bins comes too late. The contract
+therefore bounds each decode at 320 and puts pass 1 first, which keeps every bin
+at five passes at 4096-QAM.
+
+At lower loadings the same contract does not keep all five passes. At 1024-QAM
+the two decodes together must finish within 1.3 us for that. At 512-QAM and
+below a codeword outlives the ring with no decode time at all, so the second
+round is skipped for the bins that have left the ring. At 64-QAM and below
+(N >= 2,700) even the first round is skipped for a codeword's first bins. A
+skipped replay is counted and answered with the skip word, so the decoder
+always receives a pass 3 and a pass 5 word for every pass 1 word.
+
+A decoder that holds ``llrN_ready`` low until a decision is taken deadlocks the
+channel. The skid buffer fills, refines stop, the decision FIFO fills and
+``decN_ready`` falls. The message model shows this case as its counterexample
+(``doc/model_checking.rst``).
+
+
+Counters and flags
+==================
+
+Each channel has three 16-bit counters that saturate at 0xFFFF and are cleared
+by ``rst_n``:
+
+===================  ==========================================================
+Counter              Counts
+===================  ==========================================================
+``LIVE_DROPS``       Bins with qam 1 to 12, arriving while the channel is enabled
+                     and ready, that find the live FIFO full
+``REPLAY_SKIPS``     Decisions with pass code 0 or 1 whose ring word holds
+                     another epoch
+``PASS5_DECISIONS``  Decisions with pass code 2 or 3
+===================  ==========================================================
+
+The channel's flags are ready (partition sweep and ring sweep done), idle (live
+FIFO, decision FIFO, job queue and partition empty) and ``cfg_refused``
+(sticky). Their addresses and bits are in ``doc/interface.rst``.
+
+
+Configuration
+=============
+
+FFT mode, tap enable, averaging shift and gain change how a bin is indexed or
+demapped. A change to them while bins are in flight would, for example, let a
+replay of a 4K bin update the record of bin/2 after a switch to 8K. They are
+therefore written only while the channel is disabled and idle.
+
+A write to a channel's CTRL that changes ``fft8k``, ``taps_on``, ``avg_shift``
+or ``gain`` while the channel is enabled, or while it is not idle, is refused as
+a whole. No field changes, and ``cfg_refused`` is set. A write that changes only
+``enable`` is always taken. A write that changes the settings and sets
+``enable`` together, to a channel that is disabled and idle, is taken, and the
+channel starts with the new settings.
+
+While a channel is disabled its equalizer bins are ignored and ``decN_ready`` is
+0. The work already inside (live FIFO, decision FIFO, jobs, partition and LLR
+port) still drains and its words still leave. The slot and epoch counters carry
+on across a disable, and the records are kept. The partition's ``cfg_*`` inputs
+are held static while the channel is enabled.
+
+
+Resets
+======
+
+Each reset enters through its own scannable two-stage synchronizer
+(``rst_n`` in ``clk``, ``reg_rst_n`` in ``reg_clk``) and acts synchronously.
+While ``test_mode`` is 1 the synchronized resets are held inactive, so shifting
+through a synchronizer never resets the logic behind it. Every clock gate whose
+flops have a reset is enabled while that reset is asserted, because a gated flop
+with its gate shut would otherwise miss the reset.
+
+What each reset does
+--------------------
+
+``rst_n`` resets all ``clk`` logic: the distributors (FIFOs, jobs, slot and
+epoch back to 0), the ports (``llrN_valid`` and ``decN_ready`` to 0), the
+``clk`` side of the register port (registers and counters to their reset values,
+"armed" cleared, ``ack_level`` low) and, through the pipelined release, the
+partitions. Every bin, decision and LLR word in flight is lost. After the
+release the partitions sweep their records and the top sweeps the rings. The
+``reg_clk`` side keeps its state, and a register access in flight ends under the
+armed rule. The decoder must be reset with ``rst_n``, because the epoch restarts
+at 0 and an old decision could otherwise match a new bin.
+
+``reg_rst_n`` resets only the ``reg_clk`` side of the register port. It lowers
+``csr_ack`` and ``req_level`` and returns to idle. The ``clk`` side sees
+``req_level`` fall and returns to idle too. Registers, counters, channels and
+traffic are not touched. A write in flight is applied once or not at all.
+
+No port accepts a transfer while the logic behind it is in reset. From the
+synchronized assertion of ``rst_n`` until the channel reports ready, its bins are
+ignored, ``decN_ready`` is 0 and ``llrN_valid`` is 0. While the ``reg_clk`` side
+is in reset, ``csr_ack`` stays 0 and a request waits. The outcome of each case at
+the register port is in ``doc/interface.rst``.
+
+Minimum lengths
+---------------
+
+=============  =====================  ==========================================
+Reset          Minimum low            Needed
+=============  =====================  ==========================================
+``rst_n``      8 ``clk`` cycles       3 cycles
+``reg_rst_n``  4 ``reg_clk`` cycles   4 cycles
+=============  =====================  ==========================================
+
+The synchronizers delay a reset but do not shorten it, and neither does the
+pipelined release, which carries assertion and release alike. A pulse can lose
+one cycle at the first synchronizer stage, because the pin can fall anywhere in
+a cycle.
+
+For ``rst_n`` that lost cycle, one cycle for the clock gates to open from their
+registered enables, and one edge at every flop with the reset asserted make
+three cycles. Nothing on the ``clk`` side needs more, because the register
+handshake recovers by the armed rule whatever the length. We ask for eight,
+which leaves five cycles of margin.
+
+For ``reg_rst_n`` the lost cycle and one edge to lower ``req_level`` make two.
+Before the ``reg_clk`` side leaves reset it must also see ``ack_level`` low
+again, or a new request could take a stale acknowledge. The ``clk`` side lowers
+``ack_level`` within three ``clk`` cycles of seeing ``req_level`` fall, well
+inside one ``reg_clk`` cycle, and the fall takes two ``reg_clk`` cycles through
+the ``reg_clk`` synchronizer. That makes four cycles, the specified minimum.
+
+Reset sequence
+--------------
+
+1. ``rst_n`` and ``reg_rst_n`` are held low for at least their minimum lengths,
+   with both clocks running. The decoders are held in reset with ``rst_n``.
+2. When ``rst_n`` rises, the synchronizer releases the top's ``clk`` logic two
+   or three cycles later, and the release reaches the four partitions through a
+   short register pipeline.
+3. Each partition sweeps its four record banks (256 cycles), and the top sweeps
+   the four rings (256 cycles).
+4. A channel reports ready (``STATUS.ready``) when its partition's
+   ``cfg_ready`` and its ring sweep are both done, at most 300 ``clk`` cycles
+   after ``rst_n`` rises.
+5. From then on the channel's ports accept traffic while it is enabled. CTRL
+   resets to disabled, so software enables the channel, which it may do during
+   the sweep.
+
+When ``reg_rst_n`` rises, the ``reg_clk`` side leaves reset two or three
+``reg_clk`` cycles later in idle and serves the next request.
+
+
+Model-checked rules
+===================
+
+The ring replay, the decision and LLR flow control and the record pipeline are
+model-checked in Murphi before their RTL. One model covers the messages (live
+bin, LLR word, decision, replay, overwrite) with a two-word ring. The other
+follows the record pipeline cycle by cycle with its cache, write buffers, banks
+and stall. They check ownership, data, order and deadlock with a decoder that
+keeps the contract. The models, what they leave out, their results and the
+decisions their writer had to make are in ``doc/model_checking.rst``, and each
+counterexample becomes a bench test.
+
+
+Floorplan
+=========
+
+Area estimate
+-------------
+
+Cell area is estimated as flops at 0.3645 um² (``SDFHx1``) plus other cells at
+about 0.085 um², plus 15% for the clock tree, repair and the remaining SRAM hold
+buffers. Utilization counts cells, taps and macros over the core.
+
+=====================================  ===================  ====================
+Partition item                         Plan estimate        First synthesis
+=====================================  ===================  ====================
+Flops                                  5,000                pending
+Other cells                            21,000               pending
+Flop area (um²)                        1,823                pending
+Other cell area (um²)                  1,785                pending
+Cell area with 15% (um²)               4,150                pending
+Record macros, 4 x 16.72 x 84 (um²)    5,618                5,618
+Core at 53% (um²)                      18,430               pending
+Outline at 1.5:1 (um)                  166 x 111            pending
+=====================================  ===================  ====================
+
+=====================================  ===================  ====================
+Top item                               Plan estimate        First synthesis
+=====================================  ===================  ====================
+Flops                                  at least 5,400       pending
+Cells                                  14,000 (likely low)  pending
+Ring macros, 4 x 33.25 x 84 (um²)      11,172               11,172
+Outline at 6:1 (um)                    910 x 152            pending
+Placed cells, block (4 x 26,000        118,000              pending
+plus 14,000)
+=====================================  ===================  ====================
+
+The measured column stays pending until the first synthesis of each level has
+been run. None has been run yet. The outline is set from the first synthesis
+count and then held at RTL freeze.
+
+The top's FIFOs, packing registers and port registers alone hold about 5,400
+flops, so its cell count will come out above 14,000. Each SRAM input would need
+about five hold buffers if nothing were done, 2,760 in a partition and about
+5,300 at the top. The macro clock taps below remove most of them, and the 15%
+allowance carries the rest. Both macros have typical-only timing views, so
+every figure that rests on them is an estimate and carries a 10% derate.
+
+Partition floorplan
+-------------------
+
+The partition is about 166 x 111 um at 53%. Its four record macros stand
+upright (84 um tall), each with its pin edge facing open logic: one at the west
+end facing east, two back to back at the middle, and one at the east end facing
+west. The record cache sits between the pin edges, and the solve and LLR logic
+fill the two logic bands.
+
+===========================  ======  ===================================
+Pins                         Edge    Layer
+===========================  ======  ===================================
+``in_*``, ``in_ready``       west    M4
+``out_*``, ``out_ready``     south   M5
+``cfg_*``, ``rst_n``,        north   M5
+``test_mode``, ``scan_en``
+``clk``                      north   M5
+``scan_in[7:0]``             west    M4
+``scan_out[7:0]``            east    M4
+Power (VDD, VSS)             top     M6
+===========================  ======  ===================================
+
+Top floorplan
+-------------
+
+The top is a row, west to east: the register block with the ``csr_*`` pins on
+the west edge, then for each channel a column of about 56 um holding its ring
+macro and distributor, followed by its partition. The ring's pin edge faces the
+distributor logic, which faces the partition's input edge, so live and replay
+data stay inside the channel's column.
+
+Four partitions of 166 um and four columns of 56 um take 888 um, and the
+register block about 20 um, so the row is about 910 um long. The height is the
+partition's 111 um plus a north strip for the clock trunk and the equalizer
+inputs and a south strip for the port registers, about 20 um each, giving 152 um
+and the 6:1 ratio. Plain channels between a partition and its neighbors are at
+most 12 um, and every larger gap holds a ring and logic.
+
+===================================  ==========================================
+Pins                                 Place
+===================================  ==========================================
+``eqN_*``                            North edge, above channel N's column
+``llrN_*``, ``decN_*``               South edge, below partition N
+``clk``                              Middle of the north edge
+``csr_*``, ``reg_clk``, ``rst_n``,   West edge
+``reg_rst_n``, ``scan_en``,
+``test_mode``, ``scan_in[7:0]``
+``scan_out[7:0]``                    East edge
+===================================  ==========================================
+
+Decisions return north over the partition on M7. Partitions route M1 to M6 with
+their power pins on M6, the top routes M1 to M7, and M8 and M9 carry power only.
+The four LLR buses and the replay paths are the main users of M5 and M6 at the
+top, over as much as half the block's length, so the power straps on those
+layers are placed with them in mind.
+
+
+Port budgets
+============
+
+A partition pin gets 0.35 ns outside it, in and out. That covers the top's flop,
+its wire to the pin and the skew between the levels. The partition keeps the
+rest of the period after uncertainty.
+
+=================================  ===========  =============  ================
+Boundary                           Period (ns)  Outside (ns)   Inside (ns)
+=================================  ===========  =============  ================
+Partition pins, in and out         0.889        0.350          0.512
+Equalizer inputs                   0.889        0.400          0.462
+LLR outputs, decision inputs       0.889        0.445          0.417
+Register port                      8.0          3.2            4.773
+=================================  ===========  =============  ================
+
+Inside is the period less the 27 ps setup uncertainty and the outside delay.
+Every top-level functional port is registered next to its pin, so each inside
+budget holds one wire and one flop.
+
+
+Clocking
+========
+
+``clk`` enters at the middle of the north edge and drives a balanced trunk along
+the north strip, with equal taps to the four partition clock pins and to each
+channel's top logic. Each partition balances its own tree to within 80 ps and
+publishes its insertion delay in its timing views. The top balances its flops to
+that arrival, which keeps skew within 100 ps through the hierarchy.
+
+Clock gates sit at each pipeline stage group (enable ``advance``), at the
+histories, cache lines, FIFOs, packing registers and counters. ``reg_clk``
+drives only the register port logic at the west end.
+
+The SRAM macros need about 50 ps of hold at their inputs at every corner. Their
+clock pins are hung on the register tree after clock tree synthesis and tapped
+about 50 ps earlier than the registers that launch their inputs. The data then
+change later relative to the macro's clock edge, which covers the hold
+requirement. The 50 ps comes out of the setup budget of the SRAM input paths
+(bank address from the cache lookup, write data from the cache and write
+buffers, ring address and packing data), and the read paths gain the same
+amount. A late tap would do the opposite and make input hold worse.
+
+Clock gates and buffers are kept out of the multiplier bands' hot spots and
+away from the macro edges, within the skew budget, to meet the IR limit at
+clock cells.
+
+
+Power
+=====
+
+The power-virus load is all four channels at 4096-QAM with random data and
+replay running back to back, so every macro is accessed each cycle. The SRAM
+models carry no power, so we count 4 mW for each record macro and 7 mW for each
+ring, 92 mW for the block's macros. The logic power is estimated at the first
+placement of each level, and every IR figure that rests on the macro figures is
+an estimate.
+
+==========================  =====================  ============================
+Level                       Macro power (mW)       Logic power (mW)
+==========================  =====================  ============================
+Partition (each)            16                     pending, first placement
+Top                         28                     pending, first placement
+==========================  =====================  ============================
+
+Bumps sit on a 50 um pitch over the whole block, VDD and VSS alternating, so
+bumps of one rail stand 70 to 100 um apart. The 152 um height gets barely two
+rows of each rail. The bumps are the sources in sign-off, on the M9 straps under
+each pad. The top builds an M8 and M9 mesh as wide as the deck allows and drops
+via stacks through M7 to the partitions' M6 pins. The rings get M5 straps across
+their M4 supply pins.
+
+Partitions build M5 and M6 straps whose pitch follows the current density. A
+record macro draws 4 mW over 1,404 um² (2.85 W/mm²), all through its M4 pins,
+so the straps over and beside the macros are at least as dense as over the
+multiplier bands.
+
+IR budget
+---------
+
+The limits are 3% per rail at 1.25 times the virus power and 2% at every clock
+cell. Signoff measures at the virus power, so the rail limit becomes
+3 / 1.25 = 2.4% and the clock-cell limit 2 / 1.25 = 1.6%. The drops of the two
+levels add, so we share them out.
+
+==================  ==============  ===============  ============  ===========
+Drop                Partition       Top              Sum           Limit
+==================  ==============  ===============  ============  ===========
+Each rail           0.6%            1.8%             2.4%          2.4%
+At clock cells      0.4%            1.2%             1.6%          1.6%
+==================  ==============  ===============  ============  ===========
+
+The rail shares are the limits in each level's sign-off configuration. The
+clock-cell shares are checked by our own script, which sums both levels' voltage
+maps at the clock cells.
+
+
+Test
+====
+
+The design is full scan with clock gating throughout. Each partition has eight
+chains, from ``scan_in`` on its west edge to ``scan_out`` on its east edge. The
+top has eight chains. Top chain k threads its own flops and then chain k of each
+partition, west to east, with a lockup latch at each level boundary and at each
+boundary between ``reg_clk`` and ``clk`` flops. The scan ports are tied to 0 in
+the RTL, and the chains are stitched in the flow.
+
+==========  ==================  ==================================  ============
+Mode        Clocks              Case analysis                       Purpose
+==========  ==================  ==================================  ============
+``func``    ``clk`` 0.889 ns,   ``scan_en = 0``, ``test_mode = 0``  Operation
+            ``reg_clk`` 8 ns
+``shift``   both 10 ns          ``scan_en = 1``, ``test_mode = 1``  Scan shift
+==========  ==================  ==================================  ============
+
+With ``test_mode`` at 1 the synchronized resets are held inactive, and no chain
+ends on a synchronizer's first stage. At the planned flop counts a partition
+chain holds about 625 flops and a top chain about 3,200, so one load takes about
+32 us at 100 MHz. These lengths are estimates until the first synthesis.
