@@ -1,0 +1,5 @@
+# Murphi models, run outside CI
+
+.PHONY: model
+model:
+	model/murphi/run.sh
