@@ -2,9 +2,7 @@
 // Each channel has its port registers, a distributor with its replay ring and one
 // dmap_chan partition. The register port runs on reg_clk and reaches the channels
 // through a registered configuration bus on clk.
-module dmap_top #(
-  parameter WINDOW_TAPS = 2
-) (
+module dmap_top (
   input  wire         clk,
   input  wire         reg_clk,
   input  wire         rst_n,
@@ -309,9 +307,7 @@ module dmap_top #(
   endgenerate
 
   // Partitions, channel 0 at the west
-  dmap_chan #(
-    .WINDOW_TAPS (WINDOW_TAPS)
-  ) u_chan0 (
+  dmap_chan u_chan0 (
     .clk           (clk),
     .rst_n         (chan_rst_n[0]),
     .test_mode     (test_mode),
@@ -339,9 +335,7 @@ module dmap_top #(
     .cfg_idle      (partition_idle[0])
   );
 
-  dmap_chan #(
-    .WINDOW_TAPS (WINDOW_TAPS)
-  ) u_chan1 (
+  dmap_chan u_chan1 (
     .clk           (clk),
     .rst_n         (chan_rst_n[1]),
     .test_mode     (test_mode),
@@ -369,9 +363,7 @@ module dmap_top #(
     .cfg_idle      (partition_idle[1])
   );
 
-  dmap_chan #(
-    .WINDOW_TAPS (WINDOW_TAPS)
-  ) u_chan2 (
+  dmap_chan u_chan2 (
     .clk           (clk),
     .rst_n         (chan_rst_n[2]),
     .test_mode     (test_mode),
@@ -399,9 +391,7 @@ module dmap_top #(
     .cfg_idle      (partition_idle[2])
   );
 
-  dmap_chan #(
-    .WINDOW_TAPS (WINDOW_TAPS)
-  ) u_chan3 (
+  dmap_chan u_chan3 (
     .clk           (clk),
     .rst_n         (chan_rst_n[3]),
     .test_mode     (test_mode),

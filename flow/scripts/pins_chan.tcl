@@ -1,0 +1,46 @@
+# dmap_chan pins by interface
+proc bterm_names { patterns } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc place_chan_pins { args } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+
+  set_io_pin_constraint -region left:* -pin_names [bterm_names $::env(CHAN_PINS_WEST)]
+  set_io_pin_constraint -region bottom:* -pin_names [bterm_names $::env(CHAN_PINS_SOUTH)]
+  set_io_pin_constraint -region top:* -pin_names [bterm_names $::env(CHAN_PINS_NORTH)]
+  set_io_pin_constraint -region right:* -pin_names [bterm_names $::env(CHAN_PINS_EAST)]
+
+  # No pins over the macros on the south edge
+  set exclusions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      set left [expr { double([$box xMin]) / $dbu - 1.0 }]
+      set right [expr { double([$box xMax]) / $dbu + 1.0 }]
+      lappend exclusions -exclude bottom:$left-$right
+    }
+  }
+
+  # The top's clock trunk runs along its north strip, so the clock enters at the middle
+  # of the north edge, where the rows above the macros join both logic bands
+  set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
+  set middle [expr { round(([$core xMin] + [$core xMax]) / 2.0 / $dbu / $site_width) * $site_width }]
+  place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
+    -location [list $middle [expr { double([$die yMax]) / $dbu }]] -pin_size {0.048 0.4}
+
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks {*}$exclusions {*}$args
+}

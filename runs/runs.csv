@@ -1,0 +1,9 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+001,2026-12-22,synth dmap_chan,,,,,,9354,80093,,first synthesis; 5109 flops; 5186 buffers; SLVT 19.1%
+001,2026-12-22,synth dmap_top,,,,,,4982,35054,,dmap_chan as black box; 10287 flops; 2245 buffers; SLVT 9.7%
+002,2026-12-22,global place dmap_chan,-554.4,-721485,,0.0996,,12409,100390,,timing driven; core 218.97 x 146.07 um; 13 min 25 s
+002,2026-12-22,detailed place dmap_chan,-556.6,-724785,11.1,,,11494,100390,,ideal clocks; SLVT 10.9%; 1902 failing endpoints in 44 RTL stages
+003a,2026-12-22,global place dmap_chan,-508.3,-634164,,,,,,,ci-flow from empty build; 73685 cells after synthesis; 26 min with top synthesis in series
+003b,2026-12-22,synth dmap_chan,,,,,,6479,56409,,4363 flops; 4169 buffers; SLVT 19.9%
+003b,2026-12-22,global place dmap_chan,-471.6,-587940,,0.0986,,8617,,,core 195.97 x 130.68 um; 10 min 25 s
+003b,2026-12-22,detailed place dmap_chan,-475.7,-591948,7.0,,,7899,68330,,ideal clocks; SLVT 11.5%; 1646 failing endpoints in 52 RTL stages; flow and floorplan checks pass
