@@ -13,7 +13,7 @@
   "model": "model/dmap_model.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/dmap_chan/config.mk", "sdc": ["constraints/dmap_chan.func.sdc", "constraints/dmap_chan.shift.sdc"]},
+  "flow": {"config": "flow/dmap_chan/config.mk", "sdc": ["constraints/dmap_chan.func.sdc"]},
   "goal": {"figure": "bench_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -14,7 +14,7 @@
   "model": "model/dmap_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x256", "dmap_chan"],
   "platform": "asap7",
-  "flow": {"config": "flow/dmap_top/config.mk", "sdc": ["constraints/dmap_top.func.sdc", "constraints/dmap_top.shift.sdc"]},
+  "flow": {"config": "flow/dmap_top/config.mk", "sdc": ["constraints/dmap_top.func.sdc"]},
   "goal": {"figure": "bench_chan_mbins_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -4,7 +4,7 @@
 // stage, so it always sees the previous item of its pass. A bin that does not follow
 // the last bin, or starts a symbol, restarts the depth and gets no valid lag.
 module chan_history #(
-  parameter WINDOW_TAPS = 2
+  parameter WINDOW_TAPS = 1
 ) (
   input  wire                        clk,
   input  wire                        rst_n,

@@ -5,7 +5,7 @@
 // and likewise for each correlation, so that S5 only selects the scaled sample by the
 // fresh exponent, adds one term and picks the new exponent from the leading bits of Z.
 module chan_stats #(
-  parameter WINDOW_TAPS = 2
+  parameter WINDOW_TAPS = 1
 ) (
   input  wire                      clk,
   input  wire                      advance,

@@ -1,8 +1,9 @@
 // Interference prediction and whitened sample.
-// The pass history read at S3 waits here until its taps arrive, then the prediction
-// sum over the valid lags is rounded back to input LSBs and subtracted from the bin.
+// The pass history read at S3 waits here until its taps arrive. The tap products are formed
+// in one stage, and in the next the prediction sum over the valid lags is rounded back to
+// input LSBs and subtracted from the bin.
 module chan_whiten #(
-  parameter WINDOW_TAPS = 2,
+  parameter WINDOW_TAPS = 1,
   parameter HISTORY_DELAY = 7
 ) (
   input  wire                        clk,
@@ -40,36 +41,53 @@ module chan_whiten #(
   wire [16*TAPS-1:0]       lag_samples = history_taps[16*TAPS-1:0];
   wire [TAPS-1:0]          lag_valid = history_taps[LINE_WIDTH-1:16*TAPS];
 
-  // prediction sum
-  reg signed [21:0] sum_re;
-  reg signed [21:0] sum_im;
-  reg signed [21:0] tap_re;
-  reg signed [21:0] tap_im;
-  reg signed [21:0] lag_re;
-  reg signed [21:0] lag_im;
+  // products of the taps and the valid lags
+  reg [4*22*TAPS-1:0] products;
+  reg signed [11:0]   tap_re;
+  reg signed [11:0]   tap_im;
+  reg signed [7:0]    lag_re;
+  reg signed [7:0]    lag_im;
+  reg signed [19:0]   product;
   integer t;
 
   always @* begin
-    sum_re = 22'sd0;
-    sum_im = 22'sd0;
+    products = {4*22*TAPS{1'b0}};
     for (t = 0; t < TAPS; t = t + 1) begin
-      tap_re = $signed(taps[24*t +: 12]);
-      tap_im = $signed(taps[24*t+12 +: 12]);
-      lag_re = $signed(lag_samples[16*t +: 8]);
-      lag_im = $signed(lag_samples[16*t+8 +: 8]);
+      tap_re = taps[24*t +: 12];
+      tap_im = taps[24*t+12 +: 12];
+      lag_re = lag_samples[16*t +: 8];
+      lag_im = lag_samples[16*t+8 +: 8];
       if (lag_valid[t]) begin
-        sum_re = sum_re + tap_re * lag_re - tap_im * lag_im;
-        sum_im = sum_im + tap_re * lag_im + tap_im * lag_re;
+        product = tap_re * lag_re;
+        products[88*t +: 22] = {{2{product[19]}}, product};
+        product = -(tap_im * lag_im);
+        products[88*t+22 +: 22] = {{2{product[19]}}, product};
+        product = tap_re * lag_im;
+        products[88*t+44 +: 22] = {{2{product[19]}}, product};
+        product = tap_im * lag_re;
+        products[88*t+66 +: 22] = {{2{product[19]}}, product};
       end
     end
   end
 
-  reg signed [21:0] sum_re_w;
-  reg signed [21:0] sum_im_w;
+  reg [4*22*TAPS-1:0] products_w;
 
   always @(posedge stage_clk) begin
-    sum_re_w <= sum_re;
-    sum_im_w <= sum_im;
+    products_w <= products;
+  end
+
+  // prediction sum
+  reg signed [21:0] sum_re_w;
+  reg signed [21:0] sum_im_w;
+  integer u;
+
+  always @* begin
+    sum_re_w = 22'sd0;
+    sum_im_w = 22'sd0;
+    for (u = 0; u < TAPS; u = u + 1) begin
+      sum_re_w = sum_re_w + $signed(products_w[88*u +: 22]) + $signed(products_w[88*u+22 +: 22]);
+      sum_im_w = sum_im_w + $signed(products_w[88*u+44 +: 22]) + $signed(products_w[88*u+66 +: 22]);
+    end
   end
 
   // Rounded prediction and whitened sample, rshr(sum, 6 + bI).

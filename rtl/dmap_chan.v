@@ -4,7 +4,7 @@
 // skid buffer is full or the record store stalls. The item line below carries each
 // item's control fields and samples to the stages that use them.
 module dmap_chan #(
-  parameter WINDOW_TAPS = 2
+  parameter WINDOW_TAPS = 1
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -39,8 +39,12 @@ module dmap_chan #(
   localparam TAPS = WINDOW_TAPS;
   localparam EXTRA = (TAPS == 3) ? 2 : 0;
   localparam LAST = 16 + EXTRA;
-  localparam WHITEN_STAGE = 12 + EXTRA;
-  localparam LLR_STAGE = 13 + EXTRA;
+
+  // Whitening and LLR stages. At one tap the solve delivers its taps at S9, and the LLR
+  // chain uses the stages it frees.
+  localparam TAPS_STAGE = (TAPS == 1) ? 9 : 11 + EXTRA;
+  localparam WHITEN_STAGE = TAPS_STAGE + 1;
+  localparam LLR_STAGE = TAPS_STAGE + 2;
 
   wire test_enable = scan_en || test_mode;
   wire skid_full;
@@ -231,7 +235,7 @@ module dmap_chan #(
 
   chan_whiten #(
     .WINDOW_TAPS   (TAPS),
-    .HISTORY_DELAY (7 + EXTRA)
+    .HISTORY_DELAY (TAPS_STAGE - 4)
   ) u_whiten (
     .clk          (clk),
     .advance      (advance),
