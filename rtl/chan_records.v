@@ -266,11 +266,31 @@ module chan_records (
     end
   endgenerate
 
-  // R and W reads
-  wire [4:0] read_slot = {stage_line[3], stage_lane[3]};
-  wire [4:0] fresh_slot = {stage_line[5], stage_lane[5]};
+  // The R and W reads select with one-hot slots decoded a stage early, so each record is an
+  // AND-OR of register outputs.
+  reg [31:0] read_select;
+  reg [31:0] fresh_select;
+  reg [31:0] read_data;
+  reg [31:0] fresh_data;
+  integer    slot;
 
-  assign read_record = line_data[32 * read_slot +: 32];
-  assign fresh_record = line_data[32 * fresh_slot +: 32];
+  always @(posedge clk) begin
+    if (advance) begin
+      read_select <= 32'd1 << {stage_line[2], stage_lane[2]};
+      fresh_select <= 32'd1 << {stage_line[4], stage_lane[4]};
+    end
+  end
+
+  always @* begin
+    read_data = 32'd0;
+    fresh_data = 32'd0;
+    for (slot = 0; slot < 32; slot = slot + 1) begin
+      read_data = read_data | ({32{read_select[slot]}} & line_data[32 * slot +: 32]);
+      fresh_data = fresh_data | ({32{fresh_select[slot]}} & line_data[32 * slot +: 32]);
+    end
+  end
+
+  assign read_record = read_data;
+  assign fresh_record = fresh_data;
 
 endmodule

@@ -1,9 +1,9 @@
 // Residual power and correlations (S4) and the record update at the write point (S5).
-// S4 forms p0 and the correlations with the valid lags and scales them up by 2^(B-s),
-// where B = 7 * ES covers the largest record exponent. The update P' = P + ((p0-P) >>> s)
-// then equals floor(Z / 2^(B - ES*E)) with Z = Pm*(2^B - 2^(B-s)) + (p0 << (B-s) >> ES*E),
-// and likewise for each correlation, so that S5 only selects the scaled sample by the
-// fresh exponent, adds one term and picks the new exponent from the leading bits of Z.
+// S4 scales p0 and the correlations up by 2^(B-s), where B = 7 * ES covers the largest record
+// exponent, so that the update P' = P + ((p0-P) >>> s) equals floor(Z / 2^(B - ES*E)) with
+// Z = Pm*(2^B - 2^(B-s)) + (p0 << (B-s) >> ES*E), and likewise for each correlation.
+// S5 forms Z for all eight fresh exponents at once, finds each case's new exponent from the
+// leading bits of its Z, and lets the fresh exponent choose a case at the end.
 module chan_stats #(
   parameter WINDOW_TAPS = 1
 ) (
@@ -86,126 +86,182 @@ module chan_stats #(
   wire [PM_BITS-1:0] mantissa = fresh_record[PM_LSB +: PM_BITS];
   wire [7:0]         exponent_onehot = 8'd1 << exponent;
 
+  // The mantissa's decay term is a select on the static shift, so it costs one gate level.
+  wire [7:0]         decay_onehot = 8'd1 << decay;
+  wire [Z_WIDTH-1:0] mantissa_high = {{(Z_WIDTH-PM_BITS){1'b0}}, mantissa} << BASE;
+  reg  [Z_WIDTH-1:0] mantissa_low;
+  integer d;
+
+  always @* begin
+    mantissa_low = {Z_WIDTH{1'b0}};
+    for (d = 1; d < 8; d = d + 1)
+      if (decay_onehot[d])
+        mantissa_low = mantissa_low | ({{(Z_WIDTH-PM_BITS){1'b0}}, mantissa} << (BASE - d));
+  end
+
+  // Power term Z for each possible fresh exponent. Every case sees its own sample shift and
+  // only the shifts that give a new exponent from E-1 to 7, and the fresh exponent picks a
+  // case at the end, so the exponent decode stays off the adder and leading-one search.
+  // A packed record with E > 0 holds P >= 2^(PMBITS-ES) << ES*E, and P' >= P/2, so the new
+  // exponent never falls by more than one.
+  wire [63:0]              first_case;
+  wire [8*PM_BITS-1:0]     mantissa_case;
+  genvar e;
+
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : exponent_case
+      wire [Z_WIDTH-1:0] sample = {1'b0, power_s5} >> (EXP_SCALE * e);
+      wire [Z_WIDTH-1:0] low_inverted = ~mantissa_low;
+      wire [Z_WIDTH-1:0] partial_sum = mantissa_high ^ low_inverted ^ sample;
+      wire [Z_WIDTH-1:0] partial_carry = (mantissa_high & low_inverted) | (mantissa_high & sample) | (low_inverted & sample);
+
+      // The free carry slot at bit 0 takes the +1 of the subtraction.
+      wire [Z_WIDTH-1:0] power_sum = partial_sum + {partial_carry[Z_WIDTH-2:0], 1'b1};
+
+      reg [7:0]         fits;
+      reg [7:0]         first;
+      reg [PM_BITS-1:0] mantissa_new;
+      reg [Z_WIDTH-1:0] power_shifted;
+      integer m;
+
+      always @* begin
+        for (m = 0; m < 8; m = m + 1)
+          fits[m] = m + 1 >= e && (m == 7 || ((power_sum >> (BASE + EXP_SCALE * (m - e))) >> PM_BITS) == 0);
+        first[0] = fits[0];
+        for (m = 1; m < 8; m = m + 1)
+          first[m] = fits[m] && !fits[m - 1];
+        mantissa_new = {PM_BITS{1'b0}};
+        for (m = 0; m < 8; m = m + 1) begin
+          power_shifted = power_sum >> (BASE + EXP_SCALE * (m - e));
+          if (first[m] && (power_shifted >> PM_BITS) == 0)
+            mantissa_new = mantissa_new | power_shifted[PM_BITS-1:0];
+          else if (first[m])
+            mantissa_new = {PM_BITS{1'b1}};
+        end
+      end
+
+      assign first_case[8*e +: 8] = first;
+      assign mantissa_case[PM_BITS*e +: PM_BITS] = mantissa_new;
+    end
+  endgenerate
+
+  // new exponent, mantissa and correlation shift of the fresh case
+  reg [7:0]           exponent_new_onehot;
+  reg [PM_BITS-1:0]   mantissa_new;
+  reg [SHIFT_MAX:0]   shift_onehot;
+  reg [2:0]           exponent_new;
+  integer f;
+  integer g;
+
+  always @* begin
+    exponent_new_onehot = 8'd0;
+    mantissa_new = {PM_BITS{1'b0}};
+    shift_onehot = {(SHIFT_MAX+1){1'b0}};
+    for (f = 0; f < 8; f = f + 1) begin
+      if (exponent_onehot[f])
+        mantissa_new = mantissa_new | mantissa_case[PM_BITS*f +: PM_BITS];
+      for (g = 0; g < 8; g = g + 1) begin
+        if (exponent_onehot[f] && first_case[8*f + g]) begin
+          exponent_new_onehot[g] = 1'b1;
+          shift_onehot[BASE + EXP_SCALE * (g - f)] = 1'b1;
+        end
+      end
+    end
+    exponent_new = 3'd0;
+    for (g = 0; g < 8; g = g + 1)
+      if (exponent_new_onehot[g])
+        exponent_new = exponent_new | g[2:0];
+  end
+
   // Samples selected by the one-hot exponent, so that no shifter sits behind the record read.
-  reg [Z_WIDTH-1:0]          power_selected;
   reg [2*ZR_WIDTH*TAPS-1:0]  correlation_selected;
   reg signed [ZR_WIDTH-1:0]  correlation_scaled;
-  integer e;
+  integer h;
   integer c;
 
   always @* begin
-    power_selected = {Z_WIDTH{1'b0}};
     correlation_selected = {2*ZR_WIDTH*TAPS{1'b0}};
-    for (e = 0; e < 8; e = e + 1) begin
-      if (exponent_onehot[e])
-        power_selected = power_selected | (power_s5 >> (EXP_SCALE * e));
+    for (h = 0; h < 8; h = h + 1) begin
       for (c = 0; c < 2 * TAPS; c = c + 1) begin
         correlation_scaled = $signed(correlation_s5[CORR_WIDTH*c +: CORR_WIDTH]);
-        correlation_scaled = correlation_scaled >>> (EXP_SCALE * e + R_SHIFT);
-        if (exponent_onehot[e])
+        correlation_scaled = correlation_scaled >>> (EXP_SCALE * h + R_SHIFT);
+        if (exponent_onehot[h])
           correlation_selected[ZR_WIDTH*c +: ZR_WIDTH] = correlation_selected[ZR_WIDTH*c +: ZR_WIDTH] | correlation_scaled;
       end
     end
   end
 
-  // power term Z
-  wire [Z_WIDTH-1:0] mantissa_high = {{(Z_WIDTH-PM_BITS){1'b0}}, mantissa} << BASE;
-  wire [Z_WIDTH-1:0] mantissa_low = {{(Z_WIDTH-PM_BITS){1'b0}}, mantissa} << (BASE - decay);
-  wire [Z_WIDTH-1:0] power_sum = mantissa_high - mantissa_low + power_selected;
-
-  // correlation terms ZR
-  reg  [2*ZR_WIDTH*TAPS-1:0] correlation_sum;
-  reg  signed [RM_BITS-1:0]  old_correlation;
-  reg  signed [ZR_WIDTH-1:0] old_high;
-  reg  signed [ZR_WIDTH-1:0] old_low;
-
+  // correlation terms ZR, one carry-save row and one adder each
+  reg [2*ZR_WIDTH*TAPS-1:0] correlation_sum;
+  reg [2*ZR_WIDTH*TAPS-1:0] correlation_old;
+  reg signed [RM_BITS-1:0]  old_correlation;
+  reg        [ZR_WIDTH-1:0] old_high;
+  reg        [ZR_WIDTH-1:0] old_low;
+  reg        [ZR_WIDTH-1:0] low_term;
+  reg        [ZR_WIDTH-1:0] sample_term;
+  reg        [ZR_WIDTH-1:0] row_sum;
+  reg        [ZR_WIDTH-1:0] row_carry;
   integer i;
+  integer r;
 
   always @* begin
     correlation_sum = {2*ZR_WIDTH*TAPS{1'b0}};
+    correlation_old = {2*ZR_WIDTH*TAPS{1'b0}};
     for (i = 0; i < 2 * TAPS; i = i + 1) begin
       old_correlation = fresh_record[PM_LSB - (i + 1) * RM_BITS +: RM_BITS];
-      old_high = old_correlation;
-      old_high = old_high <<< BASE;
-      old_low = old_correlation;
-      old_low = old_low <<< (BASE - decay);
-      if (lag_valid_s5[i / 2])
-        correlation_sum[ZR_WIDTH*i +: ZR_WIDTH] = old_high - old_low + $signed(correlation_selected[ZR_WIDTH*i +: ZR_WIDTH]);
-      else
-        correlation_sum[ZR_WIDTH*i +: ZR_WIDTH] = old_high;
+      old_high = {{(ZR_WIDTH-RM_BITS){old_correlation[RM_BITS-1]}}, old_correlation} << BASE;
+      old_low = {ZR_WIDTH{1'b0}};
+      for (r = 1; r < 8; r = r + 1)
+        if (decay_onehot[r])
+          old_low = old_low | ({{(ZR_WIDTH-RM_BITS){old_correlation[RM_BITS-1]}}, old_correlation} << (BASE - r));
+      low_term = ~old_low;
+      sample_term = correlation_selected[ZR_WIDTH*i +: ZR_WIDTH];
+      row_sum = old_high ^ low_term ^ sample_term;
+      row_carry = (old_high & low_term) | (old_high & sample_term) | (low_term & sample_term);
+      correlation_sum[ZR_WIDTH*i +: ZR_WIDTH] = row_sum + {row_carry[ZR_WIDTH-2:0], 1'b1};
+      correlation_old[ZR_WIDTH*i +: ZR_WIDTH] = old_high;
     end
   end
 
-  // Shift j is allowed when it gives a new exponent of 0 to 7, and forced at exponent 7.
-  reg [SHIFT_MAX:0] allowed;
-  reg [SHIFT_MAX:0] forced;
-  reg [SHIFT_MAX:0] fits;
-  reg [SHIFT_MAX:0] first;
-  integer f;
-  integer j;
-
-  always @* begin
-    allowed = {(SHIFT_MAX+1){1'b0}};
-    forced = {(SHIFT_MAX+1){1'b0}};
-    for (f = 0; f < 8; f = f + 1) begin
-      for (j = 0; j <= SHIFT_MAX; j = j + 1) begin
-        if (j >= BASE - EXP_SCALE * f && j <= BASE + EXP_SCALE * (7 - f) && (j - BASE) % EXP_SCALE == 0)
-          allowed[j] = allowed[j] | exponent_onehot[f];
-        if (j == BASE + EXP_SCALE * (7 - f))
-          forced[j] = forced[j] | exponent_onehot[f];
-      end
-    end
-    for (j = 0; j <= SHIFT_MAX; j = j + 1)
-      fits[j] = allowed[j] && (((power_sum >> j) >> PM_BITS) == 0 || forced[j]);
-    for (j = 0; j <= SHIFT_MAX; j = j + 1) begin
-      if (j >= EXP_SCALE)
-        first[j] = fits[j] && !fits[j - EXP_SCALE];
+  // correlation mantissa, sat(ZR >>> n, RMBITS)
+  function [RM_BITS-1:0] saturate;
+    input [ZR_WIDTH-1:0] value;
+    input integer        shift;
+    reg signed [ZR_WIDTH-1:0] shifted;
+    begin
+      shifted = $signed(value) >>> shift;
+      if (shifted > $signed((1 << (RM_BITS - 1)) - 1))
+        saturate = (1 << (RM_BITS - 1)) - 1;
+      else if (shifted < -$signed(1 << (RM_BITS - 1)))
+        saturate = 1 << (RM_BITS - 1);
       else
-        first[j] = fits[j];
+        saturate = shifted[RM_BITS-1:0];
     end
-  end
+  endfunction
 
-  // normalize and pack
-  reg [Z_WIDTH-1:0]          power_shifted;
-  reg signed [ZR_WIDTH-1:0]  correlation_shifted;
-  reg [PM_BITS-1:0]          mantissa_new;
+  // Normalize and pack. The updated and the kept correlation are both normalized, and the
+  // lag's valid bit picks one at the end.
   reg [RM_BITS*2*TAPS-1:0]   correlation_new;
-  reg [4:0]                  exponent_new;
+  reg [RM_BITS*2*TAPS-1:0]   correlation_kept;
   integer k;
   integer n;
-  integer m;
 
   always @* begin
-    power_shifted = {Z_WIDTH{1'b0}};
-    correlation_shifted = {ZR_WIDTH{1'b0}};
-    mantissa_new = {PM_BITS{1'b0}};
     correlation_new = {RM_BITS*2*TAPS{1'b0}};
+    correlation_kept = {RM_BITS*2*TAPS{1'b0}};
     for (n = 0; n <= SHIFT_MAX; n = n + 1) begin
-      if (first[n]) begin
-        power_shifted = power_sum >> n;
-        if ((power_shifted >> PM_BITS) == 0)
-          mantissa_new = mantissa_new | power_shifted[PM_BITS-1:0];
-        else
-          mantissa_new = {PM_BITS{1'b1}};
+      if (shift_onehot[n]) begin
         for (k = 0; k < 2 * TAPS; k = k + 1) begin
-          correlation_shifted = $signed(correlation_sum[ZR_WIDTH*k +: ZR_WIDTH]) >>> n;
-          if (correlation_shifted > $signed((1 << (RM_BITS - 1)) - 1))
-            correlation_new[RM_BITS*k +: RM_BITS] = correlation_new[RM_BITS*k +: RM_BITS] | ((1 << (RM_BITS - 1)) - 1);
-          else if (correlation_shifted < -$signed(1 << (RM_BITS - 1)))
-            correlation_new[RM_BITS*k +: RM_BITS] = correlation_new[RM_BITS*k +: RM_BITS] | (1 << (RM_BITS - 1));
-          else
-            correlation_new[RM_BITS*k +: RM_BITS] = correlation_new[RM_BITS*k +: RM_BITS] | correlation_shifted[RM_BITS-1:0];
+          correlation_new[RM_BITS*k +: RM_BITS] = correlation_new[RM_BITS*k +: RM_BITS] | saturate(correlation_sum[ZR_WIDTH*k +: ZR_WIDTH], n);
+          correlation_kept[RM_BITS*k +: RM_BITS] = correlation_kept[RM_BITS*k +: RM_BITS] | saturate(correlation_old[ZR_WIDTH*k +: ZR_WIDTH], n);
         end
       end
     end
-    exponent_new = 5'd0;
-    for (m = 0; m < 8; m = m + 1)
-      for (n = 0; n <= SHIFT_MAX; n = n + 1)
-        if (n >= BASE - EXP_SCALE * m && n <= BASE + EXP_SCALE * (7 - m) && (n - BASE) % EXP_SCALE == 0)
-          if (first[n] && exponent_onehot[m])
-            exponent_new = exponent_new | (m + (n - BASE) / EXP_SCALE);
+    for (k = 0; k < 2 * TAPS; k = k + 1)
+      if (!lag_valid_s5[k / 2])
+        correlation_new[RM_BITS*k +: RM_BITS] = correlation_kept[RM_BITS*k +: RM_BITS];
     update_record = 32'd0;
-    update_record[31:29] = exponent_new[2:0];
+    update_record[31:29] = exponent_new;
     update_record[PM_LSB +: PM_BITS] = mantissa_new;
     for (k = 0; k < 2 * TAPS; k = k + 1)
       update_record[PM_LSB - (k + 1) * RM_BITS +: RM_BITS] = correlation_new[RM_BITS*k +: RM_BITS];

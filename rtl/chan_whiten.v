@@ -52,6 +52,7 @@ module chan_whiten #(
 
   always @* begin
     products = {4*22*TAPS{1'b0}};
+    product = 20'sd0;
     for (t = 0; t < TAPS; t = t + 1) begin
       tap_re = taps[24*t +: 12];
       tap_im = taps[24*t+12 +: 12];
