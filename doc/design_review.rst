@@ -202,3 +202,38 @@ fixes are in the specification.
        registers, taken from the setup budget of the SRAM input paths.
      - clock tree of dmap_chan and dmap_top, hold at the FF corner (planned
        for the clock tree stage)
+
+
+Changes after the plan
+======================
+
+Two changes to the architecture were made after the first synthesis. Each was
+worked through the same way as the findings above, against the plan's own
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - Change
+     - Case worked through
+     - Outcome
+     - Test or run
+   * - One tap
+     - The first synthesis at two taps gave 80,093 cells for a partition
+       planned at 26,000. One tap removes the degree-two determinant and one
+       lag of statistics and whitening, and its record keeps 10-bit
+       correlations instead of 5-bit ones. Ring, passes, R, W and latency are
+       unchanged, so the replay and turnaround figures stand.
+     - Taken. The partition still comes out near twice the plan (see the
+       specification's floorplan section), so the outline follows the count.
+     - run 001, run 004
+   * - One shared write-buffer entry instead of one per bank
+     - Two misses in a row with dirty victims of the same bank: the second
+       stalls one cycle while the first drains, as with four buffers. Misses
+       in different banks: the pending write drains in the next cycle, since
+       the item then at S1 reads another bank. At most one victim is pending
+       at any time, so the other three entries could never fill.
+     - Taken. The record pipeline model still has one buffer per bank, so it
+       checks the stall rule, not this storage.
+     - traffic (stride-16 case), record pipeline model

@@ -39,7 +39,7 @@ Partition instances  ``u_chan0`` to ``u_chan3``, channel 0 at the west end
 Clocks               ``clk`` (0.889 ns), ``reg_clk`` (8 ns, asynchronous to ``clk``)
 Resets               ``rst_n`` for ``clk``, ``reg_rst_n`` for ``reg_clk``, both active low
 Modes                ``func``, ``shift``
-Sizing parameter     ``WINDOW_TAPS``, neighbor taps, 1 to 3, default 2
+Sizing parameter     ``WINDOW_TAPS``, neighbor taps, 1 to 3, set to 1
 ===================  ==========================================================
 
 
@@ -54,7 +54,7 @@ Unit               Job
 ``chan_solve``     Tap solve from the bin's record, reciprocal of the
                    determinant, taps, whitened variance and its reciprocal
 ``chan_records``   Record store with four ``sram_256x128`` banks, an 8-line
-                   write-back cache, one write buffer per bank and the clearing
+                   write-back cache, a one-entry write buffer and the clearing
                    sweep
 ``chan_slicer``    Slicing to the bin's grid, or mapping the decision bits on a
                    replay, and the residual
@@ -325,11 +325,14 @@ The reciprocal of the determinant::
     a = det >> (k-11)  if k >= 11,  else  det << (11-k)      (12 bits)
     q = floor(2^23 / a)                                       (2048 .. 4096)
 
-With ``shift(x, s)`` meaning ``x >>> s`` for ``s >= 0`` and ``x << -s`` for
-``s < 0``, the taps in Q.10 and the whitened variance in mantissa units are::
+Since ``a = det * 2^(11-k)``, ``q`` is close to ``2^(12+k) / det``. The taps in
+Q.10 and the whitened variance in mantissa units are therefore::
 
-    w_t = sat(shift(n_t * q, 24 - k), 12)                     re and im
-    vm  = min(max(shift(vnum * q, 34 - k), 1), 2^20 - 1)
+    w_t = sat(n_t * q >>> (k + 2), 12)                        re and im
+    vm  = min(max(vnum * q >>> (k + 12), 1), 2^20 - 1)
+
+With the taps off (``det = 1``, so ``k = 0`` and ``q = 4096``) this gives
+``vm = p``, the unwhitened power.
 
 11. Whitening
 -------------
@@ -358,8 +361,17 @@ determinant's::
     a2   = vm normalized to 12 bits
     q2   = floor(2^23 / a2)
     beff = bI on I,  2*bI - bQ on Q
-    sh   = 30 + ES*E - k2 - beff            (E from the record read at R)
+    sh   = 14 + ES*E + k2 - beff            (7 .. 46; E from the record read at R)
     LLR_k = clamp(rshr(d_k * cfg_gain * q2, sh), -31, 31)
+
+The shift comes from the max-log LLR of the nearest pair of levels,
+``2 u d / sigma^2`` per axis. The whitened variance of a complex sample is
+``vm * 2^(ES*E)`` in es units, and one es unit is ``u / 64`` of the I axis, so
+the LLR is ``d * 2^(bI+4) / (vm * 2^(ES*E))`` on the I axis with a gain of 64
+(1.0). With ``1 / vm = q2 * 2^-(12+k2)`` and the gain's six fraction bits this
+gives the shift above. For example, at 4096-QAM with ``vm = 300`` and ``E = 1``
+we get ``k2 = 8``, ``q2 = 3495`` and ``sh = 17``, and a bin one unit from a
+decision boundary (``d = 16``) gets an LLR of 27.
 
 The LLRs go to the slots in the order of item 3. The word is
 ``{slot11, ..., slot0}`` with slot j at ``out_data[6j+5:6j]``, and unused slots
@@ -391,29 +403,40 @@ with ``advance`` as its enable. ``in_ready`` equals ``advance``, and a transfer
 into the partition happens in a cycle with ``in_valid & in_ready``. Refines
 stall with the rest of the pipeline, which is safe under the decoder contract.
 
-The stage plan at two taps is a budget. The RTL may move work between stages
-within the count.
+The architecture planned the stages at two taps. The first synthesis at two taps
+came out at three times the planned partition size, so the design uses one tap
+(see Floorplan), and the freed solve stages went to the reciprocals and the LLR
+chain. The stage plan at one tap, as built:
 
 ==========  ===================================================================
 Stage       Work
 ==========  ===================================================================
-S0          Input register, record index
-S1          Cache lookup, bank address on a miss, slicer scaling
-S2          SRAM read, slicer decision
-S3          Record unpacked (read point R), residual
-S4          Power and correlation products, solve products
-S5          Record read-modify-write in the cache (write point W), determinant
-S6 to S8    Reciprocal of the determinant
-S9, S10     Taps
-S11, S12    Prediction and whitened bin, noise variance
-S13 to S15  Reciprocal of the variance, LLR distances
-S16, S17    Scaling, saturation, output register
+S0          Input register, record index, grid level (sliced, or the decision
+            mapped from Gray to binary)
+S1          Residual, cache lookup, bank read on a miss
+S2          Scaled residual; SRAM read, line filled the cycle after the read
+S3          Record read (read point R), pass history read and written
+S4          Power and correlation products; ``vnum``, determinant normalized and
+            its reciprocal (a 256-entry table is exact at one tap, since ``p``
+            has nine bits)
+S5          Record update in the cache (write point W), computed for all eight
+            exponents of the fresh record and selected by it; partial products
+            of ``n * q`` and ``vnum * q``
+S6          Tap saturation, variance normalized
+S7 to S11   Reciprocal of the variance (restoring division, exact)
+S9, S10     Prediction, rounding and whitened bin
+S11, S12    Distance times gain, then times ``q2``, in partial products
+S13 to S15  LLR chain ``p_1 = -x' * S``, ``p_k = |p_(k-1)| - (S << (11-k))``
+            with ``S = gain * q2``, in carry-save form, rounded and clamped
+S16         Slot order
+S17         Output register and two-entry skid buffer
 ==========  ===================================================================
 
-At three taps the determinant has degree three and needs two more multiplier
-levels in series. They go in after S5, and every later stage moves down by two,
-ending at S19. At one tap the solve is trivial, but we keep 18 stages so that
-R, W and the latency match the two-tap design.
+The LLR chain gives exactly the integers of item 12, because ``S`` is not
+negative, so ``|d_(k-1)| * S = |d_(k-1) * S|``. It needs one multiply per axis
+instead of one per slot. At two and three taps the solve takes S4 to S6 (S4 to
+S8 at three taps, where the determinant has degree three and the pipeline has
+two more stages, ending at S19).
 
 ==========  ======  ===  ===  ===========================  ===================
 T           Stages  R    W    Re-demap gap (advances)      Latency (cycles)
@@ -448,21 +471,27 @@ line holds one bank word, tagged with {bank, word}.
 * S1 looks the index up. On a hit the line is known.
 * On a miss a victim line is allocated that no item in S1 to S5 uses (lock bits,
   round robin among the unlocked lines). Eight lines against five items in
-  flight means one is always free. A dirty victim moves to its bank's one-entry
-  write buffer, and the bank is read (``ce`` on advance).
-* S2 is the SRAM read. The read data are captured in the cycle after the read
-  whether or not the pipeline advances, because the macro's read output is not
-  valid in a cycle without ``ce``.
-* At S3 (R) the line is filled from the captured data on a miss, and the item's
-  record is read from the line. A hit reads the line array, where a fill by an
-  earlier item is already present. This fill-then-read order is the only bypass.
+  flight means one is always free. A dirty victim goes to the write buffer, and
+  the bank is read (``ce`` on advance).
+* S2 is the SRAM read. In the cycle after the read, whether or not the pipeline
+  advances, the read data are written into the allocated line itself, because
+  the macro's read output is not valid in a cycle without ``ce``. The data thus
+  stay with their line, and two misses in a row followed by a stall cannot mix
+  up their fills.
+* At S3 (R) the item's record is read from its line. A hit on a line whose fill
+  is still coming finds it in place by then. This fill-then-read order is the
+  only bypass.
 * At S5 (W) the line is read again, updated, written and marked dirty.
 
-A write buffer drains into its bank in any cycle in which that bank has no read,
-and a buffer that drains in a cycle can take a new victim in that cycle. The
-pipeline stalls when the item at S1 misses and its bank's write buffer is full.
-This covers a dirty victim with nowhere to go and a read of a word that is still
-in the buffer. The buffer drains during the stall.
+The plan had one write buffer per bank. We built one shared entry {bank, word,
+line}, which holds the victim's address and reads its data from the victim
+line, since no item writes that line before it drains. The buffer drains in the
+cycle after it is loaded unless the item then at S1 reads the same bank, and a
+buffer that drains in a cycle can take a new victim in that cycle. The pipeline
+stalls when the item at S1 misses and a write to its bank is pending. This
+covers a dirty victim with nowhere to go and a read of a word that is still in
+the buffer. The buffer drains during the stall, so at most one victim is ever
+pending, and the single entry gives the same stalls as four would.
 
 For example, two adjacent items that both miss in bank 2 with dirty victims from
 bank 2 would need two buffer entries, because the first item's read keeps the
