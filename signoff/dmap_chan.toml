@@ -19,6 +19,10 @@ sdc = ["constraints/dmap_chan.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The ring macro of the top, which the bench holds around the partition
+[[macro]]
+name = "fakeram7_256x256"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

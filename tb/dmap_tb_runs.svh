@@ -1,0 +1,705 @@
+// Run sequences, one per +test
+
+  task automatic clk_wait(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic config_t settings(bit fft8k, bit taps_on, int avg_shift, int gain);
+    config_t value;
+    value.fft8k = fft8k;
+    value.taps_on = taps_on;
+    value.avg_shift = 3'(avg_shift);
+    value.gain = 8'(gain);
+    return value;
+  endfunction
+
+  task automatic wait_ready(int ch);
+    logic [31:0] status;
+    for (int poll = 0; poll < 200; poll++) begin
+      csr_read_word(status_address(ch), status);
+      if (status[0])
+        return;
+    end
+    fail($sformatf("ch%0d never reports ready", ch));
+    finish_run();
+  endtask
+
+  task automatic power_up();
+    reset_models();
+    rst_fall_cycle = 0;
+    in_reset = 1;
+    rst_left = 12;
+    while (in_reset)
+      @(posedge clk);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      wait_ready(ch);
+  endtask
+
+  // CTRL write while disabled and idle, then read back
+  task automatic set_channel(int ch, config_t value, bit enable, bit open_after);
+    accept_state[ch] = UNCERTAIN;
+    model_cfg[ch] = value;
+    csr_write_word(ctrl_address(ch), ctrl_value(value, enable));
+    csr_expect(ctrl_address(ch), ctrl_value(value, enable), $sformatf("ch%0d CTRL", ch));
+    if (!enable)
+      accept_state[ch] = CLOSED;
+    else if (open_after)
+      accept_state[ch] = OPEN;
+  endtask
+
+  function automatic bit channel_quiet(int ch, int start);
+    if (plan_count[ch] > 0 || pend_count[2 * ch + 0] > 0 || pend_count[2 * ch + 1] > 0)
+      return 0;
+    if (dec_valid[ch] || inject_count[ch] > 0)
+      return 0;
+    if (cycle - last_llr_cycle[ch] < 80 || cycle - start < 100 || ready_low_left[ch] > 0)
+      return 0;
+    if (!dec_hold[ch])
+      for (int stream = 0; stream < 3; stream++)
+        if (dec_count[3 * ch + stream] > 0)
+          return 0;
+    return 1;
+  endfunction
+
+  // Wait until every planned bin and every decision has gone through
+  task automatic drain(int limit);
+    int start;
+    bit quiet;
+    start = cycle;
+    quiet = 0;
+    while (!quiet) begin
+      @(posedge clk);
+      quiet = 1;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (codeword_size[ch] > 0 && plan_count[ch] == 0 && cycle - last_llr_cycle[ch] > 60)
+          for (int stream = 0; stream < 3; stream++)
+            if (codeword_fill[ch][stream] > 0)
+              release_codeword(ch, stream);
+        if (!channel_quiet(ch, start))
+          quiet = 0;
+      end
+      if (cycle - start > limit) begin
+        for (int ch = 0; ch < CHANNELS; ch++)
+          $display("ch%0d plan %0d sent %0d pending %0d %0d decoder %0d %0d %0d", ch,
+                   plan_count[ch], sent_count[ch], pend_count[2 * ch + 0],
+                   pend_count[2 * ch + 1], dec_count[3 * ch + 0], dec_count[3 * ch + 1],
+                   dec_count[3 * ch + 2]);
+        fail("traffic does not drain");
+        finish_run();
+      end
+    end
+
+    // Bins never seen at the LLR port
+    for (int ch = 0; ch < CHANNELS; ch++)
+      while (sent_count[ch] > 0) begin
+        live_t live;
+        live = sent_pop(ch);
+        not_accepted[ch]++;
+        if (live.must && !drops_allowed)
+          fail($sformatf("ch%0d live bin %0d never came out", ch, live.bin));
+      end
+  endtask
+
+  task automatic check_idle(int ch);
+    logic [31:0] status;
+    csr_read_word(status_address(ch), status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("ch%0d STATUS %h after draining, expected ready and idle", ch, status));
+  endtask
+
+  task automatic check_counters(int ch, bit drops_exact);
+    csr_expect(ctrl_address(ch) + 3, skip_words[ch], $sformatf("ch%0d REPLAY_SKIPS", ch));
+    csr_expect(ctrl_address(ch) + 4, decisions[ch][2] + decisions[ch][3],
+               $sformatf("ch%0d PASS5_DECISIONS", ch));
+    if (drops_exact)
+      csr_expect(ctrl_address(ch) + 2, not_accepted[ch], $sformatf("ch%0d LIVE_DROPS", ch));
+  endtask
+
+  // Pass 1 words before the decoder started are left out by first
+  task automatic check_five_passes(int ch, int first);
+    int live_words;
+    live_words = words[ch][0] - first;
+    if (live_words == 0 || live_words != words[ch][1] || words[ch][1] != words[ch][2])
+      fail($sformatf("ch%0d words per pass %0d %0d %0d, expected five passes of every bin", ch,
+                     live_words, words[ch][1], words[ch][2]));
+  endtask
+
+  task automatic decoder(int ch, int delay_min, int delay_max);
+    dec_on[ch] = 1;
+    dec_delay_min[ch] = delay_min;
+    dec_delay_max[ch] = delay_max;
+  endtask
+
+  // Decision for a slot that no bin since reset has filled
+  function automatic beat_t old_decision(int ch);
+    beat_t beat;
+    beat = '0;
+    beat.data[38:0] = {2'd0, 8'd0, 8'd200, 4'd3, 4'd6, 13'(777 + ch)};
+    beat.truth = 12'h02A;
+    return beat;
+  endfunction
+
+  // After rst_n: enable in the sweep, open each port when decN_ready rises
+  task automatic recover(config_t value [CHANNELS]);
+    bit seen [CHANNELS];
+    int start;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      accept_state[ch] = UNCERTAIN;
+      seen[ch] = 0;
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, value[ch], 1, 0);
+    start = cycle;
+    for (int count = 0; count < CHANNELS;) begin
+      @(posedge clk);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (!seen[ch] && dec_ready[ch]) begin
+          seen[ch] = 1;
+          count++;
+          if (cycle - rst_release_cycle < 256)
+            fail($sformatf("ch%0d decN_ready %0d cycles after rst_n, before the sweep", ch,
+                           cycle - rst_release_cycle));
+        end
+      if (cycle - start > 2000) begin
+        fail("decN_ready never rises after rst_n");
+        finish_run();
+      end
+    end
+    clk_wait(3);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      accept_state[ch] = OPEN;
+  endtask
+
+  // Runs
+
+  task automatic run_traffic();
+    config_t value [CHANNELS];
+    int first_live [CHANNELS];
+    watchdog_cycles = 40000;
+    power_up();
+    value[0] = settings(0, 1, 3, 96);
+    value[1] = settings(1, 1, 0, 200);
+    value[2] = settings(0, 0, 5, 40);
+    value[3] = settings(1, 1, 7, 255);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, value[ch], 1, 1);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      plan_symbol(ch, pick(0, 300), 700, 0, 7000, 3);
+    drain(20000);
+
+    // Swap FFT modes and settings
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, value[ch], 0, 1);
+    value[0] = settings(1, 1, 1, 150);
+    value[1] = settings(0, 1, 2, 80);
+    value[2] = settings(1, 0, 4, 128);
+    value[3] = settings(0, 1, 6, 30);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, value[ch], 1, 1);
+    plan_symbol(0, 100, 700, 0, 10000, 0);
+    plan_symbol(1, 0, 700, 0, 4000, 3);
+    plan_symbol(2, 2000, 700, 0, 10000, 2);
+    plan_symbol(3, 50, 700, 0, 5000, 3);
+    drain(20000);
+
+    // Stride 16 in one bank, then the refine stream over it. The burst without
+    // gaps stalls on the bank's write buffer, so the live FIFO may fill and drop.
+    drops_allowed = 1;
+    for (int ch = 0; ch < CHANNELS; ch += 2) begin
+      set_channel(ch, value[ch], 0, 1);
+      value[ch] = settings(0, 1, 2 + ch, 110);
+      set_channel(ch, value[ch], 1, 1);
+      decoder(ch, 0, 0);
+      dec_hold[ch] = 1;
+      first_live[ch] = words[ch][0];
+      for (int bin = 0; bin < 1024; bin++)
+        plan_bin(ch, bin, (bin % 16 == 0) ? pick(1, 12) : 0, bin == 0);
+      for (int n = 0; n < 64; n++)
+        plan_bin(ch, 8 + 16 * n, pick(1, 12), n == 0);
+    end
+    plan_symbol(1, 0, 1200, 0, 6000, 3);
+    plan_symbol(3, 0, 1200, 0, 6000, 3);
+    while (plan_count[0] > 0 || plan_count[2] > 0 || sent_count[0] > 0 ||
+           sent_count[2] > 0)
+      @(posedge clk);
+    dec_hold[0] = 0;
+    dec_hold[2] = 0;
+    drain(20000);
+    check_five_passes(0, first_live[0]);
+    check_five_passes(2, first_live[2]);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_idle(ch);
+      check_counters(ch, 1);
+    end
+  endtask
+
+  task automatic run_latency();
+    watchdog_cycles = 10000;
+    power_up();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, settings(0, 1, ch + 1, 70 + 40 * ch), 1, 1);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int n = 0; n < 30; n++) begin
+        plan_idle(ch, 40 + ch);
+        plan_bin(ch, 100 + n + (n / 10) * 5, pick(1, 12), n == 0);
+      end
+    drain(10000);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_latency > 24)
+      fail($sformatf("latency %0d cycles, the limit is 24", max_latency));
+    if (min_latency != max_latency)
+      fail($sformatf("latency varies from %0d to %0d without contention", min_latency,
+                     max_latency));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      check_counters(ch, 1);
+  endtask
+
+  task automatic run_replay(bit pressure);
+    watchdog_cycles = 40000;
+    drops_allowed = pressure;
+    power_up();
+    set_channel(0, settings(0, 1, 3, 120), 1, 1);
+    set_channel(1, settings(0, 1, 2, 64), 1, 1);
+    set_channel(2, settings(0, 1, 4, 200), 1, 1);
+    set_channel(3, settings(0, 1, 1, 90), 1, 1);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      decoder(ch, 300 + 100 * ch, 1500);
+      if (pressure)
+        ready_mode[ch] = 1;
+    end
+    plan_symbol(0, 0, 2600, 0, pressure ? 1700 : 1800, 1);
+    plan_symbol(1, 0, 2600, 12, pressure ? 1700 : 1800, 1);
+    plan_symbol(2, 0, 2600, 0, pressure ? 1700 : 1800, 1);
+    plan_symbol(3, 0, 2600, 10, pressure ? 1700 : 1800, 1);
+
+    // Long holds of llrN_ready while decisions keep arriving
+    if (pressure) begin
+      while (plan_count[0] > 1000) begin
+        clk_wait(pick(1500, 2500));
+        long_low_request[0] = pick(150, 400);
+        long_low_request[pick(1, 3)] = pick(100, 400);
+      end
+      for (int ch = 0; ch < CHANNELS; ch++)
+        ready_mode[ch] = 0;
+    end
+    drain(30000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_five_passes(ch, 0);
+      if (skip_words[ch] != 0)
+        fail($sformatf("ch%0d %0d skip words in a replay run", ch, skip_words[ch]));
+      check_idle(ch);
+      check_counters(ch, 1);
+    end
+  endtask
+
+  task automatic run_stale();
+    watchdog_cycles = 30000;
+    power_up();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      set_channel(ch, settings(0, 1, 3, 100 + ch), 1, 1);
+      decoder(ch, 0, 0);
+      dec_hold[ch] = 1;
+    end
+    plan_symbol(0, 0, 2860, 0, 10000, 0);
+    plan_symbol(1, 0, 2860, 6, 10000, 0);
+    plan_symbol(2, 0, 2860, 12, 10000, 0);
+    plan_symbol(3, 0, 2860, 4, 10000, 0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      while (plan_count[ch] > 0 || sent_count[ch] > 0)
+        @(posedge clk);
+
+    // Pass 5 and unused codes are counted and dropped
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      beat_t beat;
+      beat = old_decision(ch);
+      beat.data[38:37] = 2'd3;
+      inject_push(ch, beat);
+      beat.data[38:37] = 2'd2;
+      inject_push(ch, beat);
+      dec_hold[ch] = 0;
+    end
+    drain(30000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_five_passes(ch, 0);
+      if (ch != 0 && skip_words[ch] != 600)
+        fail($sformatf("ch%0d %0d skip words, expected 600", ch, skip_words[ch]));
+      if (skip_words[ch] == 0)
+        fail($sformatf("ch%0d no skip words", ch));
+      check_idle(ch);
+      check_counters(ch, 1);
+    end
+  endtask
+
+  task automatic run_packing();
+    int partial [CHANNELS];
+    watchdog_cycles = 15000;
+    power_up();
+    partial = '{47, 1, 9, 10};
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      set_channel(ch, settings(0, 1, 2 + ch, 150), 1, 1);
+      decoder(ch, 20, 60);
+      for (int n = 0; n < partial[ch]; n++) begin
+        plan_bin(ch, n, pick(1, 12), n == 0);
+        plan_idle(ch, 1);
+      end
+      for (int n = partial[ch]; n < partial[ch] + 800; n++)
+        plan_bin(ch, n, 0, 0);
+      for (int n = 0; n < 13; n++)
+        plan_bin(ch, 2000 + n, pick(1, 12), n == 0);
+      for (int n = 2013; n < 2413; n++)
+        plan_bin(ch, n, 0, 0);
+    end
+    drain(10000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_five_passes(ch, 0);
+      if (skip_words[ch] != 0)
+        fail($sformatf("ch%0d %0d skip words for slots in the packing register", ch,
+                       skip_words[ch]));
+      check_counters(ch, 1);
+    end
+  endtask
+
+  task automatic run_config();
+    config_t value [CHANNELS];
+    logic [31:0] status;
+    logic [31:0] kept;
+    watchdog_cycles = 30000;
+    power_up();
+
+    // Identity, scratch and unmapped addresses
+    csr_expect(10'h000, 32'h444D4150, "ID");
+    csr_write_word(10'h001, 32'hA5A5_5A5A);
+    csr_expect(10'h001, 32'hA5A5_5A5A, "SCRATCH");
+    csr_write_word(10'h001, 32'hFFFF_FFFF);
+    csr_expect(10'h001, 32'hFFFF_FFFF, "SCRATCH");
+    csr_write_word(10'h002, 32'h1234_5678);
+    csr_write_word(10'h3FF, 32'h1234_5678);
+    csr_write_word(10'h045, 32'h1234_5678);
+    csr_expect(10'h002, 0, "unmapped");
+    csr_expect(10'h3FF, 0, "unmapped");
+    csr_expect(10'h045, 0, "unmapped");
+    csr_expect(10'h03F, 0, "unmapped");
+    csr_expect(10'h140, 0, "unmapped");
+    csr_expect(10'h001, 32'hFFFF_FFFF, "SCRATCH after unmapped writes");
+    csr_write_word(10'h001, 32'h0);
+    csr_expect(10'h001, 32'h0, "SCRATCH");
+
+    // Reset values
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      csr_expect(ctrl_address(ch), 32'h0000_4030, $sformatf("ch%0d CTRL reset", ch));
+      csr_expect(status_address(ch), 32'h3, $sformatf("ch%0d STATUS reset", ch));
+      for (int offset = 2; offset <= 4; offset++)
+        csr_expect(ctrl_address(ch) + offset, 0, $sformatf("ch%0d counter reset", ch));
+    end
+
+    // Reserved CTRL bits read 0
+    accept_state[1] = UNCERTAIN;
+    csr_write_word(ctrl_address(1), 32'hFFFF_FFFE);
+    csr_expect(ctrl_address(1), 32'h0000_FF76, "CTRL reserved bits");
+    accept_state[1] = CLOSED;
+
+    value[0] = settings(0, 1, 2, 100);
+    value[1] = settings(1, 1, 3, 180);
+    value[2] = settings(0, 0, 0, 60);
+    value[3] = settings(0, 1, 7, 220);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, value[ch], 1, 1);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      plan_symbol(ch, 0, 600, 0, 3000, 3);
+
+    // Settings refused while enabled, traffic unchanged
+    clk_wait(300);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      config_t changed;
+      changed = value[ch];
+      changed.fft8k = !changed.fft8k;
+      if (ch == 2)
+        changed = value[ch];
+      if (ch == 2)
+        changed.gain = 8'd61;
+      csr_write_word(ctrl_address(ch), ctrl_value(changed, 1));
+      csr_expect(ctrl_address(ch), ctrl_value(value[ch], 1), $sformatf("ch%0d refused CTRL", ch));
+      csr_read_word(status_address(ch), status);
+      if (status[2] !== 1'b1 || status[0] !== 1'b1)
+        fail($sformatf("ch%0d STATUS %h after a refused write", ch, status));
+    end
+    drain(20000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      csr_expect(status_address(ch), 32'h7, $sformatf("ch%0d STATUS refused and idle", ch));
+      csr_write_word(status_address(ch), 32'h3);
+      csr_expect(status_address(ch), 32'h7, $sformatf("ch%0d STATUS other bits", ch));
+      csr_write_word(status_address(ch), 32'h4);
+      csr_expect(status_address(ch), 32'h3, $sformatf("ch%0d STATUS cleared", ch));
+    end
+
+    // Disabled but not drained: enable is taken, settings are refused
+    ready_mode[0] = 2;
+    plan_symbol(0, 1000, 30, 12, 10000, 0);
+    while (plan_count[0] > 0)
+      @(posedge clk);
+    clk_wait(40);
+    csr_write_word(ctrl_address(0), ctrl_value(value[0], 0));
+    accept_state[0] = CLOSED;
+    csr_expect(ctrl_address(0), ctrl_value(value[0], 0), "ch0 CTRL disable");
+    plan_symbol(0, 2000, 30, 12, 5000, 0);
+    kept = ctrl_value(value[0], 0);
+    value[0] = settings(1, 1, 5, 77);
+    csr_write_word(ctrl_address(0), ctrl_value(value[0], 0));
+    csr_read_word(status_address(0), status);
+    if (status !== 32'h5)
+      fail($sformatf("ch0 STATUS %h while disabled and full, expected refused and busy", status));
+    for (int n = 0; n < 20; n++) begin
+      @(posedge clk);
+      if (dec_ready[0])
+        fail("ch0 decN_ready while disabled");
+    end
+    ready_mode[0] = 0;
+    drain(20000);
+    csr_expect(ctrl_address(0), kept, "ch0 CTRL kept");
+    csr_write_word(status_address(0), 32'h4);
+    set_channel(0, value[0], 0, 1);
+    set_channel(0, value[0], 1, 1);
+    csr_expect(status_address(0), 32'h3, "ch0 STATUS after settings taken");
+
+    // New settings in use
+    set_channel(1, value[1], 0, 1);
+    value[1] = settings(0, 1, 4, 33);
+    set_channel(1, value[1], 0, 1);
+    set_channel(1, value[1], 1, 1);
+    for (int ch = 0; ch < 2; ch++)
+      plan_symbol(ch, 3000, 400, 0, 6000, 1);
+    drain(20000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_idle(ch);
+      check_counters(ch, 1);
+    end
+  endtask
+
+  task automatic run_qam256();
+    watchdog_cycles = 40000;
+    power_up();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      set_channel(ch, settings(0, 1, 2 + ch, 120), 1, 1);
+      decoder(ch, 100, 300);
+      codeword_size[ch] = 2025;
+      plan_symbol(ch, 0, 3000, 8, 1900, 0);
+    end
+    drain(40000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_five_passes(ch, 0);
+      if (skip_words[ch] == 0)
+        fail($sformatf("ch%0d no replay skipped at 256-QAM", ch));
+      check_counters(ch, 1);
+    end
+  endtask
+
+  task automatic run_reset_clk();
+    config_t value [CHANNELS];
+    watchdog_cycles = 30000;
+    power_up();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      value[ch] = settings(0, 1, ch, 90 + 30 * ch);
+      set_channel(ch, value[ch], 1, 1);
+      decoder(ch, 100, 400);
+      plan_symbol(ch, 0, 1800, 0, 1800, 1);
+    end
+
+    // rst_n inside a register read, in mid-traffic
+    clk_wait(2500);
+    csr_queue(0, status_address(0), '0, 0);
+    clk_wait(20);
+    rst_request = 8;
+    clk_wait(2);
+    inject_push(0, old_decision(0));
+    inject_push(1, old_decision(1));
+    csr_wait_done();
+    while (in_reset)
+      @(posedge clk);
+    recover(value);
+    csr_write_word(10'h001, 32'h0BAD_F00D);
+    csr_expect(10'h001, 32'h0BAD_F00D, "SCRATCH write after rst_n");
+
+    // rst_n inside a register write, with back-pressure
+    clk_wait(1500);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      ready_mode[ch] = 1;
+    clk_wait(300);
+    csr_queue(1, 10'h001, 32'h1357_9BDF, 0);
+    clk_wait(5);
+    rst_request = 8;
+    clk_wait(2);
+    inject_push(2, old_decision(2));
+    csr_wait_done();
+    while (in_reset)
+      @(posedge clk);
+    csr_expect(ctrl_address(3), 32'h0000_4030, "ch3 CTRL after rst_n");
+    for (int offset = 2; offset <= 4; offset++)
+      csr_expect(ctrl_address(3) + offset, 0, "ch3 counter after rst_n");
+    recover(value);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      ready_mode[ch] = 0;
+      plan_symbol(ch, 3000, 300, 0, 1800, 1);
+    end
+    drain(20000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_idle(ch);
+      check_counters(ch, 0);
+    end
+    if (skip_words[2] != 2)
+      fail($sformatf("ch2 %0d skip words for the decision from before rst_n, expected 2",
+                     skip_words[2]));
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    watchdog_cycles = 30000;
+    reg_period = 8.043;
+    power_up();
+    set_channel(0, settings(0, 1, 3, 140), 1, 1);
+    decoder(0, 100, 300);
+    plan_symbol(0, 0, 900, 0, 1800, 1);
+
+    // Reset in each cycle of a write crossing, then an access at once
+    for (int after = 1; after <= 16; after++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      first = 32'h1000_0000 + after;
+      second = 32'h2000_0000 + after;
+      csr_queue(1, 10'h001, first, after);
+      csr_queue(1, 10'h001, second, 0);
+      csr_wait_done();
+      csr_expect(10'h001, second, $sformatf("SCRATCH after reg_rst_n at cycle %0d", after));
+      csr_expect(10'h000, 32'h444D4150, "ID after reg_rst_n");
+      repeat (pick(3, 20)) @(posedge reg_clk);
+      csr_expect(10'h001, second, $sformatf("SCRATCH later, reset at cycle %0d", after));
+    end
+
+    // Reset in each cycle of a read crossing
+    for (int after = 1; after <= 12; after++) begin
+      csr_queue(0, status_address(0), '0, after);
+      csr_queue(0, 10'h000, '0, 0);
+      csr_wait_done();
+      if (csr_result !== 32'h444D4150)
+        fail($sformatf("ID read after reg_rst_n at cycle %0d gives %h", after, csr_result));
+    end
+
+    // Reset while idle
+    reg_reset_request = REG_RESET_CYCLES;
+    repeat (2) @(posedge reg_clk);
+    csr_expect(10'h001, 32'h2000_0010, "SCRATCH after idle reg_rst_n");
+    drain(20000);
+    check_five_passes(0, 0);
+    check_counters(0, 1);
+    csr_read_word(ctrl_address(0), value);
+    if (value !== ctrl_value(model_cfg[0], 1))
+      fail("ch0 CTRL changed by reg_rst_n");
+  endtask
+
+  task automatic run_reset_both();
+    config_t value [CHANNELS];
+    watchdog_cycles = 40000;
+    power_up();
+    for (int round = 0; round < 2; round++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        value[ch] = settings(0, pick(0, 1), pick(0, 7), pick(1, 255));
+        if (round == 0)
+          set_channel(ch, value[ch], 1, 1);
+        decoder(ch, pick(50, 200), pick(300, 800));
+        ready_mode[ch] = pick(0, 1);
+        plan_symbol(ch, pick(0, 500), 1500, 0, pick(1200, 2000), 1);
+      end
+      clk_wait(pick(1500, 4000));
+      csr_queue(1, 10'h001, 32'hFACE_0000 + round, 0);
+      clk_wait(pick(0, 30));
+      rst_request = 8;
+      reg_reset_request = REG_RESET_CYCLES;
+      inject_push(round, old_decision(round));
+      csr_wait_done();
+      while (in_reset)
+        @(posedge clk);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        ready_mode[ch] = 0;
+      recover(value);
+      csr_expect(10'h000, 32'h444D4150, "ID after both resets");
+      clk_wait(1000);
+    end
+    drain(30000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_idle(ch);
+      check_counters(ch, 0);
+    end
+  endtask
+
+  task automatic run_workload();
+    real lowest;
+    watchdog_cycles = 40000;
+    power_up();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      set_channel(ch, settings(0, 1, 3, 128), 1, 1);
+      decoder(ch, 300, 600);
+      // Offered at 0.18 live bins a cycle, 3% above the channel rate of 196 M bins/s.
+      // The figure can only reach the offered load, so at the exact rate it would
+      // sit at the 980 goal and miss it on the window's edges alone.
+      plan_symbol(ch, 0, 2800, 12, 1800, 0);
+    end
+    clk_wait(3000);
+    window_on = 1;
+    clk_wait(12000);
+    window_on = 0;
+    lowest = 1.0e9;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      real rate;
+      rate = window_passes[ch] * 1125.0 / window_cycles;
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE chan_mbins_per_s %0.1f", lowest);
+    drain(20000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_five_passes(ch, 0);
+      check_counters(ch, 1);
+    end
+  endtask
+
+  // Dispatch
+
+  initial begin
+    int hash;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "traffic";
+    hash = 7;
+    for (int n = 0; n < test_name.len(); n++)
+      hash = hash * 31 + test_name[n];
+    seed_state = seed_state ^ longint'(hash);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      channel_seed[ch] = seed_state + 64'd977 * (ch + 1);
+      interferer_step[ch] = 0.06 + 0.05 * ch;
+      interferer_phase[ch] = 0.7 * ch;
+      interferer_ratio[ch] = 0.45;
+      noise_ratio[ch] = 0.10;
+      dec_on[ch] = 0;
+      dec_hold[ch] = 0;
+      codeword_size[ch] = 0;
+      ready_mode[ch] = 0;
+      ready_low_left[ch] = 0;
+      long_low_request[ch] = 0;
+      last_llr_cycle[ch] = 0;
+      window_passes[ch] = 0;
+    end
+    case (test_name)
+      "traffic": run_traffic();
+      "latency": run_latency();
+      "replay": run_replay(0);
+      "backpressure": run_replay(1);
+      "stale": run_stale();
+      "packing": run_packing();
+      "config": run_config();
+      "qam256": run_qam256();
+      "reset_clk": run_reset_clk();
+      "reset_reg": run_reset_reg();
+      "reset_both": run_reset_both();
+      "workload": run_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
