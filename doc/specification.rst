@@ -788,33 +788,43 @@ Cell area is estimated as flops at 0.3645 um² (``SDFHx1``) plus other cells at
 about 0.085 um², plus 15% for the clock tree, repair and the remaining SRAM hold
 buffers. Utilization counts cells, taps and macros over the core.
 
-=====================================  ===================  ====================
-Partition item                         Plan estimate        First synthesis
-=====================================  ===================  ====================
-Flops                                  5,000                pending
-Other cells                            21,000               pending
-Flop area (um²)                        1,823                pending
-Other cell area (um²)                  1,785                pending
-Cell area with 15% (um²)               4,150                pending
-Record macros, 4 x 16.72 x 84 (um²)    5,618                5,618
-Core at 53% (um²)                      18,430               pending
-Outline at 1.5:1 (um)                  166 x 111            pending
-=====================================  ===================  ====================
+=====================================  ============  ===============  ===============
+Partition item                         Plan          Run 001 (T = 2)  Run 004 (T = 1)
+=====================================  ============  ===============  ===============
+Flops                                  5,000         5,109            4,639
+Other cells                            21,000        74,984           46,602
+Cell area (um²)                        3,608         9,354            6,042
+Cell area with 15% (um²)               4,150         10,757           7,469 (scan)
+Record macros, 4 x 16.72 x 84 (um²)    5,618         5,618            5,618
+Core at 53% (um²)                      18,430        30,900           24,734
+Core at 1.5:1 (um)                     166 x 111     219.0 x 146.1    192.5 x 128.5
+=====================================  ============  ===============  ===============
 
-=====================================  ===================  ====================
-Top item                               Plan estimate        First synthesis
-=====================================  ===================  ====================
-Flops                                  at least 5,400       pending
-Cells                                  14,000 (likely low)  pending
-Ring macros, 4 x 33.25 x 84 (um²)      11,172               11,172
-Outline at 6:1 (um)                    910 x 152            pending
-Placed cells, block (4 x 26,000        118,000              pending
-plus 14,000)
-=====================================  ===================  ====================
+Run 004's area with 15% counts the scan flops, which are swapped in before the
+floorplan, so it starts from 6,495 um² rather than the synthesized 6,042. The
+first synthesis at two taps came out at three times the planned cell count,
+mostly in multipliers: the LLR scaling, the order-two solve and the statistics.
+The rule was to pick the tap count nearest 26,000 cells, and one tap is nearest,
+at 51,241. It is still twice the plan, so the partition's outline follows the
+count and not the plan's 166 x 111 um. The partition die is 194.6 x 130.7 um.
 
-The measured column stays pending until the first synthesis of each level has
-been run. None has been run yet. The outline is set from the first synthesis
-count and then held at RTL freeze.
+=====================================  ============  ===============
+Top item                               Plan          Run 001
+=====================================  ============  ===============
+Flops                                  >= 5,400      10,287
+Cells                                  14,000        35,054
+Cell area (um²)                        \             4,982
+Ring macros, 4 x 33.25 x 84 (um²)      11,172        11,172
+=====================================  ============  ===============
+
+The top is 21,000 cells above the requirement's estimate of 14,000. Its live
+FIFOs (16 bins of 42 bits a channel), packing registers (240 bits a channel),
+job, decision and re-demap queues and port skid buffers hold most of its 10,287
+flops. With the larger partitions the 6:1 row no longer fits in the plan's
+910 x 152 um. Four partition dies of 194.6 um, four 56 um channel columns and
+the register block make the row about 1,020 um long, so 6:1 gives about
+1,020 x 170 um. This is an estimate, since the top's floorplan has not been
+built. The outlines are fixed at RTL freeze, which has not been declared.
 
 The top's FIFOs, packing registers and port registers alone hold about 5,400
 flops, so its cell count will come out above 14,000. Each SRAM input would need
@@ -996,6 +1006,66 @@ Mode        Clocks              Case analysis                       Purpose
 ==========  ==================  ==================================  ============
 
 With ``test_mode`` at 1 the synchronized resets are held inactive, and no chain
-ends on a synchronizer's first stage. At the planned flop counts a partition
-chain holds about 625 flops and a top chain about 3,200, so one load takes about
-32 us at 100 MHz. These lengths are estimates until the first synthesis.
+ends on a synchronizer's first stage. At the synthesized flop counts (4,639 in
+a partition, 10,287 in the top, runs 001 and 004) a partition chain holds about
+580 flops and a top chain about 3,600, so one load takes about 36 us at 100 MHz.
+The flow stitches the partition's eight chains by location after global
+placement. The top's chains, the lockup latches and the scan shift simulation
+are not built yet.
+
+
+Verification
+============
+
+The bench (``tb/dmap_tb.sv``) drives ``dmap_top`` from its ports only and checks
+every LLR word against the reference model (``model/dmap_model.sv``), which
+implements the datapath arithmetic above. It was written from this document and
+not from the RTL. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has its own
+watchdog, and takes at most 2 s of the 40 s budget.
+
+==============  =============================================================
+Run             What it checks
+==============  =============================================================
+traffic         4K and 8K traffic on all channels with mode changes, the
+                stride-16 write-buffer case, every pass 1 word exact
+latency         bin-in to LLR-out, printed as ``FIGURE latency_cycles``
+replay          interleaved pass 1 and pass 3 decisions at the contract's
+                turnaround, five passes for every bin, every word exact (R1, R2)
+backpressure    ``llrN_ready`` low for 1 to 5 cycles and for long stretches
+                while decisions arrive (R3, L1)
+stale           decisions for overwritten slots, skip words, REPLAY_SKIPS (L2)
+packing         replays served from the packing register (L5)
+config          register reads and writes, refused configuration writes (L6)
+qam256          256-QAM codewords whose early bins leave the ring (B2)
+reset_clk       ``rst_n`` alone at its minimum length, mid-traffic and mid-access
+reset_reg       ``reg_rst_n`` alone in each cycle of a register access
+reset_both      both resets together from a random state
+workload        power virus, printed as ``FIGURE chan_mbins_per_s``
+==============  =============================================================
+
+The bench can only see the order in which items enter the partition through the
+ports. It therefore checks record contents exactly where that order follows
+from the ports (live traffic at a constant latency, and replays in 4K symbols of
+at least 2,560 bins), and accepts both outcomes where the specification leaves
+the order free. The runs cover one tap only, since the bench does not override
+parameters. The two- and three-tap arithmetic of the model was checked by hand
+against worked values. Counter saturation is not tested.
+
+Mutants at the top (run 005) were caught at 27 of 30 and 15 of 20 in control
+logic, above the bars. These survived:
+
+=====================================  ========================================
+Mutant                                 Why the bench missed it
+=====================================  ========================================
+ring sweep done after one word         the partition's longer sweep gates the
+                                       channel's ready anyway
+re-demap gap counter not saturating    only delays re-demaps, and no run bounds
+                                       the replay time
+record allocation and victim choice    changes only which line is replaced
+in ``chan_records``                    where a clean one is free
+one live FIFO entry's clock gate on    power only
+REPLAY_SKIPS bit 13                    the counter never passes 8,192 in a run
+low bits of the record update and of   residuals in the runs rarely reach them
+the LLR chain
+=====================================  ========================================
+
