@@ -1052,20 +1052,19 @@ parameters. The two- and three-tap arithmetic of the model was checked by hand
 against worked values. Counter saturation is not tested.
 
 Mutants at the top (run 005) were caught at 27 of 30 and 15 of 20 in control
-logic, above the bars. These survived:
+logic, above the bars. Of the eight survivors, five are now caught by checks
+added since (run 006): the ring sweep (a decision for a word written only before
+``rst_n`` must give a skip word), the re-demap gap counter (each re-demap's word
+time against the priority rules, in the latency run), a live FIFO entry's clock
+gate (long back-pressure on every channel in turn), REPLAY_SKIPS bit 13 (an odd
+skip count in the stale run) and a low bit of the LLR chain (gains 1 to 7 on
+cleared records). Two look unreachable: a victim-line bit in ``chan_records``
+(a dirty line is always valid) and exponent 7 of the one-tap record update
+(``P'`` stays below 32,768). Record allocation stuck on after reset is still
+missed, since the wrongly valid line holds exactly the swept record.
 
-=====================================  ========================================
-Mutant                                 Why the bench missed it
-=====================================  ========================================
-ring sweep done after one word         the partition's longer sweep gates the
-                                       channel's ready anyway
-re-demap gap counter not saturating    only delays re-demaps, and no run bounds
-                                       the replay time
-record allocation and victim choice    changes only which line is replaced
-in ``chan_records``                    where a clean one is free
-one live FIFO entry's clock gate on    power only
-REPLAY_SKIPS bit 13                    the counter never passes 8,192 in a run
-low bits of the record update and of   residuals in the runs rarely reach them
-the LLR chain
-=====================================  ========================================
+At the partition, with the same bench, 23 of 30 mutants are caught (76.7%,
+against 85%) and the control bar passes. The survivors lie in the record
+update's exponent search and low bits, the history reset, the sweep counter and
+the correlation saturation. This is listed as open in ``signoff/pending``.
 

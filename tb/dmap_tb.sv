@@ -197,6 +197,18 @@ module dmap_tb;
   int min_latency = 1000;
   int latency_samples = 0;
 
+  // Replay timing record: port cycles of words, and decision to re-demap times
+  localparam int TIMING_CYCLES = 65536;
+  localparam int TIMING_SAMPLES = 1024;
+
+  bit timing_on = 0;
+  bit live_out [CHANNELS][TIMING_CYCLES];
+  bit redemap_out [CHANNELS][TIMING_CYCLES];
+  int timing_accepted [CHANNELS][TIMING_SAMPLES];
+  int timing_left [CHANNELS][TIMING_SAMPLES];
+  int timing_count [CHANNELS];
+  bit refine_taken [CHANNELS][TIMING_CYCLES];
+
   // Workload window
   bit window_on = 0;
   int window_cycles = 0;
@@ -779,13 +791,14 @@ module dmap_tb;
       read_record = rec_prev[ch][index];
     result = model_item(ch, item, read_record, rec_now[ch][index]);
     if (data !== result.word)
-      fail($sformatf({"ch%0d pass 1 bin %0d qam %0d slot %0d word %h expected %h ",
-                      "(record %h, %0d cycles after its last update, latency %0d)"},
+      fail($sformatf("ch%0d pass 1 bin %0d qam %0d slot %0d word %h expected %h (record %h, %0d cycles after its last update, latency %0d)",
                      ch, live.bin, live.qam, expect_slot[ch] - 1, data, result.word,
                      rec_now[ch][index], gap, cycle - int'(live.sent)));
     commit_record(ch, index, result.record, int'(live.sent));
 
     info[{2'(ch), tag[36:17]}] = live;
+    if (timing_on)
+      live_out[ch][cycle % TIMING_CYCLES] = 1;
     if (tag[20:17] == 4'd9)
       word_done[{2'(ch), tag[36:29], tag[28:21]}] = int'(live.sent);
     if (dec_on[ch]) begin
@@ -806,11 +819,20 @@ module dmap_tb;
       fail($sformatf("ch%0d pass %0d word %h with no decision waiting", ch, 2 * code + 1, tag));
       return;
     end
+    // A skip word may pass re-demaps still waiting for their gap
+    if (data === SKIP_WORD)
+      take_skipped(2 * ch + code - 1, tag, 2 * code + 1);
     pending = pend_pop(2 * ch + code - 1);
     expect_tag = output_tag(pending.tag, 2 * code + 1);
     if (tag !== expect_tag) begin
       fail($sformatf("ch%0d pass %0d tag %h expected %h", ch, 2 * code + 1, tag, expect_tag));
       return;
+    end
+    if (timing_on && timing_count[ch] < TIMING_SAMPLES) begin
+      redemap_out[ch][cycle % TIMING_CYCLES] = 1;
+      timing_accepted[ch][timing_count[ch]] = int'(pending.accepted);
+      timing_left[ch][timing_count[ch]] = cycle;
+      timing_count[ch]++;
     end
     outcome = stale_outcome(ch, pending.tag, int'(pending.accepted));
     index = record_index(tag[12:0], model_cfg[ch].fft8k);
@@ -855,6 +877,22 @@ module dmap_tb;
       if (info.exists({2'(ch), tag[36:17]}))
         truth = info[{2'(ch), tag[36:17]}].truth;
       queue_decision(ch, code, tag, truth);
+    end
+  endfunction
+
+  // Move the first waiting decision with this word's tag to the head
+  function automatic void take_skipped(int index, logic [38:0] tag, int pass);
+    int found;
+    found = -1;
+    for (int n = 0; n < pend_count[index] && found < 0; n++)
+      if (output_tag(pend_ring[index][(pend_head[index] + n) % DECISION_DEPTH].tag, pass) === tag)
+        found = n;
+    for (int n = found; n > 0; n--) begin
+      pending_t moved;
+      moved = pend_ring[index][(pend_head[index] + n) % DECISION_DEPTH];
+      pend_ring[index][(pend_head[index] + n) % DECISION_DEPTH] =
+        pend_ring[index][(pend_head[index] + n - 1) % DECISION_DEPTH];
+      pend_ring[index][(pend_head[index] + n - 1) % DECISION_DEPTH] = moved;
     end
   endfunction
 

@@ -139,6 +139,74 @@
     return beat;
   endfunction
 
+  // Decision for a slot of ring word `word` in epoch 0, position 3
+  function automatic beat_t stale_decision(int ch, int word);
+    beat_t beat;
+    beat = '0;
+    beat.data[38:0] = {2'd0, 8'd0, 8'(word), 4'd3, 4'd12, 13'(10 * word + 3)};
+    beat.truth = 12'h5A5;
+    return beat;
+  endfunction
+
+  // Re-demap entry predicted from the priority rules, with port cycles standing for
+  // entry cycles while llrN_ready stays 1. The refine is ready the shortest time seen
+  // after its decision, or a cycle later behind a ring write, and takes the first cycle
+  // free of live bins, re-demaps and earlier refines. Its re-demap takes the first cycle
+  // free of live bins and other re-demaps from a gap of three or four advances on.
+  function automatic void check_replay_timing(int ch);
+    int order [TIMING_SAMPLES];
+    int shortest;
+    shortest = 1 << 30;
+    for (int k = 0; k < timing_count[ch]; k++) begin
+      int place;
+      place = k;
+      while (place > 0 && timing_accepted[ch][order[place - 1]] > timing_accepted[ch][k]) begin
+        order[place] = order[place - 1];
+        place--;
+      end
+      order[place] = k;
+      if (timing_left[ch][k] - timing_accepted[ch][k] < shortest)
+        shortest = timing_left[ch][k] - timing_accepted[ch][k];
+    end
+    for (int n = 0; n < TIMING_CYCLES; n++)
+      refine_taken[ch][n] = 0;
+    for (int n = 0; n < timing_count[ch]; n++) begin
+      int accepted;
+      int left;
+      bit matched;
+      int expected;
+      accepted = timing_accepted[ch][order[n]];
+      left = timing_left[ch][order[n]];
+      matched = 0;
+      expected = -1;
+      for (int late = 0; late <= 3 && !matched; late++) begin
+        int refine;
+        int redemap;
+        int gap;
+        gap = 3 + late / 2;
+        refine = accepted + shortest - gap + late % 2;
+        while (live_out[ch][refine % TIMING_CYCLES] || redemap_out[ch][refine % TIMING_CYCLES] ||
+               refine_taken[ch][refine % TIMING_CYCLES])
+          refine++;
+        redemap = refine + gap;
+        while (live_out[ch][redemap % TIMING_CYCLES] ||
+               (redemap_out[ch][redemap % TIMING_CYCLES] && redemap != left))
+          redemap++;
+        if (late == 0)
+          expected = redemap;
+        if (redemap == left) begin
+          matched = 1;
+          refine_taken[ch][refine % TIMING_CYCLES] = 1;
+        end
+      end
+      if (!matched)
+        fail($sformatf("ch%0d re-demap of the decision taken at cycle %0d left at %0d, expected %0d",
+                       ch, accepted, left, expected));
+    end
+    $display("note: ch%0d %0d re-demaps timed, %0d cycles from decision to word when idle", ch,
+             timing_count[ch], shortest);
+  endfunction
+
   // After rst_n: enable in the sweep, open each port when decN_ready rises
   task automatic recover(config_t value [CHANNELS]);
     bit seen [CHANNELS];
@@ -234,7 +302,8 @@
   endtask
 
   task automatic run_latency();
-    watchdog_cycles = 10000;
+    int first_live [CHANNELS];
+    watchdog_cycles = 45000;
     power_up();
     for (int ch = 0; ch < CHANNELS; ch++)
       set_channel(ch, settings(0, 1, ch + 1, 70 + 40 * ch), 1, 1);
@@ -252,6 +321,45 @@
                      max_latency));
     for (int ch = 0; ch < CHANNELS; ch++)
       check_counters(ch, 1);
+
+    // Re-demap timing: a second live bin on every cycle across both due points.
+    // Bins stay on 32 records, so after the first trials no record stall moves them.
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      decoder(ch, 0, 0);
+      first_live[ch] = words[ch][0];
+    end
+    timing_on = 1;
+    for (int trial = 0; trial < 72; trial++)
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int first;
+        first = 116 + (2 * trial) % 32;
+        plan_bin(ch, first, pick(1, 12), 1);
+        plan_idle(ch, 19 + trial);
+        plan_bin(ch, first + 1, pick(1, 12), 0);
+        plan_idle(ch, 240 - trial);
+      end
+    drain(30000);
+    timing_on = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_replay_timing(ch);
+      check_five_passes(ch, first_live[ch]);
+      check_counters(ch, 1);
+    end
+
+    // Gains below 16 on fresh records, where inner slots land just past -31
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      set_channel(ch, model_cfg[ch], 0, 1);
+      set_channel(ch, settings(0, ch % 2, 3, 1 + 2 * ch), 1, 1);
+      decoder(ch, 20, 60);
+      plan_symbol(ch, 1000, 400, 12, 5000, 0);
+      plan_symbol(ch, 1400, 400, 11, 5000, 0);
+      plan_symbol(ch, 1800, 200, 10, 5000, 0);
+    end
+    drain(20000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      check_idle(ch);
+      check_counters(ch, 1);
+    end
   endtask
 
   task automatic run_replay(bit pressure);
@@ -274,10 +382,13 @@
 
     // Long holds of llrN_ready while decisions keep arriving
     if (pressure) begin
+      int held;
+      held = 1;
       while (plan_count[0] > 1000) begin
         clk_wait(pick(1500, 2500));
         long_low_request[0] = pick(150, 400);
-        long_low_request[pick(1, 3)] = pick(100, 400);
+        long_low_request[held] = pick(100, 400);
+        held = held % 3 + 1;
       end
       for (int ch = 0; ch < CHANNELS; ch++)
         ready_mode[ch] = 0;
@@ -316,13 +427,18 @@
       inject_push(ch, beat);
       beat.data[38:37] = 2'd2;
       inject_push(ch, beat);
+      beat = stale_decision(ch, 10);
+      beat.data[38:37] = 2'd1;
+      inject_push(ch, beat);
       dec_hold[ch] = 0;
     end
     drain(30000);
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      check_five_passes(ch, 0);
-      if (ch != 0 && skip_words[ch] != 600)
-        fail($sformatf("ch%0d %0d skip words, expected 600", ch, skip_words[ch]));
+      if (words[ch][1] != words[ch][0] || words[ch][2] != words[ch][0] + 1)
+        fail($sformatf("ch%0d words per pass %0d %0d %0d, expected one more pass 5 word", ch,
+                       words[ch][0], words[ch][1], words[ch][2]));
+      if (ch != 0 && skip_words[ch] != 601)
+        fail($sformatf("ch%0d %0d skip words, expected 601", ch, skip_words[ch]));
       if (skip_words[ch] == 0)
         fail($sformatf("ch%0d no skip words", ch));
       check_idle(ch);
@@ -516,6 +632,10 @@
     while (in_reset)
       @(posedge clk);
     recover(value);
+
+    // Ring words written only before rst_n hold the sweep's epoch
+    for (int ch = 0; ch < CHANNELS; ch++)
+      inject_push(ch, stale_decision(ch, 20));
     csr_write_word(10'h001, 32'h0BAD_F00D);
     csr_expect(10'h001, 32'h0BAD_F00D, "SCRATCH write after rst_n");
 
@@ -685,6 +805,7 @@
       long_low_request[ch] = 0;
       last_llr_cycle[ch] = 0;
       window_passes[ch] = 0;
+      timing_count[ch] = 0;
     end
     case (test_name)
       "traffic": run_traffic();
