@@ -1061,7 +1061,9 @@ skip count in the stale run) and a low bit of the LLR chain (gains 1 to 7 on
 cleared records). Two look unreachable: a victim-line bit in ``chan_records``
 (a dirty line is always valid) and exponent 7 of the one-tap record update
 (``P'`` stays below 32,768). Record allocation stuck on after reset is still
-missed, since the wrongly valid line holds exactly the swept record.
+missed, since the wrongly valid line holds exactly the swept record. With these
+checks the top's mutants are caught at 29 of 30 and 18 of 20 (run 006), and the
+three survivors are the last three named here.
 
 At the partition, with the same bench, 23 of 30 mutants are caught (76.7%,
 against 85%) and the control bar passes. The survivors lie in the record

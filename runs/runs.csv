@@ -11,4 +11,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 004,2026-12-22,global place dmap_chan,-366.5,-394163,,,,8075,,,core 192.46 x 128.52 um; ci-flow 24 min 22 s on 4 threads; flow and floorplan checks and both early sign-off runs pass
 004,2026-12-22,detailed place dmap_chan,-362.9,-390423,10.9,,,7417,62466,,ideal clocks; SLVT 11.8%; 1491 failing endpoints in 60 groups; worst is the W record update
 005,2026-12-22,bench both levels,,,,,,,,,signoff --only lock design bench: 12 of 12 runs pass at both levels; latency 21 cycles; workload 1012 M passes a second
-006,2026-12-22,bench and mutants,,,,,,,,,bench passes at both levels with five more checks; dmap_chan mutants 23 of 30 (open), control bar met
+006,2026-12-22,bench and mutants,,,,,,,,,bench passes at both levels with five more checks; dmap_top mutants 29 of 30 and 18 of 20; dmap_chan 23 of 30 (open) with its control bar met

@@ -44,7 +44,7 @@ are estimates.
 | layers | partition M1-M6, top M1-M7 | partition settings and straps held by `scripts/check_floorplan.tcl` | 004 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 7 broken configurations give their expected traces | `make model` |
 | testbench | 12 runs pass at both levels | 12 of 12 | 005 |
-| mutants | 85% of 30, 70% of 20 in control | `dmap_top`: 27 of 30 (90%) and 15 of 20 in control (75%); 5 of the 8 survivors caught since; `dmap_chan`: 23 of 30 (76.7%, open) and the control bar met | 005, 006 |
+| mutants | 85% of 30, 70% of 20 in control | `dmap_top`: 29 of 30 (96.7%) and 18 of 20 in control (90%); `dmap_chan`: 23 of 30 (76.7%, **open**) and the control bar met | 006 |
 | early sign-off | lock, sdc, constrained, exceptions, taps | pass at both levels | 004 |
 | sign-off | SIGNOFF PASS at both levels | not run whole; the misses stand in `signoff/pending` | |
 
@@ -81,7 +81,9 @@ It checks the locked limits, runs the testbench and the mutants at both levels
 through `signoff run --only`, synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the floorplan and scan targets, and runs `signoff run --early` on the placed
-partition and the top's netlist. Other targets:
+partition and the top's netlist. It takes about 55 minutes on 8 cores (bench
+5, mutants 20, flow 24 with both syntheses, early sign-off 2), against the 20
+minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
