@@ -7,8 +7,8 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 003b,2026-12-22,synth dmap_chan,,,,,,6479,56409,,4363 flops; 4169 buffers; SLVT 19.9%
 003b,2026-12-22,global place dmap_chan,-471.6,-587940,,0.0986,,8617,,,core 195.97 x 130.68 um; 10 min 25 s
 003b,2026-12-22,detailed place dmap_chan,-475.7,-591948,7.0,,,7899,68330,,ideal clocks; SLVT 11.5%; 1646 failing endpoints in 52 RTL stages; flow and floorplan checks pass
-004,2026-12-22,synth dmap_chan,,,,,,6042,51241,,one tap; 4639 flops; 51 clock gates; from an empty build by make ci-flow
-004,2026-12-22,global place dmap_chan,-366.5,-394163,,,,8075,,,core 192.46 x 128.52 um; ci-flow 24 min 22 s on 4 threads; flow and floorplan checks and both early sign-off runs pass
-004,2026-12-22,detailed place dmap_chan,-362.9,-390423,10.9,,,7417,62466,,ideal clocks; SLVT 11.8%; 1491 failing endpoints in 60 groups; worst is the W record update
-005,2026-12-22,bench both levels,,,,,,,,,signoff --only lock design bench: 12 of 12 runs pass at both levels; latency 21 cycles; workload 1012 M passes a second
-006,2026-12-22,bench and mutants,,,,,,,,,bench passes at both levels with five more checks; dmap_top mutants 29 of 30 and 18 of 20; dmap_chan 23 of 30 (open) with its control bar met
+004,2026-12-22,synth dmap_chan,,,,,,6042,51241,d3c69d8,one tap; 4639 flops; 51 clock gates; from an empty build by make ci-flow
+004,2026-12-22,global place dmap_chan,-366.5,-394163,,,,8075,,d3c69d8,core 192.46 x 128.52 um; ci-flow 24 min 22 s on 4 threads; flow and floorplan checks and both early sign-off runs pass
+004,2026-12-22,detailed place dmap_chan,-362.9,-390423,10.9,,,7417,62466,d3c69d8,ideal clocks; SLVT 11.8%; 1491 failing endpoints in 60 groups; worst is the W record update
+005,2026-12-22,bench both levels,,,,,,,,dc0245c,signoff --only lock design bench: 12 of 12 runs pass at both levels; latency 21 cycles; workload 1012 M passes a second
+006,2026-12-22,bench and mutants,,,,,,,,8233698,bench passes at both levels with five more checks; dmap_top mutants 29 of 30 and 18 of 20; dmap_chan 23 of 30 (open) with its control bar met
