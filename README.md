@@ -81,9 +81,9 @@ It checks the locked limits, runs the testbench and the mutants at both levels
 through `signoff run --only`, synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the floorplan and scan targets, and runs `signoff run --early` on the placed
-partition and the top's netlist. It takes about 55 minutes on 8 cores (bench
-5, mutants 20, flow 24 with both syntheses, early sign-off 2), against the 20
-minutes that CI aims at. Other targets:
+partition and the top's netlist. A run from a clean clone took 42 minutes on
+8 cores (bench 5, mutants 15, flow 20 with both syntheses, early sign-off 2),
+against the 20 minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
