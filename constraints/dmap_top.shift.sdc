@@ -47,8 +47,12 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # clk: reset
-set_input_delay {*}$outside -max 445 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside 0 [get_ports rst_n]
+
+# rst_n is asynchronous and enters a two-stage synchronizer in top_reset, in this mode as in
+# the functional one, so only its wire is bounded, to one clk period, and it has no hold check
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # reg_clk: register port
 set outside [at_mean_arrival reg_clk]
@@ -58,5 +62,33 @@ set_output_delay {*}$outside -max 3200 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {csr_ack csr_rdata*}]
 
 # reg_clk: reset
-set_input_delay {*}$outside -max 3200 [get_ports reg_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports reg_rst_n]
+set_input_delay {*}$outside 0 [get_ports reg_rst_n]
+
+# reg_rst_n is asynchronous and enters a two-stage synchronizer in top_reset, so only its
+# wire is bounded, to one reg_clk period, and it has no hold check
+set_max_delay 8000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Crossings between clk and reg_clk in shift
+# scan_en holds every flop of the top on its SI pin in this mode, so what the other clock's
+# registers drive into a flop's functional D pin is not captured while shifting. As in the
+# functional mode, those wires are bounded (here by one shift period) and their hold is not
+# checked; the scan paths between the clocks run through the lockup latches to SI pins and
+# keep both checks.
+proc functional_data_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if { [string match */D [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+# reg_clk data into the functional D pins of clk registers is not captured in shift: one shift period bounds it
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [functional_data_pins clk]
+# reg_clk data into the functional D pins of clk registers is not captured in shift, so hold is not checked
+set_false_path -hold -from [get_clocks reg_clk] -to [functional_data_pins clk]
+# clk data into the functional D pins of reg_clk registers is not captured in shift: one shift period bounds it
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [functional_data_pins reg_clk]
+# clk data into the functional D pins of reg_clk registers is not captured in shift, so hold is not checked
+set_false_path -hold -from [get_clocks clk] -to [functional_data_pins reg_clk]

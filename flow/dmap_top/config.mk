@@ -104,6 +104,14 @@ export TOP_BALANCE_STEP = 40
 export TOP_BALANCE_PASSES = 8
 export TOP_SKEW_TOLERANCE = 15
 
+# Partition clock lead (useful skew)
+# After routing, 208 of the 229 setup misses of run 013 (with the trunk's parasitics read)
+# started at partition outputs, whose budget leaves the top about 350 ps for its logic, worst
+# u_chan0/in_ready into the distributor at -49.3 ps; the paths into the partitions had 87 ps
+# of setup to spare, and the partitions' outputs 39 ps of hold at FF. The balance therefore
+# leaves each partition's registers this many ps ahead of the top's registers (slow corner).
+export TOP_CHAN_CLOCK_LEAD = 40
+
 # Sign-off holds clock pins to 60 ps at the typical corner, which the flow does not load, so
 # the tree is held to 75 ps at the slow corner instead
 export TOP_CLOCK_SLEW_LIMIT = 75
@@ -132,5 +140,13 @@ export TOP_SETUP_REPAIR_ITERATIONS = 300
 # of tree share no common path with the capturing register, so the bound is set high.
 export TOP_HOLD_BUFFER_PERCENT = 15
 export TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_L
-export TOP_HOLD_MEND_PASSES = 6
+export TOP_HOLD_MEND_PASSES = 10
+
+# Hold buffers stay out of the fan-in of the clock-gate enables, this many cells deep
+# (flow/scripts/timing_top.tcl, repair_hold)
+export TOP_ENABLE_CONE_LEVELS = 4
+
+# Electrical repair margins at global route (%): see flow/scripts/global_route_top.tcl
+export TOP_GRT_SLEW_MARGIN = 40
+export TOP_GRT_CAP_MARGIN = 20
 export TOP_HOLD_MEND_SETUP = 60

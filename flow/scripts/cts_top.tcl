@@ -85,7 +85,9 @@ set trunk_y [expr { $north_line + round($::env(TOP_CLOCK_TRUNK_OFFSET) * $dbu) }
 proc add_repeater { name input_net x y } {
   set inst [odb::dbInst_create $::block $::repeater_master $name]
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $::block $name]
+  # The net is named apart from its cell: a netlist with a cell and a net of one name is
+  # refused by sign-off's reader, and a SPEF name map with both loses the net's parasitics
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
@@ -208,8 +210,24 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [join [concat $tree_nets $gated_before] " "] -sink_clustering_enable \
   -repair_clock_nets -buf_list $::env(TOP_CLOCK_BUFFER) -no_insertion_delay -apply_ndr none
 
-# The tree builder clones clock gates whose registers lie apart, and a second run of it in
-# one session stops (CTS-0065), so each clone's registers get one clock buffer of their own
+# The tree builder clones clock gates whose registers lie apart, and a clone can come out with
+# its clock pin on no net (run 013: clone_1_g_channel[2].u_regs.u_stage_gate.u_icg, which
+# left 22 registers without a clock at sign-off). Each such clone takes the clock of the gate
+# it was cloned from.
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] == "NULL" } {
+    if { ![regexp {^clone_[0-9]+_(.+)$} [$inst getName] match original_name]
+         || [$block findInst $original_name] == "NULL" } {
+      utl::error FLW 9431 "clock gate [$inst getName] has no clock and no original to take it from"
+    }
+    set original_clock [[[$block findInst $original_name] findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $original_clock
+    puts "clock gate [$inst getName]: clock pin joined to [$original_clock getName]"
+  }
+}
+
+# A second run of the tree builder in one session stops (CTS-0065), so each clone's
+# registers get one clock buffer of their own
 set cloned 0
 foreach name [gated_nets] {
   if { [lsearch -exact $gated_before $name] < 0 } {
@@ -424,8 +442,10 @@ proc group_means { } {
   dict for { group total } $totals {
     dict set means $group [expr { $total / [dict get $counts $group] }]
   }
+  # A partition counts TOP_CHAN_CLOCK_LEAD late, so that the balance leaves its registers
+  # that much ahead of the top's (see the top's configuration for the reason)
   dict for { pin arrival } [chan_arrivals slow] {
-    dict set means $pin $arrival
+    dict set means $pin [expr { $arrival + $::env(TOP_CHAN_CLOCK_LEAD) }]
   }
   return $means
 }
@@ -476,7 +496,7 @@ for { set pass 1 } { $pass <= $::env(TOP_BALANCE_PASSES) } { incr pass } {
   set means [group_means]
 }
 dict for { group mean } $means {
-  puts [format "group %s: mean %.1f ps" $group $mean]
+  puts [format "group %s: mean %.1f ps (partitions with their lead added)" $group $mean]
 }
 puts "group balance: $balance_buffers buffers"
 
@@ -607,13 +627,7 @@ estimate_parasitics -placement
 report_corner_slack
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS) -verbose
-# Hold repair may take the kit's hold buffers, which the platform's *xp* pattern bars. It
-# stops with RSZ-0060 once its share of buffers is used, and the endpoints that it leaves are
-# mended one by one.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose }
-mend_hold -placement
+repair_hold -placement
 
 detailed_placement -max_displacement {30 70}
 optimize_mirroring
@@ -623,4 +637,15 @@ global_connect
 estimate_parasitics -placement
 report_clock_arrivals "after repair"
 report_corner_slack
+# Every register, clock gate, latch, ring and partition clock pin has a clock
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    puts "no clock at [get_full_name $pin]"
+    incr unclocked
+  }
+}
+if { $unclocked > 0 } {
+  utl::error FLW 9432 "$unclocked register clock pins have no clock after the tree"
+}
 write_db $::env(RESULTS_DIR)/4_cts.odb

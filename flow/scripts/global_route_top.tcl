@@ -18,16 +18,13 @@ estimate_parasitics -global_routing
 report_clock_arrivals "global route"
 report_corner_slack
 
-repair_design -verbose
+# Electrical repair keeps a margin, since nets that cross a partition run 200 um or more
+# over it on M7 without a buffer, and on run 013 fourteen of them read up to 0.51 ns of slew
+# after extraction against 0.32 ns, where the estimate here had let them pass
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS) -verbose
-# Hold repair may take the kit's hold buffers, which the platform's *xp* pattern bars. It
-# stops with RSZ-0060 once its share of buffers is used, and the endpoints that it leaves are
-# mended one by one.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose }
-mend_hold -global_routing
+repair_hold -global_routing
 detailed_placement -max_displacement {30 70}
 global_route -congestion_iterations 100 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose

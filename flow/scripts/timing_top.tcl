@@ -75,6 +75,38 @@ proc chan_arrivals { corner } {
   return $arrivals
 }
 
+# Hold repair
+# repair_timing -hold puts its buffers at a driver where it can, and on run 013 a 127 ps hold
+# buffer on llr3_ready's shared net also delayed the LLR skid's clock-gate enable, whose gate
+# is clocked early: -77.4 ps of setup after routing. The nets of the clock-gate enables'
+# fan-in, TOP_ENABLE_CONE_LEVELS cells deep, are therefore held back from it, and the
+# endpoints behind them that still miss get a buffer in front of their own pin afterwards.
+proc gate_enable_nets { } {
+  set nets {}
+  set pins [get_fanin -to [get_pins */ENA] -flat -levels $::env(TOP_ENABLE_CONE_LEVELS)]
+  foreach net [get_nets -of_objects $pins] {
+    set db_net [sta::sta_to_db_net $net]
+    if { $db_net != "NULL" && [$db_net getSigType] == "SIGNAL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc repair_hold { parasitics } {
+  set held [gate_enable_nets]
+  set_dont_touch $held
+  puts "hold repair: [llength $held] nets of clock-gate enable cones held back"
+  # Hold repair may take the kit's hold buffers, which the platform's *xp* pattern bars. It
+  # stops with RSZ-0060 once its share of buffers is used, and the endpoints that it leaves
+  # are mended one by one.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose }
+  unset_dont_touch $held
+  mend_hold $parasitics
+}
+
 # Hold mending
 # repair_timing -hold leaves endpoints whose driver also feeds a failing setup path, since a
 # buffer at the driver would slow that path too. A buffer right at each such endpoint mends
