@@ -212,8 +212,44 @@ clock_tree_synthesis -clk_nets [join [concat $tree_nets $gated_before] " "] -sin
 
 # The tree builder clones clock gates whose registers lie apart, and a clone can come out with
 # its clock pin on no net (run 013: clone_1_g_channel[2].u_regs.u_stage_gate.u_icg, which
-# left 22 registers without a clock at sign-off). Each such clone takes the clock of the gate
-# it was cloned from.
+# left 22 registers without a clock at sign-off). Each such clone takes its clock from the
+# nearest net of the tree builder's ungated buffers in its original's region; joined to its
+# original's own net instead (run 014), the clone's registers came 70 ps after the rest.
+proc ungated_tree_net { net } {
+  while { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    if { [regexp {^clock_(north|lane|south)_[0-9]+_[0-9]+$} [$driver getName]] } {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc tap_of_net { net } {
+  while { [$net getFirstOutput] != "NULL" } {
+    if { [regexp {^clock_.+_tap$} [$net getName]] } {
+      return [$net getName]
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      set input [$driver findITerm CLK]
+    }
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] == "NULL" } {
     if { ![regexp {^clone_[0-9]+_(.+)$} [$inst getName] match original_name]
@@ -221,8 +257,29 @@ foreach inst [$block getInsts] {
       utl::error FLW 9431 "clock gate [$inst getName] has no clock and no original to take it from"
     }
     set original_clock [[[$block findInst $original_name] findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $original_clock
-    puts "clock gate [$inst getName]: clock pin joined to [$original_clock getName]"
+    set tap [tap_of_net $original_clock]
+    lassign [$inst getLocation] clone_x clone_y
+    set nearest $original_clock
+    set nearest_distance 1e12
+    foreach net [$block getNets] {
+      if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if { ![string match clkbuf_* [$driver getName]] || ![ungated_tree_net $net]
+           || [tap_of_net $net] != $tap } {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr { abs($x - $clone_x) + abs($y - $clone_y) }]
+      if { $distance < $nearest_distance } {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    [$inst findITerm CLK] connect $nearest
+    puts [format "clock gate %s: clock pin joined to %s, %.1f um away (region tap %s)" [$inst getName] \
+      [$nearest getName] [expr { double($nearest_distance) / $dbu }] $tap]
   }
 }
 
@@ -348,9 +405,11 @@ proc report_leaves { title leaves leaf_regions } {
 set region_targets [report_leaves "leaves as built" $leaves $leaf_regions]
 
 # Clock gates first
-# A gate whose registers are all early takes buffers in front of its clock pin, as many as
-# its latest leaf's shortfall holds, so that the gate's own clock stays late for its enable
-# check and fewer buffers sit below it
+# A gate's registers come TOP_SKEW_TOLERANCE or more before the region's latest leaf as built,
+# on the mean of its leaves, so buffers go in front of its clock pin, in passes, until that
+# mean reaches the latest leaf. The delay then sits above the gate, whose own clock stays as
+# late as its registers allow for its enable check, and fewer buffers sit below it. Leaves
+# later than their gate's mean overshoot by at most the spread within the gate's tree.
 proc gate_of_leaf { leaf_net } {
   while { [$leaf_net getFirstOutput] != "NULL" } {
     set driver [[$leaf_net getFirstOutput] getInst]
@@ -372,23 +431,33 @@ dict for { leaf pins } $leaves {
     dict lappend gate_leaves [$gate getName] $leaf
   }
 }
-set means [leaf_means $leaves]
 set gate_buffers 0
-dict for { gate gated } $gate_leaves {
-  set latest -1e9
-  foreach leaf $gated {
-    set latest [expr { max($latest, [dict get $means $leaf]) }]
-  }
-  set shortfall [expr { [dict get $region_targets [dict get $leaf_regions [lindex $gated 0]]] - $latest }]
-  if { $shortfall > $::env(TOP_SKEW_TOLERANCE) } {
-    set pin [get_pins $gate/CLK]
-    set count [expr { int($shortfall / $::env(TOP_BALANCE_STEP)) }]
-    for { set index 0 } { $index < $count } { incr index } {
-      insert_buffer -buffer_cell $::env(TOP_BALANCE_BUFFER) -load_pins $pin \
-        -location [pin_location $pin] -buffer_name clock_balance -net_name clock_balance_net
+for { set pass 1 } { $pass <= $::env(TOP_BALANCE_PASSES) } { incr pass } {
+  set means [leaf_means $leaves]
+  set inserted 0
+  dict for { gate gated } $gate_leaves {
+    set total 0.0
+    foreach leaf $gated {
+      set total [expr { $total + [dict get $means $leaf] }]
     }
-    incr gate_buffers $count
+    set gate_mean [expr { $total / [llength $gated] }]
+    set shortfall [expr { [dict get $region_targets [dict get $leaf_regions [lindex $gated 0]]] - $gate_mean }]
+    if { $shortfall > $::env(TOP_SKEW_TOLERANCE) } {
+      set pin [get_pins $gate/CLK]
+      set count [expr { max(1, int($shortfall / $::env(TOP_BALANCE_STEP))) }]
+      for { set index 0 } { $index < $count } { incr index } {
+        insert_buffer -buffer_cell $::env(TOP_BALANCE_BUFFER) -load_pins $pin \
+          -location [pin_location $pin] -buffer_name clock_balance -net_name clock_balance_net
+      }
+      incr inserted $count
+    }
   }
+  puts [format "gate balance pass %d: %d gates, %d buffers" $pass [dict size $gate_leaves] $inserted]
+  if { $inserted == 0 } {
+    break
+  }
+  incr gate_buffers $inserted
+  estimate_parasitics -placement
 }
 puts "gate balance: $gate_buffers buffers in front of [dict size $gate_leaves] clock gates"
 estimate_parasitics -placement
