@@ -80,6 +80,9 @@ export TOP_OPEN_LEF = $(PROJECT_ROOT)/build/dmap_top/chan_views/dmap_chan_open.l
 export TOP_PIN_CLEARANCE = 0.1
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/dmap_chan/final/dmap_chan.gds
 
+# The typical corner, for the top's own TT timing view (make top-views)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Timing corners from the clock tree on, with the macros' typical views and the partition's
 # view of each corner
 export CORNERS = slow fast
@@ -150,3 +153,14 @@ export TOP_ENABLE_CONE_LEVELS = 4
 export TOP_GRT_SLEW_MARGIN = 40
 export TOP_GRT_CAP_MARGIN = 20
 export TOP_HOLD_MEND_SETUP = 60
+
+# ECO on the routed database (flow/scripts/eco_top.tcl), in ps
+# Clock groups and leaves are brought within the tolerance of their target by threshold
+# swaps of their own buffers, at about the step each; clock pins over the slew bound get a
+# faster driver; data cells are swapped only where the other check keeps its guard.
+export TOP_ECO_CLOCK_TOLERANCE = 8
+export TOP_ECO_CLOCK_STEP = 4
+export TOP_ECO_CLOCK_SLEW = 70
+export TOP_ECO_PASSES = 8
+export TOP_ECO_HOLD_GUARD = 5
+export TOP_ECO_SETUP_GUARD = 20
