@@ -38,9 +38,13 @@ $(SCAN_CHAN_PLACED): $(CHECK_CHAN_ODB)
 	mkdir -p $(dir $@)
 	SCAN_DATABASE=$< SCAN_NETLIST=$@ $(OPENROAD_BATCH) scripts/scan_shift_sim_netlist.tcl
 
+# The top's chains run through each partition's chains as the partition's own run traced
+# and flushed them on its final netlist: simulated flat (160,000 cells, 8,735 shift cycles),
+# Icarus had not ended after 50 minutes.
 scan-shift-sim:
 	python3 scripts/scan_shift_sim.py $(SCAN_CHAN_NETLIST) --out $(CHECKS_WORK)/scan_shift_sim/dmap_chan
-	python3 scripts/scan_shift_sim.py $(SCAN_TOP_NETLIST) --block dmap_chan=$(SCAN_CHAN_NETLIST) \
+	python3 scripts/scan_shift_sim.py $(SCAN_TOP_NETLIST) \
+	  --block dmap_chan=$(CHECKS_WORK)/scan_shift_sim/dmap_chan/chains.json \
 	  --out $(CHECKS_WORK)/scan_shift_sim/dmap_top
 
 scan-shift-sim-placed: $(SCAN_CHAN_PLACED)

@@ -128,6 +128,18 @@ def main():
                 fail(f"no {net} node over {name}")
             print(f"ir_map {level} {net} at {name}: worst drop {1000 * max(inside):.2f} mV "
                   f"({100 * max(inside) / SUPPLY_VOLTS:.3f}%) over {len(inside)} nodes")
+        # The level's own grid and cells: the nodes outside every copy of the block. Sign-off's
+        # solver draws a block's whole current at one node at its centre, so the figure over a
+        # copy says little about the grid around it.
+        if copies:
+            outside = [(drop, x, y) for x, y, drop in nodes
+                       if not any(origin_x <= x <= origin_x + block_width and origin_y <= y <= origin_y + block_height
+                                  for _, origin_x, origin_y in copies.values())]
+            if not outside:
+                fail(f"no {net} node outside the copies of {arguments.block}")
+            drop, x, y = max(outside)
+            print(f"ir_map {level} {net} outside the {arguments.block} copies: worst drop {1000 * drop:.2f} mV "
+                  f"({100 * drop / SUPPLY_VOLTS:.3f}%) at ({x:.1f}, {y:.1f}) over {len(outside)} nodes")
 
 
 if __name__ == "__main__":

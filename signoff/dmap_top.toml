@@ -36,10 +36,38 @@ names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains, one at each change of clock domain and in front of each partition, hold the shifted bit for half a cycle"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "dmap_chan/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched in the flow, after synthesis"
+reason = "scan flops are swapped in and chains stitched in the flow, after synthesis; the partitions' scan_in pins, tied in the RTL, are driven by the chains in the layout and are not read while scan_en is low"
+
+# Crossings between clk and reg_clk (rtl/top_csr.v, rtl/top_reset.v)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.req_level", "u_csr.ack_level", "u_csr.armed"]
+reason = "four-phase level handshake of the register port: req_level into clk, ack_level and armed into reg_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.held_write", "u_csr.held_addr", "u_csr.held_wdata"]
+reason = "held access fields, stable while req_level is high; clk captures them through the access clock gate, whose enable follows from u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata_hold"]
+reason = "held read data, stable while ack_level is high; reg_clk takes it into csr_rdata only when u_ack_sync has seen ack_level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into its own two-stage reset synchronizer in top_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_u_chan0"]
+modes = ["func"]
+reason = "scan path: the lockup latches in front of the west partition hold the last reg_clk flop's bit; in the functional mode scan_en keeps every partition flop on its D pin, so scan_in is not read, and in shift both clocks are the tester's one shift clock"
 
 # Ports the locked limits leave open: clocks, resets, test ports, and every port in shift
 [[timing.port]]
