@@ -213,8 +213,10 @@ clock_tree_synthesis -clk_nets [join [concat $tree_nets $gated_before] " "] -sin
 # The tree builder clones clock gates whose registers lie apart, and a clone can come out with
 # its clock pin on no net (run 013: clone_1_g_channel[2].u_regs.u_stage_gate.u_icg, which
 # left 22 registers without a clock at sign-off). Each such clone takes its clock from the
-# nearest net of the tree builder's ungated buffers in its original's region; joined to its
-# original's own net instead (run 014), the clone's registers came 70 ps after the rest.
+# nearest net of the tree builder's ungated buffers, in whichever region, and its registers
+# then join that region's balance. Joined to its original's own net (run 014), the clone's
+# clock pin read 0.42 ns of slew; to the nearest net of its original's region (run 015), 231
+# um away, 0.45 ns, with its registers 90 ps after the rest and 51.6 ps of hold missed at FF.
 proc ungated_tree_net { net } {
   while { [$net getFirstOutput] != "NULL" } {
     set driver [[$net getFirstOutput] getInst]
@@ -266,8 +268,7 @@ foreach inst [$block getInsts] {
         continue
       }
       set driver [[$net getFirstOutput] getInst]
-      if { ![string match clkbuf_* [$driver getName]] || ![ungated_tree_net $net]
-           || [tap_of_net $net] != $tap } {
+      if { ![string match clkbuf_* [$driver getName]] || ![ungated_tree_net $net] } {
         continue
       }
       lassign [$driver getLocation] x y
@@ -278,7 +279,7 @@ foreach inst [$block getInsts] {
       }
     }
     [$inst findITerm CLK] connect $nearest
-    puts [format "clock gate %s: clock pin joined to %s, %.1f um away (region tap %s)" [$inst getName] \
+    puts [format "clock gate %s: clock pin joined to %s, %.1f um away (original under %s)" [$inst getName] \
       [$nearest getName] [expr { double($nearest_distance) / $dbu }] $tap]
   }
 }
