@@ -34,3 +34,16 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 013,2026-12-23,detailed route dmap_top,,,,,0,,,40b8cda,0 router markers; 0 antenna violations; 24 min on 6 threads; 8.5 GB peak
 013,2026-12-23,final dmap_top,-144.5,-14218,-42.3,,,,,40b8cda,project extraction; hold -30.8 ps at FF; register skew 215.4 ps after routing against 53 ps estimated; GDS written
 013,2026-12-23,sign-off dmap_top,-133.3,-12980,-264.8,,,,,40b8cda,first whole run: routing lvs antenna placement grid macros corners pass; drc 2 markers (M5 may not bend); final netlist refused (cell and net both clock_lane_0_0); 55 trunk nets without parasitics; 22 registers of channel 2's register block unclocked; port skew 93.7 ps; bench coverage mutants sdc exceptions size pass
+013,2026-12-23,probe dmap_top,-77.4,,-34.8,,,,,40b8cda,run 013's routed top with its 55 trunk nets renamed apart from their repeaters and extracted again (no flow stage): register skew 92.3 ps; sign-off parasitics pass; sign-off setup -78.1 ps; gate-level workload fails on 22 unclocked registers
+014,2026-12-23,clock tree dmap_top,-88.3,-1052,-43.3,,,,,100f4f5,trunk nets named apart; clone clocked; partitions 40 ps ahead; hold buffers kept out of clock-gate enable cones; skew 58.2 ps
+014,2026-12-23,global route dmap_top,-134.3,-1392,-51.5,0,,,,100f4f5,40% slew margin: 842 buffers in 508 nets; skew 99.9 ps with the clone's registers
+014,2026-12-23,final dmap_top,-20.0,-155,-54.6,,0,,,100f4f5,project extraction; hold -45.9 ps at FF (TNS -4.06 ns); register skew 112.9 ps; clone clock pin 0.42 ns of slew; 0 router markers
+014,2026-12-23,sign-off dmap_top,-39.3,-417,-39.4,,2,7446,,100f4f5,whole run: structure power (281.8 mW) gatesim constrained parasitics pass for the first time; misses slack clocks (port skew 52.3 ps) electrical crossings (88 unlisted) equiv/rtl (partition scan_in) drc (2 M5.AUX.3) ir (5.19% at one node per partition)
+015,2026-12-23,global route dmap_top,-89.9,-998,-44.1,0,,,,a144d3f,clock-gate balance by the mean of each gate's leaves (-93.3 ps before repair against -143.4 ps)
+015,2026-12-23,ECO dmap_top,-16.3,-75,-51.6,,,,,c63016f,threshold swaps on the routed database: 880 cells; skew 152.5 to 106.8 ps; hold at SS -24.3 to -9.2 ps; FF miss on the clone's registers (clock 231 um away)
+015,2026-12-23,sign-off dmap_top,-20.2,-91,-51.6,,,,,48fbb28,--only slack clocks electrical constrained parasitics crossings equiv power ir structure gatesim: equiv structure power constrained gatesim parasitics and port skew pass; clone clock pin 0.45 ns; chain 7 ends on a synchronizer first stage
+016,2026-12-23,clock tree dmap_top,-51.0,-720,-43.7,,,,,337d92e,clock-gate balance by the leaves' mean; clone on the nearest tree net (3.0 um); 4248 hold buffers; skew 56.7 ps
+016,2026-12-23,global route dmap_top,-97.1,-1120,-34.2,0,,,,337d92e,827 slew-margin buffers in 500 nets; skew 68.7 ps
+016,2026-12-23,detailed route dmap_top,-33.1,-366,-30.1,,0,,,337d92e,0 router markers; 18.5 min on 8 threads; 8.9 GB peak; figures from the ECO stage's extraction before its swaps; skew 95.8 ps
+016,2026-12-23,ECO dmap_top,-30.8,-96,-24.4,,,,,337d92e,820 cells swapped (790 clock 185 data); register skew 34.9 ps; partitions' registers 582.5 to 610.1 ps; hold -7.6 ps at SS; final utilization 53.35%
+016,2026-12-23,sign-off dmap_top,-31.9,-101,-24.2,,2,7330,,337d92e,whole run --record: 22 checks pass (equiv rtl structure gatesim power 281.8 mW electrical parasitics lvs routing ...); open slack clocks (61.3 ps TT slew at one lockup latch) crossings (chain 7) drc (2 M5.AUX.3) ir (single-node 5.19%; 2.24%/2.65% outside the partitions) levels; flat timing -28.5/-27.0 ps and 82.3 ps of clk spread through the hierarchy

@@ -28,7 +28,7 @@ def need(path, what):
 
 def session(top, netlists, parasitics, sdc, corner, tree, log):
     liberty = [f"{LIBRARY}/{name.format(vt=vt, corner=corner)}" for vt in ("RVT", "LVT", "SLVT") for name in CELL_LIBERTY]
-    environment = dict(os.environ, FLAT_TOP=top, FLAT_NETLISTS=" ".join(netlists), FLAT_SDC=sdc,
+    environment = dict(os.environ, FLAT_TOP=top, FLAT_SKEW_CLOCK="clk", FLAT_NETLISTS=" ".join(netlists), FLAT_SDC=sdc,
                        FLAT_PARASITICS=" ".join(parasitics), FLAT_TREE=str(int(tree)),
                        FLAT_LIBERTY=" ".join(liberty + MACRO_LIBERTY))
     with open(log, "w") as stream:
@@ -88,6 +88,9 @@ def main():
         setup_wns, setup_tns, hold_wns, hold_tns = result
         print(f"{mode:5} {corner}: setup WNS {setup_wns:8.1f} ps TNS {setup_tns:10.1f} ps, "
               f"hold WNS {hold_wns:8.1f} ps TNS {hold_tns:10.1f} ps")
+        if mode == arguments.modes[0]:
+            for line in re.findall(r"^FLAT clock .*$", open(f"{arguments.out}/{mode}_{corner}.log").read(), re.M):
+                print(f"      {corner}: {line[len('FLAT '):]}")
         for check, slack in (("setup", setup_wns), ("hold", hold_wns)):
             if worst is None or slack < worst[0]:
                 worst = (slack, f"{check} {mode} {corner}")

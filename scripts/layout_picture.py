@@ -15,7 +15,7 @@ config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))) + [
     os.path.join(platform, "fakeram_256x128.lef"),
-    os.path.join(platform, "fakeram7_256x256.lef")]
+    os.path.join(platform, "fakeram7_256x256.lef")] + os.environ.get("PICTURE_EXTRA_LEFS", "").split()
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"

@@ -14,18 +14,24 @@ The design is **not signed off**. This checkout holds the RTL (frozen at
 40b8cda), the testbench, the reference and protocol models, the constraints,
 both levels' flows and the project's own checks. `dmap_chan` is routed to GDS
 (run 013) and has been through a whole `signoff` run in both modes at SS, TT
-and FF: its timing, routing, DRC, LVS, clock, logic and gate-level checks pass,
-and it misses static IR (1.41% against 0.6%) and the slew limit on three clock
-gates' SE pins. The top is routed to GDS around that partition with its real
-views (run 013) and has had a first sign-off run: it misses timing (setup
--133.3 ps, hold -264.8 ps in shift mode), its clock trunk leaves 215 ps of skew,
-55 unrouted trunk nets and 22 unclocked registers, and its final netlist has a
-cell and a net of the same name, which stops the logic checks. Every check that
-is not met stands in `signoff/pending` with its figure.
+and FF, with its figures recorded in `runs/signoff.csv`: 25 checks pass, and it
+misses static IR (1.41% against 0.6%) and the slew limit on three clock gates'
+SE pins. The top is routed to GDS around that partition (run 016), with a clock
+ECO on the routed database that brings its register skew to 34.9 ps; it misses
+setup by 31.9 ps and hold by 24.2 ps at its whole sign-off run, where 22 checks
+pass (`runs/014-top-clock-and-eco.rst`).
+Every check that is not met stands in `signoff/pending` with its figure.
+
+![dmap_top after routing](runs/dmap_top_routed.png)
+
+The first picture is `dmap_top` after routing and its ECO (run 016): the four
+partitions as their abstracts (dark, cut open around their pins), each with its
+replay ring SRAM (striped) in the lane to its west, and the top's logic in the
+north and south strips and in the lanes.
 
 ![dmap_chan after detailed routing](runs/dmap_chan_routed.png)
 
-The picture is `dmap_chan` after detailed routing (run 013): the four record
+The second is `dmap_chan` after detailed routing (run 013): the four record
 macros stand upright along the south edge, one at each end and two back to back
 in the middle, with their pin edges facing the two logic bands.
 
@@ -37,26 +43,26 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan` at sign-off: setup +1.3 ps, hold +0.3 ps in both modes at every corner; `dmap_top` at its first sign-off: setup -133.3 ps, hold -52.8 ps (func) and -264.8 ps (shift) | 013 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan` at sign-off: setup +1.3 ps, hold +0.3 ps in both modes at every corner; `dmap_top` at sign-off (run 016): setup -31.9 ps at SS (6 endpoints, TNS -0.10 ns), hold -6.2 ps at SS and -24.2 ps at FF (20 endpoints); flat timing across both levels: setup -28.5 ps, hold -21.1 ps at SS and -27.0 ps at FF | 013, 016 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -5.3 ps, met | 010 |
 | placed top timing | WNS >= -45 ps | +39.2 ps, TNS 0, hold +10.9 ps with the stand-in partition of run 004, met | 011 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +0.3 ps at sign-off | 013 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +0.3 ps at sign-off; `dmap_top` -24.2 ps at sign-off, -27.0 ps flat | 013, 016 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 010, bench `latency` |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 010, bench `workload` |
-| SLVT share | <= 32% of cells | 18.8% (final `dmap_chan` netlist, `scripts/slvt_share.tcl`) | 013 |
+| SLVT share | <= 32% of cells | 18.8% of the final `dmap_chan` netlist, 6.6% of the final `dmap_top` netlist (`scripts/slvt_share.tcl`) | 013, 016 |
 | partition outline | 1.5:1 at 53% | frozen: die 202.392 x 135.810 um, core 200.232 x 133.650 um | 013 |
 | partition size (plan) | about 26,000 cells | 58,909 placed at one tap (80,093 after synthesis at two) | 010, 001 |
 | top size (plan) | about 14,000 cells | 35,985 placed | 011 |
-| top outline, channels | 6:1, plain channels <= 12 um | frozen: core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, plain channels 4.30 um, 52.86% | 013 floorplan |
-| skew | 80 ps partition, 100 ps hierarchy | partition 47.7 ps after extraction (signoff clocks check passes); top registers 215 ps after routing, port registers up to 93.7 ps off their mean | 013 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus | `dmap_chan` alone 1.41% VDD and 1.19% VSS against its 0.6% share (maps `runs/ir_dmap_chan_*.png`, before the grid and clock fixes); top not run | 013 |
+| top outline, channels | 6:1, plain channels <= 12 um | frozen: core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, plain channels 4.35 um; utilization 52.86% placed and 53.35% final, over the 53% that sized it (hold and slew-repair buffers) | 013 floorplan, 016 |
+| skew | 80 ps partition, 100 ps hierarchy | partition 47.7 ps after extraction; top registers 34.9 ps after the clock ECO (project extraction, SS), partitions' registers led by design; clk flops of both levels spread over 82.3 ps at SS and 61.2 ps at FF in flat timing | 013, 016 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus | `dmap_chan` alone 1.41% VDD and 1.19% VSS against its 0.6% share; `dmap_top` outside the partitions 2.24% VDD and 2.65% VSS against 1.8% (sign-off's own figure, 5.19%, sits on the one node at which its solver draws each partition's current); clock cells 8.26% by `scripts/ir_clock_cells.py` on that figure; maps `runs/ir_*.png`, before the grid and clock fixes | 013, 016 |
 | layers | partition M1-M6, top M1-M7 | partition settings and straps held by `scripts/check_floorplan.tcl` | 004 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 12 of 12 | 010 |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_top` 26 of 30 and 19 of 20; `dmap_chan` 26 of 30 and 20 of 20, on the frozen RTL; no survivor left can change an output (`doc/specification.rst`) | `signoff run --only mutants` on the bench of the commit that added the reset-in-access and tie checks |
 | coverage | 90% of lines and of branches | 99.4% and 98.6% at the top, 99.1% and 97.5% at the partition, on the RTL of run 010 | CI of 7dded8d |
 | early sign-off | lock, sdc, constrained, exceptions, taps | pass at both levels | 004 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: whole run, misses ir and electrical (and record); `dmap_top`: first whole run, misses listed in `signoff/pending` | 013 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: whole run, 25 checks pass, ir and electrical open, figures recorded; `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open, figures recorded | 013, 016 |
 
 ## Layout of the repository
 
@@ -109,15 +115,14 @@ asked), within the 20 minutes that CI aims at. Other targets:
 | `make top-floorplan`, `top-place` | the top's floorplan, grid, scan chains and placement, with stand-in partition views until `TOP_CHAN_VIEWS` names the real ones |
 | `make top-outline`, `chan-outline` | `scripts/check_outline.tcl` (utilization, aspect, plain channels) |
 | `make checks-placed`, `checks`, `checks-bad` | the own checks (four-state simulation, scan shift simulation, SLVT share, flat timing, clock-cell IR) on the placed partition, on the final databases, and on their bad inputs |
-
 | `make signoff` | both levels to GDS, `signoff run` on each, whole, and the own checks on the final databases |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-
 | `make top-chan-views`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top with the partition's real views: clock tree, global and detailed route, fill and GDS, and `signoff run` on it |
 | `make top-bumps` | the bump feed points under `[power]` in `signoff/dmap_top.toml` (`scripts/bump_sources.tcl`) |
 
 `make chan-route` includes the partition's timing ECO (threshold swaps on the
-routed database, `flow/scripts/eco_chan.tcl`). The top's Liberty view at TT
-needs a typical library list that the top's configuration does not name yet,
-and `make signoff` and `make handoff` have not been run to the end as targets;
-their parts were run one by one.
+routed database, `flow/scripts/eco_chan.tcl`), and `make top-route` the top's
+clock and timing ECO (`flow/scripts/eco_top.tcl`). `make top-views` and `make
+handoff` have run to the end on run 016. `make signoff` has not been run as one
+target; its parts (both levels' flows, both whole `signoff` runs and the own
+checks) were run one by one.
