@@ -220,3 +220,8 @@ the segment's end, in ``scan_stitch_top.tcl``) takes the top again from global
 placement and was not run; the M5 marker's cause was not found; the hold and
 setup paths left need more than threshold swaps (an ECO with routing, or useful
 skew on the port registers and the distributor's clock gates).
+
+A trial ECO with the slew bound at 60 ps (run 016's routed database, four
+threads) swapped two clock-pin drivers and left ``scan_lockup_1_u_chan0/CLK`` at
+60.1 ps at TT (``--only clocks,slack,electrical``), slack unchanged; it was not
+kept, and the configuration stays at 70 ps, as run 016 was built.
