@@ -1,8 +1,8 @@
 // Port registers of one channel: equalizer input, LLR output and decision input.
 // The decision pins sit under the partition, a good way from the distributor that takes
-// the decisions, so their two-entry buffer keeps a write pointer that only the pin side
-// moves and a read pointer that only the distributor side moves, and no flop has to hear
-// from both ends in one cycle.
+// the decisions, so they are registered first, and their four-entry buffer keeps a write
+// pointer that only the pin side moves and a read pointer that only the distributor side
+// moves, and no flop has to hear from both ends in one cycle.
 module top_ports (
   input  wire         clk,
   input  wire         rst_n,
@@ -76,36 +76,53 @@ module top_ports (
     .empty       ()
   );
 
+  // Decision input register
+  // The pins are registered before the buffer, so that the entries' clock-gate enables
+  // come from flops. The register takes the pins whenever the port is ready.
+  wire         stage_clk;
+  reg          stage_valid;
+  reg  [50:0]  stage;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (dec_pin_ready),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    stage <= {dec_pin_tag, dec_pin_data};
+  end
+
   // Decision input buffer
-  reg  [1:0]   dec_write_pointer;
-  reg  [1:0]   dec_read_pointer;
-  wire         dec_push = dec_pin_valid && dec_pin_ready;
+  reg  [2:0]   dec_write_pointer;
+  reg  [2:0]   dec_read_pointer;
   wire         dec_pop = dec_valid && dec_ready;
-  wire [1:0]   dec_used = dec_write_pointer - dec_read_pointer;
-  wire [101:0] dec_entries;
+  wire [2:0]   dec_used = dec_write_pointer - dec_read_pointer;
+  wire [203:0] dec_entries;
 
   // Ready a cycle ahead
   // Ready is worked out as if a decision came in whenever the port was ready, so that
-  // the pin's valid, which has little of the cycle left, feeds no more than the pointer
-  // and the entry enables. A buffer holding one that gives none up therefore drops
-  // ready for a cycle even when no decision came.
-  wire         fills = (dec_used == 2'd2 || (dec_used == 2'd1 && dec_pin_ready)) && !dec_pop;
+  // the pin's valid, which has little of the cycle left, feeds only the stage's valid
+  // flop. A decision taken in one cycle reaches an entry at the end of the next, so the
+  // count covers the entries, the stage and the decision that may come now.
+  wire [3:0]   dec_claimed = dec_used + stage_valid + dec_pin_ready - dec_pop;
 
   genvar k;
   generate
-    for (k = 0; k < 2; k = k + 1) begin : g_dec_entry
+    for (k = 0; k < 4; k = k + 1) begin : g_dec_entry
       wire        entry_clk;
       reg  [50:0] entry;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (dec_push && dec_write_pointer[0] == k),
+        .enable      (stage_valid && dec_write_pointer[1:0] == k),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        entry <= {dec_pin_tag, dec_pin_data};
+        entry <= stage;
       end
 
       assign dec_entries[51*k +: 51] = entry;
@@ -114,18 +131,20 @@ module top_ports (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      dec_write_pointer <= 2'd0;
-      dec_read_pointer <= 2'd0;
+      stage_valid <= 1'b0;
+      dec_write_pointer <= 3'd0;
+      dec_read_pointer <= 3'd0;
       dec_pin_ready <= 1'b0;
     end else begin
-      dec_write_pointer <= dec_write_pointer + dec_push;
+      stage_valid <= dec_pin_valid && dec_pin_ready;
+      dec_write_pointer <= dec_write_pointer + stage_valid;
       dec_read_pointer <= dec_read_pointer + dec_pop;
-      dec_pin_ready <= intake_open && !fills;
+      dec_pin_ready <= intake_open && dec_claimed <= 4'd3;
     end
   end
 
-  assign dec_valid = dec_used != 2'd0;
-  assign {dec_tag, dec_data} = dec_entries[51*dec_read_pointer[0] +: 51];
-  assign dec_empty = !dec_valid;
+  assign dec_valid = dec_used != 3'd0;
+  assign {dec_tag, dec_data} = dec_entries[51*dec_read_pointer[1:0] +: 51];
+  assign dec_empty = !dec_valid && !stage_valid;
 
 endmodule
