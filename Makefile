@@ -28,6 +28,7 @@ include model/murphi/models.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/grid.mk
 
 # What CI runs on every landing: function checks and the flow side by side
 ci: lock

@@ -42,9 +42,13 @@ export CHAN_PINS_NORTH = cfg_* clk rst_n scan_en test_mode
 export CHAN_PINS_EAST = scan_out*
 
 # Power grid
-# M5 and M6 straps at 5.4 um over the logic, and M5 at 2.7 um over each record macro,
-# which draws 4 mW over 1,404 um2 (2.85 W/mm2) through its M4 supply bars alone.
-export CHAN_STRAP_PITCH = 5.4
+# Straps follow the current density ('Power grid' in doc/specification.rst). M5 pairs at
+# 2.7 um keep every M1 and M2 rail segment within 1.35 um of a via stack, and a rail stub cut
+# by a macro halo within 2.7 um. M6 stays at 5.4 um, since it carries the supply pins that
+# the top feeds. Each record macro draws 4 mW over 1,404 um2 (2.85 W/mm2) through its M4
+# supply bars alone, so M5 crosses them at 2.7 um too.
+export CHAN_M5_STRAP_PITCH = 2.7
+export CHAN_M6_STRAP_PITCH = 5.4
 export CHAN_MACRO_STRAP_PITCH = 2.7
 
 # Placement
@@ -52,6 +56,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+
+# Electrical repair keeps a margin under the slew limits, since run 013's test-enable net
+# (one OR2x2 to 46 clock-gate SE pins over 90 um) passed repair unbuffered and read 0.328 ns
+# against 0.32 ns after routing
+export CHAN_SLEW_MARGIN = 20
 
 # Setup repair at placement, bounded since each move takes seconds with 1,000 and more
 # failing endpoints
@@ -71,6 +80,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # had 425 to 490 ps of it.
 export CHAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CHAN_CLOCK_BUFFER_REACH = 20
+export CHAN_CLOCK_MACRO_CLEARANCE = 5
 export CHAN_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export CHAN_BALANCE_PASSES = 8
 export CHAN_SKEW_TOLERANCE = 15

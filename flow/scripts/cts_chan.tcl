@@ -34,8 +34,18 @@ set_propagated_clock [all_clocks]
 # that land on a macro are legalized beside it, up to 88 um from their loads (run 010), and
 # their wires gave 122 ps of slew at the clock pins. Each clock buffer further than
 # CHAN_CLOCK_BUFFER_REACH from the centre of its loads is moved there before legalization,
-# the leaf level first, so that a parent sees its children where they end up.
-proc clock_buffer_moves { block reach } {
+# the leaf level first, so that a parent sees its children where they end up. A buffer is
+# also kept CHAN_CLOCK_MACRO_CLEARANCE from every macro, since the rails beside a macro halo
+# are fed from one side only and run 013's worst static drop was a clock buffer there.
+proc clock_buffer_moves { block reach clearance } {
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend keep_outs [list [expr { [$box xMin] - $clearance }] [expr { [$box yMin] - $clearance }] \
+        [expr { [$box xMax] + $clearance }] [expr { [$box yMax] + $clearance }]]
+    }
+  }
   set moves {}
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } {
@@ -61,7 +71,26 @@ proc clock_buffer_moves { block reach } {
     lassign [$driver getLocation] x y
     set centre_x [expr { $total_x / $loads }]
     set centre_y [expr { $total_y / $loads }]
-    if { abs($x - $centre_x) + abs($y - $centre_y) > $reach } {
+    if { abs($x - $centre_x) + abs($y - $centre_y) <= $reach } {
+      set centre_x $x
+      set centre_y $y
+    }
+    foreach keep_out $keep_outs {
+      lassign $keep_out left bottom right top
+      if { $centre_x > $left && $centre_x < $right && $centre_y > $bottom && $centre_y < $top } {
+        set distances [list [expr { $centre_x - $left }] [expr { $right - $centre_x }] \
+          [expr { $top - $centre_y }]]
+        set nearest [lindex [lsort -real $distances] 0]
+        if { $nearest == [lindex $distances 0] } {
+          set centre_x $left
+        } elseif { $nearest == [lindex $distances 1] } {
+          set centre_x $right
+        } else {
+          set centre_y $top
+        }
+      }
+    }
+    if { $centre_x != $x || $centre_y != $y } {
       lappend moves [list $driver $centre_x $centre_y]
     }
   }
@@ -69,8 +98,9 @@ proc clock_buffer_moves { block reach } {
 }
 
 set reach [expr { round($::env(CHAN_CLOCK_BUFFER_REACH) * $dbu) }]
+set clearance [expr { round($::env(CHAN_CLOCK_MACRO_CLEARANCE) * $dbu) }]
 for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set moves [clock_buffer_moves $block $reach]
+  set moves [clock_buffer_moves $block $reach $clearance]
   puts "clock buffer moves, pass $pass: [llength $moves]"
   if { [llength $moves] == 0 } {
     break
@@ -81,7 +111,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
   }
 }
 detailed_placement
-puts "clock buffers still away from their loads: [llength [clock_buffer_moves $block $reach]]"
+puts "clock buffers still away from their loads: [llength [clock_buffer_moves $block $reach $clearance]]"
 estimate_parasitics -placement
 report_clock_arrivals "as built"
 

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 report_corner_slack
 
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(CHAN_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(CHAN_SETUP_REPAIR_ITERATIONS) -verbose
 # Hold repair stops with RSZ-0060 once its share of buffers is used, and the endpoints

@@ -14,9 +14,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch $::env(CHAN_STRAP_PITCH) -offset 0.3
+  -pitch $::env(CHAN_M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
-  -pitch $::env(CHAN_STRAP_PITCH) -offset 0.513
+  -pitch $::env(CHAN_M6_STRAP_PITCH) -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -7,7 +7,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-repair_design
+# The slew margin buffers the test-enable net, which reaches every clock gate's SE pin, as a
+# tree ahead of routing
+repair_design -slew_margin $::env(CHAN_SLEW_MARGIN)
 
 # Setup repair
 # Sizing and threshold swaps on the stages that timing-driven placement left short. A stage
