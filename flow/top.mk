@@ -7,7 +7,7 @@ top_stage = $(3) $(TOP_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1) RUN_LOG_NAME_ST
 
 .PHONY: top-stand-in top-synth-odb top-floorplan top-global-place top-place top-chan-views \
   top-cts top-route top-final top-signoff top-bumps \
-  top-outline top-outline-case chan-outline
+  top-outline top-outline-case chan-outline top-scan-order top-scan-order-case
 
 # Partition stand-in views
 # Written from the placed partition in its own flow environment, into the top's folder: the
@@ -145,9 +145,17 @@ top-signoff: top-final
 
 # Sign-off feed points
 # Bumps stand on a 50 um pitch over the block, and each feeds the M9 straps of its rail under
-# its 16 um pad. The points are written into the sign-off configuration from the grid.
+# its 16 um pad, at points 4 um apart along each strap. The points are written into the sign-off configuration from the grid.
 top-bumps:
 	BUMP_DATABASE=$(TOP_RESULTS)/2_floorplan.odb BUMP_CONFIG=signoff/dmap_top.toml \
-	  BUMP_LAYER=M9 BUMP_PITCH=50 BUMP_PAD=16 \
+	  BUMP_LAYER=M9 BUMP_PITCH=50 BUMP_PAD=16 BUMP_POINT_STEP=4 \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/bump_sources.tcl
 	signoff validate signoff/dmap_top.toml
+
+# Scan order of the stitched top: no segment ends on a synchronizer's first stage
+top-scan-order:
+	python3 scripts/check_scan_order.py $(TOP_RESULTS)/scan_chains.txt
+
+# The check must fail on chain 7 as runs 015 and 016 stitched it
+top-scan-order-case:
+	! python3 scripts/check_scan_order.py tests/cases/scan_order_first_stage_end.txt

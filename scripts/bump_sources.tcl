@@ -30,7 +30,10 @@ foreach net_name { VDD VSS } {
   }
 }
 
-# One point a strap under each pad, at the middle of their overlap
+# Points along each strap under each pad
+# The pad's via array lands along the whole overlap, so the points stand BUMP_POINT_STEP
+# apart along it, centred on the overlap.
+set step $::env(BUMP_POINT_STEP)
 set points [dict create VDD {} VSS {}]
 for { set column 0 } { $column < $columns } { incr column } {
   for { set row 0 } { $row < $rows } { incr row } {
@@ -45,8 +48,17 @@ for { set column 0 } { $column < $columns } { incr column } {
       set low_y [expr { max($y1, $y - $half_pad) }]
       set high_y [expr { min($y2, $y + $half_pad) }]
       if { $low_x < $high_x && $low_y < $high_y } {
-        dict lappend points $net_name [format {["%s", %.3f, %.3f]} $::env(BUMP_LAYER) \
-          [expr { ($low_x + $high_x) / 2.0 / $dbu }] [expr { ($low_y + $high_y) / 2.0 / $dbu }]]
+        set centre_x [expr { ($low_x + $high_x) / 2.0 / $dbu }]
+        set centre_y [expr { ($low_y + $high_y) / 2.0 / $dbu }]
+        set vertical [expr { ($y2 - $y1) > ($x2 - $x1) }]
+        set length [expr { double($vertical ? $high_y - $low_y : $high_x - $low_x) / $dbu }]
+        set count [expr { int(floor($length / $step)) + 1 }]
+        for { set index 0 } { $index < $count } { incr index } {
+          set offset [expr { ($index - ($count - 1) / 2.0) * $step }]
+          dict lappend points $net_name [format {["%s", %.3f, %.3f]} $::env(BUMP_LAYER) \
+            [expr { $vertical ? $centre_x : $centre_x + $offset }] \
+            [expr { $vertical ? $centre_y + $offset : $centre_y }]]
+        }
         incr found
       }
     }

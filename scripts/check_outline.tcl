@@ -20,6 +20,7 @@ proc check { passed line } {
 set limits [dict create \
   utilization 53.0 \
   growth 1.15 \
+  density 53.0 \
   aspect_dmap_chan 1.5 \
   aspect_dmap_top 6.0 \
   aspect_tolerance 3.0 \
@@ -75,9 +76,20 @@ set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $block_area) / $core_area }]
 set maximum [dict get $limits utilization]
 set minimum [expr { $maximum / [dict get $limits growth] }]
-check [expr { $utilization <= $maximum && $utilization >= $minimum }] [format \
-  "utilization %.2f%% (cells and taps %.0f um2, hard blocks %.0f um2, core %.0f um2), limits %.1f%% to %.1f%%" \
-  $utilization $cell_area $block_area $core_area $minimum $maximum]
+if { $design == "dmap_top" } {
+  # The top's core is set by its row of partitions and rings at 6:1, so its target is the
+  # density of its own cells in the core that the hard blocks leave free
+  puts [format "info  utilization %.2f%% (cells and taps %.0f um2, hard blocks %.0f um2, core %.0f um2), not held" \
+    $utilization $cell_area $block_area $core_area]
+  set density [expr { 100.0 * $cell_area / ($core_area - $block_area) }]
+  check [expr { $density <= [dict get $limits density] }] [format \
+    "cell density %.2f%% of the %.0f um2 free of hard blocks, limit %.1f%%" \
+    $density [expr { $core_area - $block_area }] [dict get $limits density]]
+} else {
+  check [expr { $utilization <= $maximum && $utilization >= $minimum }] [format \
+    "utilization %.2f%% (cells and taps %.0f um2, hard blocks %.0f um2, core %.0f um2), limits %.1f%% to %.1f%%" \
+    $utilization $cell_area $block_area $core_area $minimum $maximum]
+}
 
 # Aspect ratio of the core
 set aspect [expr { double([$core dx]) / [$core dy] }]

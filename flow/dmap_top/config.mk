@@ -55,10 +55,16 @@ export TOP_PINS_PARTITION = llrN_* decN_*
 
 # Power grid
 # M5 and M6 straps over the top's logic as in the partition, M7 straps that reach the
-# partitions' M6 supply pins, and an M8 and M9 mesh for the bumps on a 50 um pitch.
-export TOP_STRAP_PITCH = 5.4
+# partitions' M6 supply pins, and an M8 and M9 mesh for the bumps on a 50 um pitch. M8 and
+# M9 carry only power, so their straps are as wide as the deck allows (2 um) at the widest
+# spacing rule (1 um), a pair every 6 um ('Power grid' in doc/specification.rst).
+export TOP_M5_STRAP_PITCH = 2.7
+export TOP_M6_STRAP_PITCH = 5.4
 export TOP_MACRO_STRAP_PITCH = 2.7
-export TOP_UPPER_STRAP_PITCH = 10.8
+export TOP_M7_STRAP_PITCH = 10.8
+export TOP_MESH_STRAP_WIDTH = 1.98
+export TOP_MESH_STRAP_SPACING = 1.02
+export TOP_MESH_STRAP_PITCH = 6.0
 
 # Scan
 export TOP_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
@@ -116,8 +122,9 @@ export TOP_SKEW_TOLERANCE = 15
 export TOP_CHAN_CLOCK_LEAD = 40
 
 # Sign-off holds clock pins to 60 ps at the typical corner, which the flow does not load, so
-# the tree is held to 75 ps at the slow corner instead
-export TOP_CLOCK_SLEW_LIMIT = 75
+# the tree is held at the slow corner instead. Run 016's lockup latch read 67.3 ps at SS and
+# 61.3 ps at TT, so the SS bound is the TT limit itself.
+export TOP_CLOCK_SLEW_LIMIT = 60
 
 # Ring taps, 50 ps ahead of the registers that write the rings, which covers their input hold
 export TOP_RING_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

@@ -4,6 +4,32 @@ source [file join [file dirname [info script]] timing_top.tcl]
 load_corners 4_cts.odb
 read_built_constraints
 
+# Clock trunk
+# The trunk's repeater nets and the region taps run hundreds of um. At double width and
+# spacing from M4 up, their routed resistance stays near the M5 estimate that the tree was
+# balanced on. The last net into each partition keeps the default rule, since the
+# partition's clock pin is 24 nm wide.
+create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { ![regexp {^clock_(root|(north|lane|south)_[0-9]+_[0-9]+|partition_[0-9]+_[0-9]+)_net$} $name]
+       && ![regexp {^clock_(north|lane|south)_[0-9]+_tap$} $name] } {
+    continue
+  }
+  set block_pin 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set block_pin 1
+    }
+  }
+  if { !$block_pin } {
+    assign_ndr -ndr clock_trunk -net $name
+    incr trunk_nets
+  }
+}
+puts "clock trunk: $trunk_nets nets at double width and spacing"
+
 source $::env(FASTROUTE_TCL)
 pin_access
 global_route -congestion_iterations 100 \

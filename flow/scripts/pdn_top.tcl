@@ -16,15 +16,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch $::env(TOP_STRAP_PITCH) -offset 0.3
+  -pitch $::env(TOP_M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
-  -pitch $::env(TOP_STRAP_PITCH) -offset 0.513
+  -pitch $::env(TOP_M6_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 \
-  -pitch $::env(TOP_UPPER_STRAP_PITCH) -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 \
-  -pitch $::env(TOP_UPPER_STRAP_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 \
-  -pitch $::env(TOP_UPPER_STRAP_PITCH) -offset 2.0
+  -pitch $::env(TOP_M7_STRAP_PITCH) -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $::env(TOP_MESH_STRAP_WIDTH) \
+  -spacing $::env(TOP_MESH_STRAP_SPACING) -pitch $::env(TOP_MESH_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $::env(TOP_MESH_STRAP_WIDTH) \
+  -spacing $::env(TOP_MESH_STRAP_SPACING) -pitch $::env(TOP_MESH_STRAP_PITCH) -offset 2.0
 
 # pdngen's default via arrays break the kit's cut spacing above M6, so the M6 to M7 and
 # M8 to M9 arrays get wider cut pitches

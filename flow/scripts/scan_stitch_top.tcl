@@ -55,15 +55,24 @@ proc bands { flops count } {
 }
 
 # A synchronizer's first stage never ends a segment, so that no crossing meets the next
-# domain or level through a chain
+# domain or level through a chain. The last flop of the segment that is not a first stage
+# moves to its end, past every first stage that stood there.
 proc segment_order { flops } {
   set order {}
   foreach entry $flops {
     lappend order [lindex $entry 0]
   }
-  set last [expr { [llength $order] - 1 }]
-  if { $last > 0 && [string match $::env(TOP_SYNC_FIRST_STAGE) [[lindex $order end] getName]] } {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
+    if { ![string match $::env(TOP_SYNC_FIRST_STAGE) [[lindex $order $index] getName]] } {
+      break
+    }
+  }
+  if { $index < 0 && [llength $order] > 0 } {
+    utl::error FLW 9303 "a scan segment holds only synchronizer first stages"
+  }
+  if { $index >= 0 && $index < [llength $order] - 1 } {
+    set kept [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $kept]]
   }
   return $order
 }
