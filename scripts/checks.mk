@@ -91,17 +91,29 @@ flat-timing-trial: $(SCAN_CHAN_PLACED)
 
 # IR drop at clock-tree cells
 ir-clock-cells:
-	python3 scripts/ir_clock_cells.py --level dmap_top=$(SIGNOFF_OUT)/dmap_top --level dmap_chan=$(SIGNOFF_OUT)/dmap_chan
+	python3 scripts/ir_clock_cells.py --level dmap_top=$(SIGNOFF_OUT)/dmap_top --level dmap_chan=$(SIGNOFF_OUT)/dmap_chan \
+	  --abstract dmap_chan=build/dmap_chan/views/dmap_chan.lef
 
 # Hand-made maps in the documented layout, until sign-off has written real ones
 ir-clock-cells-trial:
 	python3 scripts/ir_clock_cells.py --level dmap_top=tests/cases/ir_clock/dmap_top \
-	  --level dmap_chan=tests/cases/ir_clock/dmap_chan
+	  --level dmap_chan=tests/cases/ir_clock/dmap_chan --abstract dmap_chan=tests/cases/ir_clock/dmap_chan/views/dmap_chan.lef
 
+# Each bad map must fail for its own reason, so the failure line is looked for as well
 ir-clock-cells-bad:
-	rm -rf $(CHECKS_WORK)/ir_clock_cells/hot
+	rm -rf $(CHECKS_WORK)/ir_clock_cells
 	mkdir -p $(CHECKS_WORK)/ir_clock_cells
-	cp -r tests/cases/ir_clock $(CHECKS_WORK)/ir_clock_cells/hot
+	for case in hot pin_hot no_pins; do cp -r tests/cases/ir_clock $(CHECKS_WORK)/ir_clock_cells/$$case || exit 1; done
 	sed -i -f tests/cases/ir_clock_hot.sed $(CHECKS_WORK)/ir_clock_cells/hot/dmap_chan/ir/VDD.voltage.csv
-	! python3 scripts/ir_clock_cells.py --level dmap_top=$(CHECKS_WORK)/ir_clock_cells/hot/dmap_top \
-	  --level dmap_chan=$(CHECKS_WORK)/ir_clock_cells/hot/dmap_chan
+	sed -i -f tests/cases/ir_clock_pin_hot.sed $(CHECKS_WORK)/ir_clock_cells/pin_hot/dmap_top/ir/VDD.voltage.csv
+	sed -i -f tests/cases/ir_clock_no_pins.sed $(CHECKS_WORK)/ir_clock_cells/no_pins/dmap_top/ir/VDD.voltage.csv
+	for case in hot pin_hot no_pins; do \
+	  work=$(CHECKS_WORK)/ir_clock_cells/$$case; \
+	  python3 scripts/ir_clock_cells.py --level dmap_top=$$work/dmap_top --level dmap_chan=$$work/dmap_chan \
+	    --abstract dmap_chan=$$work/dmap_chan/views/dmap_chan.lef > $$work.log; \
+	  status=$$?; cat $$work.log; test $$status -ne 0 || exit 1; \
+	done
+	grep "FAIL: worst clock cell u_chan1/clkbuf_0 on VDD.*above" $(CHECKS_WORK)/ir_clock_cells/hot.log
+	grep "FAIL: worst clock cell u_chan1/clkbuf_0 on VDD.*pin node (350.0, 30.0) on M6.*above" \
+	  $(CHECKS_WORK)/ir_clock_cells/pin_hot.log
+	grep "FAIL: .*holds no node on the VDD pins of u_chan0" $(CHECKS_WORK)/ir_clock_cells/no_pins.log
