@@ -125,6 +125,38 @@ foreach net_name { VDD VSS } {
   }
 }
 
+# Vias that land on each hard block's supply pins, by the layer they leave from
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name { VDD VSS } {
+    set counts [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach via [$swire getWires] {
+        if { ![$via isVia] || [$via xMin] < [$box xMin] || [$via xMax] > [$box xMax]
+             || [$via yMin] < [$box yMin] || [$via yMax] > [$box yMax] } {
+          continue
+        }
+        set definition [$via getTechVia]
+        if { $definition == "NULL" } {
+          set definition [$via getBlockVia]
+        }
+        dict incr counts [[$definition getBottomLayer] getName]
+      }
+    }
+    set line [format "%s %s: vias onto the block %s" [$inst getName] $net_name \
+      [expr { [dict size $counts] ? $counts : "none" }]]
+    if { [dict size $counts] > 0 } {
+      puts "pass  $line"
+    } else {
+      puts "FAIL  $line"
+      incr failures
+    }
+  }
+}
+
 if { $failures > 0 } {
   puts "check_grid FAIL: $failures"
   exit 1
