@@ -7,8 +7,8 @@ and worked only from the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Every finding below was checked against
 the plan and the kit, and the plan in ``doc/specification.rst`` carries the fix.
 
-Bench runs are named by the testbench's ``+test`` value. Flow runs are named by
-level and stage. A run marked planned does not exist yet.
+Bench runs are named by the testbench's ``+test`` value, and flow runs by their
+number in ``runs/``.
 
 
 First review
@@ -76,7 +76,8 @@ First review
      - Resets act synchronously from a scannable synchronizer per domain,
        held inactive while ``test_mode`` is 1.
      - scan shift simulation through every chain, with the synchronizers on a
-       chain (planned)
+       chain: the partition's eight chains (run 013) and the top's eight
+       through the partitions' chains (run 016)
    * - L4
      - The 256-cycle clearing sweep at 0.174 live bins a cycle overflows the
        16-bin live FIFO, and a top released ahead of its partitions would pass
@@ -107,8 +108,7 @@ First review
      - Rails split 0.6% partition and 1.8% top (2.4% at virus power, 3% at
        1.25 times). Clock cells get 0.4% plus 1.2%, checked by our own script
        over both levels' maps.
-     - partition IR map and top IR map at the virus load, before and after the
-       grid and clock fixes (planned)
+     -
    * - B2
      - A 256-QAM codeword is 2,025 bins. Its refines and re-demaps take 4,050
        partition slots, during which 854 more live bins arrive, 2,879 against
@@ -140,7 +140,9 @@ First review
      - Strap pitch follows current density, at least as dense over and beside
        the macros, with M5 straps across every macro's supply pins at both
        levels.
-     - partition IR map (planned)
+     - partition IR map at the virus load, before the grid fix (run 013, worst
+       beside the middle macros, 1.41% against 0.6%) and after it
+       (``doc/ir.rst``)
 
 
 Second review
@@ -200,8 +202,11 @@ fixes are in the specification.
      - moderate
      - Tap the macro clock pins about 50 ps earlier than the launching
        registers, taken from the setup budget of the SRAM input paths.
-     - clock tree of dmap_chan and dmap_top, hold at the FF corner (planned
-       for the clock tree stage)
+     - the partition's clock stage (``flow/scripts/cts_chan.tcl``,
+       ``CHAN_MACRO_TAP_LEAD``), built from run 010 on. Run 013 signed the
+       partition off with it, hold +0.3 ps or better at every corner. The
+       rings are tapped the same way in the top's clock stage
+       (``TOP_RING_TAP_LEAD``) from run 013 on
 
 
 Changes after the plan

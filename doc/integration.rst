@@ -2,36 +2,119 @@
 Ecrins-DMAP integration notes
 ==============================
 
-These notes are for the chip team that places ``dmap_top`` between the
-equalizer and the LDPC decoders. The ports and registers are in
-``doc/interface.rst``, and the design and its budgets in
-``doc/specification.rst``.
+``dmap_top`` is the downstream interference-whitening demapper of the chip,
+four channel partitions in a row between the equalizer and the LDPC decoders,
+on a 1.125 GHz main clock (``clk``) and an asynchronous 125 MHz register clock
+(``reg_clk``). These notes give the chip team what it needs to place, clock,
+power and program it. Port and register behaviour is specified in
+``doc/interface.rst``, the design and its budgets in
+``doc/specification.rst``, and static IR drop in ``doc/ir.rst``.
 
 
-Placement and clocks
-====================
+Outline and pins
+================
 
-``dmap_top`` is a row of about 910 x 152 um. The equalizer ports are on the
-north edge above each channel, the LLR and decision ports on the south edge
-below each partition, and the register port, ``reg_clk``, both resets and the
-test controls on the west edge. ``clk`` enters at the middle of the north edge.
-The block routes M1 to M7 and uses M8 and M9 for power.
+The die is 1204.632 x 203.040 um (core 1202.472 x 200.880 um, 6:1), with the
+long north edge toward the equalizer and the long south edge toward the
+decoders. Signals route on M1 to M7. M8 and M9 carry power only, and the supply
+pins are the M9 straps on which the bumps land. Exact pin positions are in the
+abstract (``dmap_top.lef``) of the hand-off views.
 
-``clk`` is 0.889 ns and ``reg_clk`` 8 ns, asynchronous to each other. The
-block expects these external delays, against which it is signed off:
+=====  =====  ==============================================  =====
+Edge   Layer  Pins                                            Count
+=====  =====  ==============================================  =====
+North  M5     ``eqN_valid`` and ``eqN_data[41:0]`` above      173
+              channel N's column, from its ring to its
+              partition, and ``clk`` at the middle
+South  M5     ``llrN_*`` and ``decN_*``, below partition N    664
+              (166 a channel)
+West   M4     ``csr_*`` (77), ``reg_clk``, ``rst_n``,         90
+              ``reg_rst_n``, ``scan_en``, ``test_mode``,
+              ``scan_in[7:0]``
+East   M4     ``scan_out[7:0]``                               8
+Top    M9     ``VDD``, ``VSS``                                2
+=====  =====  ==============================================  =====
 
-===============================  ==========
-Ports                            Delay
-===============================  ==========
-``eqN_*``                        400 ps
-``llrN_*``, ``decN_*``           445 ps
-``csr_*``                        3.2 ns
-===============================  ==========
+Channel 0 is at the west end. Bumps stand on a 50 um pitch over the whole block,
+VDD and VSS alternating, 48 of each, four rows across the height.
 
-In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
-The eight chains enter on ``scan_in[7:0]`` at the west and leave on
-``scan_out[7:0]`` at the east, each through the top's flops and then one chain
-of each partition.
+
+Clocks and resets
+=================
+
+``clk`` (0.889 ns) enters at the middle of the north edge and ``reg_clk``
+(8 ns) on the west edge. They are asynchronous to each other. In the ``shift``
+mode both run at 10 ns from the tester's shift clock, with ``scan_en`` and
+``test_mode`` at 1.
+
+The block counts every port delay from the mean arrival of its clock at its own
+registers. The chip's registers that face the block must therefore be clocked
+at that mean arrival, which comes the insertion delay below after the edge at
+the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Clock and registers
+     - Before (run 016, SS)
+     - After, SS
+     - After, FF
+   * - ``clk``, mean over the top's registers
+     - not recorded
+     -
+     -
+   * - ``clk``, the top's registers
+     - 638.9 to 673.8 ps
+     -
+     -
+   * - ``clk``, the partitions' registers
+     - 582.5 to 610.1 ps
+     -
+     -
+   * - ``reg_clk``, the register port's registers
+     - not recorded
+     -
+     -
+
+The run 016 figures are after its clock ECO, with the project's extraction. The
+partitions' registers are clocked 40 ps ahead of the top's by design. Flat
+timing of run 016 spread the ``clk`` registers of both levels over 82.3 ps at SS
+and 61.2 ps at FF, against the 100 ps limit through the hierarchy.
+
+``rst_n`` and ``reg_rst_n`` enter on the west edge, active low, and may fall and
+rise at any time relative to their clocks. Each goes into its own two-stage
+synchronizer (``rst_n`` on ``clk``, ``reg_rst_n`` on ``reg_clk``) and then acts
+synchronously. The wire from each pin is bounded to one period of its clock and
+has no hold check. ``test_mode`` holds both synchronized resets inactive, so it
+must be 0 in functional operation.
+
+
+Port budgets
+============
+
+The chip program gave the external delays of the block's ports. The block keeps
+the rest of each period after 27 ps of setup uncertainty, and registers every
+functional port next to its pin, so its share holds one wire and one flop.
+Sign-off drives each input from a ``BUFx2_ASAP7_75t_L`` and loads each output
+with 10 fF.
+
+===============================  ===========  ========  ========  ==========
+Ports                            Clock        Outside   Minimum   Inside
+===============================  ===========  ========  ========  ==========
+``eqN_*``                        ``clk``      400 ps    0         462 ps
+``llrN_*``, ``decN_*``           ``clk``      445 ps    0         417 ps
+``csr_*``                        ``reg_clk``  3.2 ns    0         4.773 ns
+``scan_in``, ``scan_out``        ``clk``      445 ps    0         417 ps
+(``func``)
+``scan_in``, ``scan_out``        10 ns        4 ns      0         5.973 ns
+(``shift``)
+===============================  ===========  ========  ========  ==========
+
+Outside is the maximum external delay, and Minimum the minimum, both from the
+mean clock arrival at the block's registers. The scan ports in ``shift`` are
+strobed by the tester at 40% of the shift period. The budgets at each
+partition's own pins (350 ps outside) are internal to the block.
 
 
 Decoder contract
@@ -77,10 +160,20 @@ dropped, so the decoder may return them or not.
 Reset
 =====
 
-1. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` low for at
-   least 4 ``reg_clk`` cycles, with both clocks running. Hold the decoders in
-   reset with ``rst_n``, and keep ``csr_req`` low while ``reg_rst_n`` is low.
-   ``test_mode`` must be 0, because it holds the resets inactive.
+=============  =====================  ==========================================
+Reset          Minimum low            Clears
+=============  =====================  ==========================================
+``rst_n``      8 ``clk`` cycles       All ``clk`` logic: traffic, registers,
+                                      counters, records and rings
+``reg_rst_n``  4 ``reg_clk`` cycles   The ``reg_clk`` side of the register
+                                      port only
+=============  =====================  ==========================================
+
+The specification derives both lengths. The sequence from power-up:
+
+1. Hold ``rst_n`` and ``reg_rst_n`` low for at least their minimum lengths, with
+   both clocks running. Hold the decoders in reset with ``rst_n``, and keep
+   ``csr_req`` low while ``reg_rst_n`` is low. ``test_mode`` must be 0.
 2. Release both resets, in either order.
 3. Each channel clears its records and ring in 256 cycles and sets
    ``STATUS.ready`` at most 300 ``clk`` cycles after ``rst_n`` rises. Its ports
@@ -89,11 +182,18 @@ Reset
 Either reset may also be applied alone. ``rst_n`` alone clears all traffic,
 registers and counters and leaves the register port usable. ``reg_rst_n`` alone
 clears only the register port's ``reg_clk`` side and leaves traffic and
-registers as they are.
+registers as they are. Channel N's logic takes ``rst_n`` N cycles after channel
+0's, so its ports stop within N+4 ``clk`` cycles of the pin falling.
 
 
-Register programming
-====================
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk`` (``csr_req``, ``csr_ack``), with a 10-bit word address and 32-bit
+data. A read with both sides idle gives ``csr_ack`` 3 to 6 ``reg_clk`` cycles
+after ``csr_req`` rises. The cycle-by-cycle behaviour, the register map and what
+happens when an access meets a reset are in ``doc/interface.rst``.
 
 After reset:
 
@@ -123,45 +223,102 @@ The counters ``LIVE_DROPS``, ``REPLAY_SKIPS`` and ``PASS5_DECISIONS`` saturate a
 0xFFFF and are cleared only by ``rst_n``, so software reads differences.
 
 
-IR drop between levels
-======================
+Supply and IR drop
+==================
 
-The IR limits are 3% per rail at 1.25 times the power-virus power and 2% at
-every clock cell. Sign-off measures at the virus power, where these become 2.4%
-and 1.6%. The partition's drop and the top's add, so we have shared them out:
+The IR limits are 3% a rail at 1.25 times the power-virus power and 2% at every
+clock-tree cell. The block spends all of both between its bumps and its cells,
+0.6% in each partition and 1.8% in the top at virus power (``doc/ir.rst``). It
+is signed off with every bump at the nominal supply, and its sign-off feeds the
+top's grid at the M9 straps under the bumps.
 
-==================  =============  ===========  =======
-Drop                Each           Top          Sum
-                    partition
-==================  =============  ===========  =======
-Each rail           0.6%           1.8%         2.4%
-At clock cells      0.4%           1.2%         1.6%
-==================  =============  ===========  =======
+The budget left within the 3% for the package and the chip's grid above the
+bumps is therefore zero. Any drop there adds to the block's, and the chip must
+budget it on its own.
 
-The top's share is measured from the bumps, which sit on a 50 um pitch over the
-whole block and are the sources in sign-off. Any drop in the package or in the
-chip's grid above the bumps is outside these budgets. The virus load counts
-4 mW for each record macro and 7 mW for each ring, because the SRAM models carry
-no power, so the IR figures are estimates.
+The bumps carry the block's whole current:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - At the virus load
+     - Before (run 016)
+     - After
+   * - Power of the block
+     - 281.8 mW
+     -
+   * - Current a rail at 0.7 V
+     - 403 mA
+     -
+   * - Mean current a bump, 48 a rail
+     - 8.4 mA
+     -
+   * - The same at 1.25 times
+     - 10.5 mA
+     -
+
+The power counts 4 mW for each record macro and 7 mW for each ring, because the
+SRAM models carry no power, so these figures and every IR figure are estimates.
+
+
+Corners
+=======
+
+The block is signed off in both modes at three corners of the ASAP7 kit, with
+5% on-chip variation on cells and wires:
+
+======  ===================  ===============================================
+Corner  Supply, temperature  Used for
+======  ===================  ===============================================
+SS      0.63 V, 100 C        Setup and hold, the main setup corner
+TT      0.70 V, 25 C         Setup and hold, power and static IR, clock slew
+                             (60 ps at clock pins)
+FF      0.77 V, 0 C          Setup and hold, the main hold corner
+======  ===================  ===============================================
+
+The Liberty views of both levels are written at each of the three corners,
+without uncertainty, derates or driving cells. The chip's own constraints add
+those.
+
+
+What rests on typical-only SRAM views
+=====================================
+
+The record macro (``fakeram_256x128``) and the ring macro
+(``fakeram7_256x256``) come with one timing view, typical, which the flow and
+sign-off use at every corner with twice the derate of other cells (10%). These
+figures rest on them and are estimates:
+
+* Every setup and hold figure of a path that starts or ends at a macro pin.
+  These are the record banks' address, data and read paths in each partition,
+  and the rings' write and read paths in the top.
+* The macros' input hold, covered by tapping each macro's clock 50 ps ahead of
+  the registers that launch its inputs.
+* The partition's Liberty views, in so far as they carry those paths.
+
+The models carry no power either, so the macros' power is the fixed figure
+above at every load, and the power and IR figures rest on it. When the macros
+are replaced by the chip's memories, their timing, hold taps, power and the IR
+figures must be redone.
 
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed databases of both levels. None
-of them has been built yet, because neither level has been routed.
+``make handoff`` builds these views from the final databases of both levels,
+in ``build/handoff/dmap_top`` and ``build/handoff/dmap_chan``. It last ran on
+the top of run 016 and the partition of run 013, neither of which is signed
+off. The open items stand in ``signoff/pending``.
 
 ==================  ========================================================
 View                Content
 ==================  ========================================================
 GDS                 ``dmap_top`` with the four partitions, and ``dmap_chan``
 LEF                 Abstracts of ``dmap_top`` and ``dmap_chan``
-Liberty             Timing views of ``dmap_top`` and ``dmap_chan`` at the SS
-                    (0.63 V, 100 C) and FF (0.77 V, 0 C) corners
+Liberty             Timing views of both levels at SS, TT and FF
 Netlist             Verilog netlists of both levels, with scan stitched
-SPEF                Extracted parasitics of both levels at each corner
+SPEF                Extracted parasitics of both levels. The kit has one
+                    extraction rule set, so one SPEF serves every corner
 SDC                 Constraints for ``func`` and ``shift``
 ==================  ========================================================
-
-The SRAM macros have typical-only timing views. Every timing figure that rests
-on them is an estimate and carries a 10% derate.

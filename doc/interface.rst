@@ -106,12 +106,16 @@ Decision input
 --------------
 
 A decision transfers in a cycle with ``decN_valid`` and ``decN_ready`` both 1.
-``decN_ready`` comes from a register and is 1 when the 4-entry decision FIFO has
-room and the channel is enabled and ready. It also drops for one cycle when the
-port's two-entry buffer holds one decision, the distributor takes none and none
-arrives, which keeps ``decN_valid`` (445 ps input budget) out of the ready
-logic. ``decN_valid``, ``decN_data`` and
-``decN_tag`` may change in any cycle.
+The port registers the decision and then holds it in a four-entry buffer, from
+which the distributor takes it into its own 4-entry decision FIFO whenever that
+has room. ``decN_ready`` comes from a register. It is 1 in a cycle when, in the
+cycle before, the channel was enabled and ready and the port held at most three
+decisions, counted as those in its buffer, plus one in its input register, plus
+one if ``decN_ready`` was 1, less one if the distributor took one. ``decN_valid``
+does not enter this rule, which keeps it (445 ps input budget) out of the ready
+logic. A cycle with ``decN_ready`` at 1 counts as if a decision came, so
+``decN_ready`` can drop for one cycle while three decisions are held and none
+arrives. ``decN_valid``, ``decN_data`` and ``decN_tag`` may change in any cycle.
 
 ``decN_data`` bit j is the decision for slot j of the word, 1 meaning bit value
 1, in the slot order of the LLR word. Bits above ``bI+bQ-1`` are ignored.
@@ -334,14 +338,24 @@ distance between two items' entries into the partition.
    * - A live bin, a due re-demap and a refine waiting for one advance
      - Live bin first, then the re-demap, then the refine or skip item.
    * - A ring write and a replay read on one word
-     - The write goes first and the read follows in a later cycle. A replay of
-       the word's new contents gets the same bins and epoch whether it is
-       served from the packing register before the write or from the ring
-       after it. A replay of the word's previous lap finds the new epoch and is
-       skipped.
+     - When both want the ring in one cycle, the write goes first and the read
+       follows in a later cycle. A replay of the word's new contents gets the
+       same bins and epoch whether it is served from the packing register
+       before the write or from the ring after it. A replay of the word's
+       previous lap that reads before the write gets that lap and runs
+       normally. Read after the write, it finds the new epoch and is skipped.
    * - A replay of a slot still in the packing register
      - Served from the packing register with the bins accepted so far. Its
        epoch matches, so the refine and re-demap run normally.
+   * - A live bin filling the packing register while a replay reads it
+     - The live bin goes into the next lane, which no tag names yet, so the
+       replay gets its own bin. When that bin completes the word, the replay
+       is still served from the packing register in that cycle.
+   * - A decision for a slot of the current word that no bin has filled yet
+     - The tag's epoch and word match the packing register, so it is served
+       from the lane as it stands (a bin from an earlier lap or from before a
+       reset, or an unknown value after power-up). Only a tag that no LLR word carried can
+       name such a slot, which the contract rules out.
    * - A decision for an overwritten slot
      - The ring word's epoch differs from the tag's. ``REPLAY_SKIPS`` counts
        it, no refine is issued, and the re-demap goes out as a skip item in a
@@ -363,8 +377,29 @@ distance between two items' entries into the partition.
        falls. The channel recovers when ``llrN_ready`` rises.
    * - A configuration write while the channel is enabled
      - If it changes ``fft8k``, ``taps_on``, ``avg_shift`` or ``gain``, the
-       whole write is refused and ``cfg_refused`` is set. A write changing only
+       whole write is refused and ``cfg_refused`` is set, even when it also
+       clears ``enable``, so the channel stays enabled. A write changing only
        ``enable`` is taken.
+   * - A configuration write while the channel drains
+     - The rule reads ``idle`` as the channel's column holds it in the cycle
+       the write reaches it, two cycles behind the channel. A write that
+       changes a setting within two cycles of the channel becoming idle is
+       refused and flagged. A write made after ``STATUS.idle`` has been read
+       as 1 with the channel disabled is never too early, since nothing enters
+       a disabled channel.
+   * - A register read and a counter event
+     - The read returns the count as the column holds it in the cycle the
+       reply passes it. An event reaches its counter three cycles after it
+       happens, so an event close to the read shows in the next read. Below
+       0xFFFF no event is lost or counted twice.
+   * - A ``STATUS`` read and a change of ``ready`` or ``idle``
+     - Read as the column holds them in the cycle the reply passes it, two
+       cycles behind the channel.
+   * - Two register accesses
+     - The port carries one access at a time, since a request is taken only
+       after ``csr_ack`` has fallen and ``busy`` holds an access on the
+       register bus until its reply is back. Accesses take effect in the order
+       of their handshakes.
    * - An ``enable`` change while bins arrive
      - The order is free for bins and decisions that arrive between ``csr_req``
        rising and ``csr_ack`` rising. Bins after ``csr_ack`` see the new value.
@@ -384,6 +419,8 @@ distance between two items' entries into the partition.
        write then takes effect after the reset. A request that starts while
        ``clk_up`` is already low waits until the ``clk`` side is armed again and
        is then served normally.
+   * - A register write and ``rst_n`` in one cycle
+     - The reset wins. The register takes its reset value.
    * - Both resets together
      - Both sides return to idle and every access in flight is lost. The first
        request after both resets end is served normally, or ends with
@@ -395,5 +432,18 @@ distance between two items' entries into the partition.
        for channel 0, the seventh for channel 3) until ``STATUS.ready`` rises.
        Transfers in the N+3 cycles before may or may not take effect and are
        lost to the reset.
+   * - An item or word at a partition's ports while its ``rst_n`` is low
+     - ``in_ready`` and ``out_valid`` are 0 from the first clock edge with
+       ``rst_n`` low. ``in_ready`` stays 0 until ``cfg_ready`` rises, 256
+       cycles after ``rst_n`` rises. An item taken in the first cycle with
+       ``rst_n`` low is lost, and a word taken then has left. In the top, each
+       channel's own logic is reset and released one cycle ahead of its
+       partition. From the first edge of that reset the top neither offers an
+       item nor takes a word, so no transfer meets the partition's own reset,
+       and the partition stays unready until its sweep is done.
+   * - A change of a partition's ``cfg_*`` while items are inside
+     - Not defined. Each stage uses the setting registered in the cycle before
+       it works on an item. The top changes ``cfg_*`` only while the channel
+       is disabled and idle.
    * - A refused write and a ``cfg_refused`` clear
      - They are separate accesses and cannot meet. The later one wins.

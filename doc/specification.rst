@@ -18,9 +18,9 @@ from the decoded symbols and demaps the bins again.
 
 This document is the plan of the design. Port and register detail, with the
 outcome wherever two requests meet on one resource, is in ``doc/interface.rst``.
-The chip team's view is in ``doc/integration.rst``, the findings of the plan's
-review in ``doc/design_review.rst`` and the protocol models in
-``doc/model_checking.rst``.
+The chip team's view is in ``doc/integration.rst``, static IR drop at the virus
+load in ``doc/ir.rst``, the findings of the plan's review in
+``doc/design_review.rst`` and the protocol models in ``doc/model_checking.rst``.
 
 The RTL is frozen at commit 40b8cda (see RTL freeze below). Figures marked as
 estimates rest on the SRAM models' typical views.
@@ -596,9 +596,10 @@ data, so no replay can match a cleared word.
 Ports and register port
 -----------------------
 
-``top_ports`` registers the LLR output through a 2-entry skid buffer and the
-decision input through a two-entry buffer whose write pointer only the pin side
-moves and whose read pointer only the distributor moves. ``top_csr`` runs a
+``top_ports`` registers the LLR output through a 2-entry skid buffer. The
+decision input is registered at the pins and then held in a four-entry buffer
+whose write pointer only the pin side moves and whose read pointer only the
+distributor moves. ``top_csr`` runs a
 four-phase request and acknowledge handshake between ``reg_clk`` and ``clk``,
 holds ID and SCRATCH, and heads a register bus along the row: each channel's
 CTRL, STATUS and counters sit in its own column (``top_regs``), so no
@@ -865,11 +866,12 @@ Core (um)                              200.232 x 133.650     1202.472 x 200.880
 Die (um)                               202.392 x 135.810     1204.632 x 203.040
 =====================================  ====================  ====================
 
-The partitions stand at x = 98.736, 398.112, 697.488 and 996.864 um and the
-rings at x = 6.048, 305.424, 604.800 and 904.176 um, all at y = 33.792 um. The
-plain channels, between a partition and the next ring, are 4.30 um wide; every
-other gap holds logic. ``scripts/check_outline.tcl`` passes on both placed
-databases (``make top-outline``, ``make chan-outline``).
+At the freeze the floorplan put the partitions at x = 98.736, 398.112, 697.488
+and 996.864 um and the rings at x = 6.048, 305.424, 604.800 and 904.176 um, all
+at y = 33.792 um, with plain channels of 4.30 um between a partition and the
+next ring. Every other gap holds logic. Since run 013 each partition is moved
+onto the top's pin tracks, and the outline check measures the plain channels at
+4.35 um (runs 013 and 016).
 
 =====================================  ============  ===============
 Top item                               Plan          Run 001
@@ -896,11 +898,19 @@ every figure that rests on them is an estimate and carries a 10% derate.
 Partition floorplan
 -------------------
 
-The partition is about 166 x 111 um at 53%. Its four record macros stand
-upright (84 um tall), each with its pin edge facing open logic: one at the west
-end facing east, two back to back at the middle, and one at the east end facing
-west. The record cache sits between the pin edges, and the solve and LLR logic
-fill the two logic bands.
+The partition's core is 200.232 x 133.650 um, sized at the RTL freeze above,
+with 1.08 um of margin to the die on every side. Its four record macros
+(16.72 x 84 um) stand upright on the south edge of the core, each with its pin
+edge facing logic: one at the west end facing east, two back to back at the
+middle, and one at the east end facing west. Rows are cut within a halo of
+2.16 um beside each macro and 1.08 um above it, and taps stand at most 25 um
+apart along every row (sign-off allows 30 um).
+
+That leaves two logic bands of 62.3 um between the macros' halos, joined above
+the macros by a strip 48.6 um high across the whole width. The record cache sits
+between the pin edges, and the solve and LLR logic fill the two bands. The
+clock enters at the middle of the north edge, over the point where the strip
+joins both bands.
 
 ===========================  ======  ===================================
 Pins                         Edge    Layer
@@ -909,7 +919,8 @@ Pins                         Edge    Layer
 ``out_*``, ``out_ready``     south   M5
 ``cfg_*``, ``rst_n``,        north   M5
 ``test_mode``, ``scan_en``
-``clk``                      north   M5
+``clk``                      north   M5, middle of the edge, no other
+                                     pin within 1 um
 ``scan_in[7:0]``             west    M4
 ``scan_out[7:0]``            east    M4
 Power (VDD, VSS)             top     M6
@@ -918,40 +929,79 @@ Power (VDD, VSS)             top     M6
 Top floorplan
 -------------
 
-The top is a row, west to east: the register block with the ``csr_*`` pins on
-the west edge, then for each channel a column of about 56 um holding its ring
-macro and distributor, followed by its partition. The ring's pin edge faces the
-distributor logic, which faces the partition's input edge, so live and replay
-data stay inside the channel's column.
+The top is one row, west to east: a register block at the west end, then for
+each channel its ring (mirrored, pin edge facing east), a distributor lane and
+its partition, whose input edge faces the lane. Live and replay data thus stay
+inside the channel's column. A strip south and north of the row of blocks holds
+the port logic, and the clock trunk runs along the north strip.
 
 The plan's row of 910 x 152 um assumed 166 um partitions. As built
 (``flow/scripts/floorplan_top.tcl``), the core holds the four partitions, the
 four rings and the top's scan netlist grown by 15%, at 53% utilization and 6:1,
-which gives the frozen core of 1202.472 x 200.880 um above. West to east come a
-register block, then for each channel its ring (mirrored, pins facing east), a
-distributor lane and its partition, with a strip south and north of the blocks
-for the port logic.
+which gives the frozen core of 1202.472 x 200.880 um above. The rest of the row
+follows from that core:
+
+================  ==============  ============================================
+Item              Size (um)       Derivation
+================  ==============  ============================================
+Strips            about 32.5      (200.880 - 135.810) / 2 = 32.535 south and
+                  each            north of the blocks, taken to whole rows,
+                                  then the partitions onto their M4 pin track
+Plain channel     4.32            Two ring halos (2 x 2.16 um) between a
+                                  partition and the next ring, and the same
+                                  channel closes the row at the east end
+Lanes and         242.6 in all    What is left of the width after four rings
+register block                    (33.264 um on the site grid), four
+                                  partitions (202.392 um) and four plain
+                                  channels, shared by flop area. The register
+                                  block's share counts only the register
+                                  port's and the reset's flops, so the four
+                                  lanes take nearly all of it, about 60 um
+                                  each
+================  ==============  ============================================
+
+Each ring stands on the partitions' south line, so that its pins end level with
+the partition's inputs and no two rings face each other across an empty strip.
+The partitions stand on whole M5 and M4 track pitches, since the router finds no
+access point on a pin that is off the top's track.
 
 ===================================  ==========================================
 Pins                                 Place
 ===================================  ==========================================
-``eqN_*``                            North edge, above channel N's column
-``llrN_*``, ``decN_*``               South edge, below partition N
-``clk``                              Middle of the north edge
-``csr_*``, ``reg_clk``, ``rst_n``,   West edge
+``eqN_*``                            North edge, M5, above channel N's column
+                                     from its ring to its partition
+``llrN_*``, ``decN_*``               South edge, M5, below partition N
+``clk``                              Middle of the north edge, M5
+``csr_*``, ``reg_clk``, ``rst_n``,   West edge, M4
 ``reg_rst_n``, ``scan_en``,
 ``test_mode``, ``scan_in[7:0]``
-``scan_out[7:0]``                    East edge
+``scan_out[7:0]``                    East edge, M4
+Power (VDD, VSS)                     M9
 ===================================  ==========================================
 
 Decisions enter on the south edge and reach the distributor lane west of their
-partition; LLR words leave the partition's south edge straight to their pins.
+partition. LLR words leave the partition's south edge straight to their pins.
 Partitions route M1 to M6 with their power pins on M6, the top routes M2 to M7,
-and M8 and M9 carry power only. The top's grid has M1 and M2 rails, M5 and M6
-straps at 5.4 um over its logic (M5 at 2.7 um over each ring), and M7 straps of
-0.544 um with M8 and M9 straps of 1.6 um at a 10.8 um pitch, its supply pins on
-M9. M7 meets each partition's M6 supply pins through 1,728 vias per net, and no
-M1 to M6 strap of the top crosses a partition.
+and M8 and M9 carry power only.
+
+Top utilization
+---------------
+
+The requirement fixes 53% only for the partitions, and for the top 6:1 with
+plain channels of at most 12 um. The top's core is fixed by its row of four
+partitions and four rings with channels at 6:1, and hard blocks are about 94% of
+what it holds. Its whole-core utilization therefore moves by tenths of a percent
+with the top's own cells (0.41 points for each 1,000 um² of cells), and says
+nothing about whether they can be routed.
+
+The top's target is therefore the density of its own cells (cells and taps) in
+the core area that the hard blocks leave free, held to 53% like the partitions'
+whole core. The whole-core figure is reported and not held.
+``scripts/check_outline.tcl`` holds the density on the placed and final top.
+
+For example, the final top of run 016 holds 7,748 um² of cells and taps and
+121,119 um² of hard blocks in a core of 241,542 um². That is 53.35% of the whole
+core, and 6.4% of the 120,423 um² free of hard blocks.
 
 
 Port budgets
@@ -972,17 +1022,24 @@ Register port                      8.0          3.2            4.773
 
 Inside is the period less the 27 ps setup uncertainty and the outside delay.
 Every top-level functional port is registered next to its pin, so each inside
-budget holds one wire and one flop.
+budget holds one wire and one flop. Each level counts its port delays from the
+mean clock arrival at its own registers, with a minimum of 0.
+
+The partitions' registers are clocked 40 ps ahead of the top's (see Clocking).
+A path out of a partition therefore gets 40 ps more at the top than its 0.35 ns
+budget leaves, and a path into a partition 40 ps less. After routing, 208 of the
+top's 229 setup misses of run 013 started at partition outputs, while the paths
+into the partitions had 87 ps to spare.
 
 
 Clocking
 ========
 
 ``clk`` enters at the middle of the north edge and drives a balanced trunk along
-the north strip, with equal taps to the four partition clock pins and to each
-channel's top logic. Each partition balances its own tree to within 80 ps and
-publishes its insertion delay in its timing views. The top balances its flops to
-that arrival, which keeps skew within 100 ps through the hierarchy.
+the north strip, with taps to the four partition clock pins and to each region
+of the top's logic. Each partition balances its own tree to within 80 ps and
+publishes its insertion delay in its timing views. The top balances its flops
+against that arrival.
 
 Clock gates sit at each pipeline stage group (enable ``advance``), at the
 histories, cache lines, FIFOs, packing registers and counters. ``reg_clk``
@@ -997,9 +1054,61 @@ requirement. The 50 ps comes out of the setup budget of the SRAM input paths
 buffers, ring address and packing data), and the read paths gain the same
 amount. A late tap would do the opposite and make input hold worse.
 
-Clock gates and buffers are kept out of the multiplier bands' hot spots and
-away from the macro edges, within the skew budget, to meet the IR limit at
-clock cells.
+Partition tree
+--------------
+
+The partition's tree (``flow/scripts/cts_chan.tcl``) is built of SLVT buffers
+(``BUFx12f_ASAP7_75t_SL``). On-chip variation takes 5% of the insertion delay at
+each end of a path, and the LVT tree of run 010 had 425 to 490 ps of it. The
+tree builder places buffers without seeing the macros, so each clock buffer more
+than 20 um from the centre of its loads is moved to that centre, leaves first,
+and every clock buffer is kept 5 um clear of each macro. Rows beside a macro
+halo are fed from one side only, and the worst static drop of run 013 was a
+clock buffer there. Branches are then balanced with small buffers
+(``BUFx2_ASAP7_75t_L``) in front of the early clock gates, to within 15 ps, in
+up to eight passes. Each record macro gets a buffer of its own
+(``BUFx6f_ASAP7_75t_L``), tapped 50 ps ahead of the mean of the registers that
+launch its inputs.
+
+At the clock-tree stage of run 013 the tree reached its registers 373.4 to
+413.3 ps after the clock pin at SS, with 39.9 ps of register skew. Sign-off
+measured 47.7 ps after extraction, against 80 ps.
+
+Top tree
+--------
+
+The top's tree (``flow/scripts/cts_top.tcl``) is a trunk of repeaters
+(``BUFx16f_ASAP7_75t_L``) laid along the north strip 16 um above the
+partitions. Repeaters stand 100 um apart, near the fastest spacing for M5 at the
+slow corner, about 54 ps a stage. The trunk feeds a tap in each of the twelve
+regions of the top's logic (the north strip, the lane and the south strip of
+each channel's column) and each partition's clock pin. The regions' own trees
+are of ``BUFx12_ASAP7_75t_L``.
+
+Balance through the hierarchy adds ``BUFx4_ASAP7_75t_L`` buffers, about 24 ps
+each at the slow corner, in steps of 40 ps so that no pass overshoots, in up to
+eight passes and to within 15 ps. The partitions' registers are left 40 ps
+ahead of the top's registers, as useful skew for the paths that leave the
+partitions (see Port budgets). The rings are tapped 50 ps ahead of the registers
+that write them, like the record macros. The tree holds clock-pin slew to 75 ps
+at the slow corner, since sign-off's 60 ps limit is at the typical corner, which
+the flow does not load.
+
+After routing, an ECO on the routed database (``flow/scripts/eco_top.tcl``)
+brings each region's and each partition's mean arrival within 8 ps of its
+target by threshold swaps of its own buffers, and gives a faster driver to any
+clock pin over 70 ps of slew at SS. On run 016 it took the top's register skew
+from 95.8 to 34.9 ps. With the project's extraction at SS, the top's registers
+were then reached 638.9 to 673.8 ps after ``clk``, and the partitions' registers
+582.5 to 610.1 ps.
+
+The skew through the hierarchy is the spread from the earliest to the latest
+register of both levels. With each level's registers spread evenly about its
+mean, it is the 40 ps lead plus half of each level's skew. The 100 ps limit
+therefore leaves 120 ps for the two skews together, for example 80 ps in a
+partition and 40 ps in the top. With the partition's 47.7 ps (run 013) and the
+top's 34.9 ps (run 016) this gives 40 + (47.7 + 34.9) / 2 = 81.3 ps. Flat timing
+of run 016 measured 82.3 ps at SS and 61.2 ps at FF.
 
 
 Power
@@ -1008,48 +1117,84 @@ Power
 The power-virus load is all four channels at 4096-QAM with random data and
 replay running back to back, so every macro is accessed each cycle. The SRAM
 models carry no power, so we count 4 mW for each record macro and 7 mW for each
-ring, 92 mW for the block's macros. The logic power is estimated at the first
-placement of each level, and every IR figure that rests on the macro figures is
-an estimate.
+ring, 92 mW for the block's macros. How the testbench makes the load, and what
+it measures, is in ``doc/ir.rst``.
 
-==========================  =====================  ============================
-Level                       Macro power (mW)       Logic power (mW)
-==========================  =====================  ============================
-Partition (each)            16                     pending, first placement
-Top                         28                     pending, first placement
-==========================  =====================  ============================
+Sign-off's power figure of each level is for the final netlist with extracted
+parasitics, at the typical corner (0.7 V), with the logic's activity from the
+testbench's workload run and the macros at their fixed figures. The partition's
+figure is that of ``u_chan0`` in the top's workload, since the partition is
+tested where it stands. The top's figure counts each partition copy at the
+partition's own figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Before the fixes
+     - After the fixes
+   * - Partition (each)
+     - 56.6 mW (run 013): 16 mW of record macros and 40.6 mW of logic
+     -
+   * - Top
+     - 281.8 mW (run 016): four partitions at 56.6 mW (226.5 mW), 28 mW of
+       rings and 27.3 mW of the top's own cells
+     -
+
+The split of the logic from the macros is by difference. The IR limits and their
+split between the levels are in ``doc/ir.rst``.
+
+Power grid
+----------
 
 Bumps sit on a 50 um pitch over the whole block, VDD and VSS alternating, so
-bumps of one rail stand 70 to 100 um apart. The 152 um height gets barely two
-rows of each rail. The bumps are the sources in sign-off, on the M9 straps under
-each pad. The top builds an M8 and M9 mesh as wide as the deck allows and drops
-via stacks through M7 to the partitions' M6 pins. The rings get M5 straps across
-their M4 supply pins.
+bumps of one rail stand 70 to 100 um apart and the 203 um height gets four rows
+of bumps, two of each rail. Sign-off feeds the top at points 4 um apart along
+each M9 strap under each 16 um pad (720 points a rail), since the pad's via
+array lands along the whole overlap.
 
-Partitions build M5 and M6 straps whose pitch follows the current density. A
-record macro draws 4 mW over 1,404 um² (2.85 W/mm²), all through its M4 pins,
-so the straps over and beside the macros are at least as dense as over the
-multiplier bands.
+The partition draws 56.6 mW at the virus load (run 013), 2.06 W/mm² over its
+die, or 2.9 A/mm² at 0.7 V. A record macro draws 4 mW over 1,404 um² (2.85
+W/mm²), all through its M4 supply bars. Spread evenly, the load is small for the
+grid: a VDD rail (one every 0.54 um) carries about 1.6 uA per um of its length,
+and with M1 and M2 in parallel at about 28 ohm/um a rail segment fed from both
+ends drops well under 1 mV. The drop that counts comes from two places. A
+clock buffer or gate draws several times its neighbours' current from one rail
+segment, and a rail cut by a macro halo is fed from one end only, so its stub
+carries all of its cells' current to the last via stack. Both scale with the
+distance between M5 straps. Run 013's worst partition drop (1.41%) was a clock
+buffer on such a stub beside the middle records.
 
-IR budget
----------
+The partition grid therefore has:
 
-The limits are 3% per rail at 1.25 times the virus power and 2% at every clock
-cell. Signoff measures at the virus power, so the rail limit becomes
-3 / 1.25 = 2.4% and the clock-cell limit 2 / 1.25 = 1.6%. The drops of the two
-levels add, so we share them out.
+* M1 and M2 rails on every row boundary, connected along their length;
+* M5 strap pairs (0.12 um, VDD and VSS 0.072 um apart) every 1.35 um over the
+  logic, so that no rail point is more than 0.7 um from a via stack and no stub
+  beside a halo is longer than 1.35 um, each crossing with a full M2 to M5 stack;
+* M5 pairs every 2.7 um across each record macro, down onto its M4 bars;
+* M6 strap pairs (0.288 um) every 5.4 um, which are the partition's supply pins.
 
-==================  ==============  ===============  ============  ===========
-Drop                Partition       Top              Sum           Limit
-==================  ==============  ===============  ============  ===========
-Each rail           0.6%            1.8%             2.4%          2.4%
-At clock cells      0.4%            1.2%             1.6%          1.6%
-==================  ==============  ===============  ============  ===========
+Clock buffers are kept 5 um from the macros, out of the halo stubs. The pitch
+was chosen on run 017's placed partition with OpenROAD's own solver at the
+partition's sign-off power (``make ir-estimate-chan``). Away from the clock
+gates the worst cell read 26.8 mV with run 013's 5.4 um straps, 11.8 mV at
+2.7 um and 7.1 mV at 1.35 um, and beside the halos 31.4, 14.5 and 5.5 mV. That
+solver's absolute figures are not sign-off's, but the ratio carries. The
+denser M5 costs little routing, since global route used 4.6% of M5 with
+the 2.7 um grid.
 
-The rail shares are the limits in each level's sign-off configuration. The
-clock-cell shares are checked by our own script, which sums both levels' voltage
-maps at the clock cells.
-
+The top carries the partitions' current down from the bumps. M8 and M9 carry
+only power, so their straps are as wide as the deck allows (2 um, drawn 1.98 um)
+at the spacing that rule asks at that width (1 um), a pair every 6 um, which
+covers two thirds of each layer. M7 is also the top's signal layer over the
+partitions and keeps 0.544 um straps every 10.8 um. Each M7 strap drops via
+arrays onto every M6 supply pin of each partition copy it crosses, 450 to 475
+arrays a rail on each copy. Over the top's own strips the grid repeats the
+partition's lower layers, with M5 pairs every 2.7 um and M6 every 5.4 um, and
+M5 every 2.7 um across each ring's M4 bars. ``scripts/check_grid.tcl`` (``make
+grid-stacks``) checks that every crossing from M2 to M9 has its full via stack
+and counts the vias onto each hard block.
 
 Test
 ====
@@ -1070,12 +1215,13 @@ Mode        Clocks              Case analysis                       Purpose
 ==========  ==================  ==================================  ============
 
 With ``test_mode`` at 1 the synchronized resets are held inactive, and no chain
-ends on a synchronizer's first stage. At the synthesized flop counts (4,639 in
-a partition, 10,287 in the top, runs 001 and 004) a partition chain holds about
-580 flops and a top chain about 3,600, so one load takes about 36 us at 100 MHz.
-The flow stitches the partition's eight chains by location after global
-placement. The top's chains, the lockup latches and the scan shift simulation
-are not built yet.
+ends on a synchronizer's first stage. The flow stitches the partition's eight
+chains by location after global placement, and the top's likewise.
+As built, a partition holds 6,086 scan flops (run 013), about 760 a chain. Each
+top chain holds 4,363 flops with those of the four partitions and five lockup
+latches (runs 014 and 016), so one load takes 4,363 shift cycles, 43.6 us at
+100 MHz. Our scan shift simulation flushes all eight chains of the partition
+(run 013) and of the top through the partitions' chains (run 016).
 
 
 Verification
