@@ -28,7 +28,7 @@ TOP_SDC := constraints/dmap_top.func.sdc constraints/dmap_top.shift.sdc
 chan_stage = $(3) $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-route chan-final \
-  chan-views chan-signoff chan-check top-synth chan-early top-early ci-flow
+  chan-views chan-signoff chan-check top-synth chan-early top-early ci-flow ci-cases
 
 # Synthesis
 chan-synth:
@@ -156,3 +156,9 @@ ci-flow:
 	$(FLOW_MAKE) -j2 chan-global-place top-synth
 	$(FLOW_MAKE) chan-check CHAN_CHECK_DATABASE=3_1_place_gp.odb
 	$(FLOW_MAKE) -j2 chan-early top-early
+	$(FLOW_MAKE) ci-cases
+
+# The own checks that need no routed database, on their good and bad inputs
+ci-cases:
+	GRID_DATABASE=$(CHAN_RESULTS)/2_floorplan.odb $(GRID_CHECK)
+	$(FLOW_MAKE) grid-stacks-bad top-scan-order-case ir-clock-cells-trial ir-clock-cells-bad

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Scan order check: no chain segment ends on a synchronizer's first stage"""
+"""Scan order check: no chain segment ends on a synchronizer's first stage
+
+A segment ends where a lockup latch (D), a partition (scan_in) or the scan output follows.
+The clock column holds the clock net, which differs between gated branches of one domain,
+so it is reported and not compared.
+"""
 import argparse
 import fnmatch
 import sys
@@ -46,7 +51,7 @@ def main():
             if following is None:
                 print(f"FAIL  chain {chain}: {instance} ends the chain")
                 failures += 1
-            elif following[2] != "SI" or following[3] != clock:
+            elif following[2] != "SI":
                 print(f"FAIL  chain {chain}: {instance} ({clock}) feeds {following[1]} "
                       f"({following[2]}, {following[3]})")
                 failures += 1
