@@ -29,6 +29,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/grid.mk
+include scripts/scan_flat.mk
 
 # What CI runs on every landing: function checks and the flow side by side
 ci: lock

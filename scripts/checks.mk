@@ -16,13 +16,13 @@ SLVT_INPUTS ?= $(SIGNOFF_OUT)/dmap_chan/layout/final.v $(SIGNOFF_OUT)/dmap_top/l
   slvt-share-bad flat-timing flat-timing-trial ir-clock-cells ir-clock-cells-trial ir-clock-cells-bad
 
 # On the final databases, as make signoff runs them
-checks: four-state-sim scan-shift-sim slvt-share flat-timing ir-clock-cells
+checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-clock-cells
 
 # On the placed partition, while nothing is routed
 checks-placed: four-state-sim scan-shift-sim-placed slvt-share-placed flat-timing-trial ir-clock-cells-trial
 
 # Each check on its bad input, where it must fail
-checks-bad: four-state-sim-bad scan-shift-sim-bad slvt-share-bad ir-clock-cells-bad
+checks-bad: four-state-sim-bad scan-shift-sim-bad scan-shift-flat-bad slvt-share-bad ir-clock-cells-bad
 
 # Four-state reset simulation
 four-state-sim:
