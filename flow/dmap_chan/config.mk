@@ -43,13 +43,14 @@ export CHAN_PINS_EAST = scan_out*
 
 # Power grid
 # Straps follow the current density ('Power grid' in doc/specification.rst). M5 pairs at
-# 1.35 um keep every M1 and M2 rail segment within 0.7 um of a via stack, and a rail stub
-# cut by a macro halo within 1.35 um. On run 017's placement OpenROAD's solver read the
-# worst drop away from the clock gates at 26.8 mV with 5.4 um, 11.8 mV with 2.7 um and 7.1 mV
-# with 1.35 um, while global route used 4.6% of M5. M6 stays at 5.4 um, since it carries the
-# supply pins that the top feeds. Each record macro draws 4 mW over 1,404 um2 (2.85 W/mm2)
-# through its M4 supply bars alone, so M5 crosses them at 2.7 um too.
-export CHAN_M5_STRAP_PITCH = 1.35
+# 2.7 um keep every M1 and M2 rail segment within 1.35 um of a via stack, and a rail stub cut
+# by a macro halo within 2.7 um. On run 017's placement OpenROAD's solver read the worst drop
+# away from the clock gates at 26.8 mV with run 013's 5.4 um, 11.8 mV with 2.7 um and 7.1 mV
+# with 1.35 um. At 1.35 um (run 017b) detailed routing stalled at 247 markers around the
+# stacks under the record lines' clock gates above the middle records. M6 stays at 5.4 um,
+# since it carries the supply pins that the top feeds. Each record macro draws 4 mW over
+# 1,404 um2 (2.85 W/mm2) through its M4 supply bars alone, so M5 crosses them at 2.7 um too.
+export CHAN_M5_STRAP_PITCH = 2.7
 export CHAN_M6_STRAP_PITCH = 5.4
 export CHAN_MACRO_STRAP_PITCH = 2.7
 
