@@ -1168,10 +1168,11 @@ buffer on such a stub beside the middle records.
 
 The partition grid therefore has:
 
-* M1 and M2 rails on every row boundary, connected along their length;
-* M5 strap pairs (0.12 um, VDD and VSS 0.072 um apart) every 1.35 um over the
-  logic, so that no rail point is more than 0.7 um from a via stack and no stub
-  beside a halo is longer than 1.35 um, each crossing with a full M2 to M5 stack;
+* M1 and M2 rails on every row boundary, joined by a via array along their
+  whole length;
+* M5 strap pairs (0.12 um, VDD and VSS 0.072 um apart) every 2.7 um over the
+  logic, so that no rail point is more than 1.35 um from a via stack and no stub
+  beside a halo is longer than 2.7 um, each crossing with a full M2 to M5 stack;
 * M5 pairs every 2.7 um across each record macro, down onto its M4 bars;
 * M6 strap pairs (0.288 um) every 5.4 um, which are the partition's supply pins.
 
@@ -1180,9 +1181,11 @@ was chosen on run 017's placed partition with OpenROAD's own solver at the
 partition's sign-off power (``make ir-estimate-chan``). Away from the clock
 gates the worst cell read 26.8 mV with run 013's 5.4 um straps, 11.8 mV at
 2.7 um and 7.1 mV at 1.35 um, and beside the halos 31.4, 14.5 and 5.5 mV. That
-solver's absolute figures are not sign-off's, but the ratio carries. The
-denser M5 costs little routing, since global route used 4.6% of M5 with
-the 2.7 um grid.
+solver's absolute figures are not sign-off's, but the ratio carries. A 1.35 um
+grid (run 017b) routed globally without overflow, but its detailed route
+stalled at 247 markers in one window above the middle records, where the
+record lines' clock gates and buffers stand at 80% density among the stacks, so
+the grid stays at 2.7 um.
 
 The top carries the partitions' current down from the bumps. M8 and M9 carry
 only power, so their straps are as wide as the deck allows (2 um, drawn 1.98 um)

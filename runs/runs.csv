@@ -47,3 +47,10 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 016,2026-12-23,detailed route dmap_top,-33.1,-366,-30.1,,0,,,337d92e,0 router markers; 18.5 min on 8 threads; 8.9 GB peak; figures from the ECO stage's extraction before its swaps; skew 95.8 ps
 016,2026-12-23,ECO dmap_top,-30.8,-96,-24.4,,,,,337d92e,820 cells swapped (790 clock 185 data); register skew 34.9 ps; partitions' registers 582.5 to 610.1 ps; hold -7.6 ps at SS; final utilization 53.35%
 016,2026-12-23,sign-off dmap_top,-31.9,-101,-24.2,,2,7330,,337d92e,whole run --record: 22 checks pass (equiv rtl structure gatesim power 281.8 mW electrical parasitics lvs routing ...); open slack clocks (61.3 ps TT slew at one lockup latch) crossings (chain 7) drc (2 M5.AUX.3) ir (single-node 5.19%; 2.24%/2.65% outside the partitions) levels; flat timing -28.5/-27.0 ps and 82.3 ps of clk spread through the hierarchy
+017,2026-12-24,detailed place dmap_chan,-1.5,-38,10.6,,,,,54f149f,M5 straps at 2.7 um; 20% slew margin at repair; ideal clocks
+017,2026-12-24,clock tree dmap_chan,-27.3,-4478,6.1,,,,,54f149f,clock buffers kept 5 um from the macros; grid variants judged on this placement with OpenROAD's solver
+017b,2026-12-24,detailed place dmap_chan,-3.7,-49,10.6,,,,,b0206c6,M5 straps at 1.35 um; 20% slew margin at repair; ideal clocks
+017b,2026-12-24,clock tree dmap_chan,-25.6,-2958,5.5,,,,,b0206c6,clock buffers kept 5 um from the macros; OpenROAD's IR estimate 0.32% VDD 0.27% VSS at sign-off power
+017b,2026-12-24,global route dmap_chan,-44.0,-16283,2.6,0,,,64244,b0206c6,M5 6.9% used; 285 hold buffers; 4 threads
+017b,2026-12-24,detailed route dmap_chan,,,,,247,,,b0206c6,stopped after 8 iterations (19451 4140 3093 561 314 267 247 247 markers) on 8 threads; every marker in one 10 x 10 um window above the middle records (46 BUFx12f and 32 clock gates at 80% density among the M2-M5 stacks)
+018,2026-12-24,detailed place dmap_top,-107.8,-6630,7.1,,,,,b0206c6,stand-in views of run 017's placement; M8/M9 1.98 um pairs at 6 um; worst path u_reset.column_stage[3] to g_channel[3].u_regs.fft8k placed 300 um west of its channel; cell density 5.69% of the core free of hard blocks

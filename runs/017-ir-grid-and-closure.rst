@@ -1,0 +1,82 @@
+Static IR, clock and closure fixes: runs 017 (partition) and 018 (top)
+======================================================================
+
+Both levels were built again from a clean build folder with the fixes below, the
+partition as run 017 and the top as run 018 on run 017's views. Run 017b tried
+a denser partition grid on run 017's synthesis and was stopped in detailed
+route. Commit messages up to cb59ccc call run 017 "017a" and run 017b "017". The grids were
+judged before routing with OpenROAD's own solver (``make ir-estimate-chan``) and
+global route, and signed off with ``signoff run`` on the final databases.
+
+Partition grid
+--------------
+
+Run 013's worst static drop was 1.41% on VDD at a clock buffer on a rail cut by
+the middle records' halo, fed from one end only. Spread evenly, the partition's
+2.9 A/mm² is small for the rails; the drop comes from concentrated loads (clock
+cells) and from one-sided rail stubs, and both scale with the distance between
+M5 straps. We rebuilt the grid in place on run 017's placement and read each
+variant with OpenROAD's solver at the partition's sign-off power:
+
+=====================  ===============  ===============  ===============
+M5 strap pitch         5.4 um (013)     2.7 um           1.35 um
+=====================  ===============  ===============  ===============
+worst cell by a halo   31.4 mV          14.5 mV          5.5 mV
+worst cell elsewhere   26.8 mV          11.8 mV          7.1 mV
+=====================  ===============  ===============  ===============
+
+The clock gate ``u_llr.u_gate.u_icg``, which drives its whole unit before the
+tree, read 21 mV in all three from its own rail segment; once the tree is built
+it drives a few buffers and the same solver reads 2.3 mV at the worst cell of
+run 017b's clock-tree database (0.32% VDD, 0.27% VSS). That solver's absolute
+figures are not sign-off's. Global route of the 2.7 um grid used 4.6% of M5 and
+of the 1.35 um grid 6.9%, with no overflow, so run 017b was taken on with 1.35
+um while run 017 was held after its clock tree.
+
+``scripts/check_grid.tcl`` finds every crossing from M2 to M6 with its full via
+stack (27,856 M5-over-M2 stacks per rail) and fails on a copy with one via
+removed.
+
+Top grid
+--------
+
+M8 and M9 carry only power. Their straps went from 1.6 um every 10.8 um to the
+deck's widest, 1.98 um in pairs every 6 um, and sign-off's bump feeds from one
+point per strap under a pad to points every 4 um along it (720 a rail). M5
+over the top's strips went to 2.7 um. M7 stays at 0.544 um every 10.8 um, as it
+carries the top's signals over the partitions, and lands 450 to 475 via arrays a
+rail on each partition copy.
+
+Decision port
+-------------
+
+Run 016's worst setup path ran from ``dec1_valid`` into a decision entry's
+clock-gate enable, a gate clocked ahead of its registers, with 445 ps of the
+cycle taken outside. The pins now go into a stage register gated by the
+registered ready, and the entries' gate enables come from flops. The buffer
+grew from two entries to four, so that the extra cycle costs no throughput: the
+top bench on the new RTL gives 16 of 16 items, 23 cycles of latency and 1,012 M
+passes per second on the lowest channel, as before (1aca89c).
+
+Scan order
+----------
+
+The top's stitcher moved only one synchronizer first stage off a segment's end,
+and chain 7 of runs 015 and 016 ended on two. It now moves the last flop that
+is not a first stage to the end. ``scripts/check_scan_order.py`` fails on chain
+7 as those runs stitched it and passes on run 018's chains, whose seven first
+stages all stand inside their segments.
+
+Partition routing
+-----------------
+
+Run 017b's 1.35 um grid routed globally without overflow, but detailed routing
+did not converge: after 19,451, 4,140, 3,093, 561, 314, 267 and 247
+markers in its first seven iterations (about 11 minutes each on 8 threads),
+every marker left lies in one 10 x 10 um window at (100-110, 90-100) um, just
+above the middle records. That window holds 562 cells at 80% density, among
+them 46 BUFx12f clock buffers and 32 clock gates of the record lines, and most
+markers are M2 and M3 spacing to the M2-M5 via stacks, which the 1.35 um pitch
+places every 1.35 um along each rail. Run 013 routed the same region clean with
+5.4 um straps. Run 017b was stopped there, and run 017 went on from its clock
+tree with the 2.7 um grid.
