@@ -10,30 +10,24 @@ twelve 6-bit max-log LLRs. The top holds the channel distributors, a 2,560-bin
 replay ring per channel in a 256x256 SRAM, the LLR and decision ports and the
 register port, and replays decoded bins so that each bin is demapped five times.
 
-The design is **not signed off**. This checkout holds the RTL (frozen at
-40b8cda), the testbench, the reference and protocol models, the constraints,
-both levels' flows and the project's own checks. `dmap_chan` is routed to GDS
-(run 013) and has been through a whole `signoff` run in both modes at SS, TT
-and FF, with its figures recorded in `runs/signoff.csv`: 25 checks pass, and it
-misses static IR (1.41% against 0.6%) and the slew limit on three clock gates'
-SE pins. The top is routed to GDS around that partition (run 016), with a clock
-ECO on the routed database that brings its register skew to 34.9 ps; it misses
-setup by 31.9 ps and hold by 24.2 ps at its whole sign-off run, where 22 checks
-pass (`runs/014-top-clock-and-eco.rst`).
-Every check that is not met stands in `signoff/pending` with its figure.
+The design is **not signed off**. This checkout holds the RTL, the testbench,
+the reference and protocol models, the constraints, both levels' flows and the
+project's own checks. The last whole `signoff` runs are those of the partition
+of run 013 (25 checks pass; static IR and one slew limit missed) and of the top
+of run 016 (22 checks pass; setup, hold, clock slew, a scan crossing, two DRC
+markers and static IR missed). The grid, clock and port fixes that answer those
+misses are in the flow: both levels were rebuilt from a clean build folder as
+runs 017 (partition) and 018 (top), which had not reached sign-off at this
+commit (`runs/017-ir-grid-and-closure.rst`). Every check that is not met stands
+in `signoff/pending` with its figure.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The first picture is `dmap_top` after routing and its ECO (run 016): the four
+The picture is `dmap_top` after routing and its ECO (run 016): the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM (striped) in the lane to its west, and the top's logic in the
-north and south strips and in the lanes.
-
-![dmap_chan after detailed routing](runs/dmap_chan_routed.png)
-
-The second is `dmap_chan` after detailed routing (run 013): the four record
-macros stand upright along the south edge, one at each end and two back to back
-in the middle, with their pin edges facing the two logic bands.
+north and south strips and in the lanes. The partition alone is in
+`runs/dmap_chan_routed.png`.
 
 ## Targets and results
 
@@ -53,16 +47,16 @@ are estimates.
 | partition outline | 1.5:1 at 53% | frozen: die 202.392 x 135.810 um, core 200.232 x 133.650 um | 013 |
 | partition size (plan) | about 26,000 cells | 58,909 placed at one tap (80,093 after synthesis at two) | 010, 001 |
 | top size (plan) | about 14,000 cells | 35,985 placed | 011 |
-| top outline, channels | 6:1, plain channels <= 12 um | frozen: core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, plain channels 4.35 um; utilization 52.86% placed and 53.35% final, over the 53% that sized it (hold and slew-repair buffers) | 013 floorplan, 016 |
+| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen: core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, plain channels 4.32 to 4.35 um; cell density 5.69% of the free core placed (run 018) and 6.4% final (run 016); whole-core utilization 53.35% final, reported and not held | 016, 018 |
 | skew | 80 ps partition, 100 ps hierarchy | partition 47.7 ps after extraction; top registers 34.9 ps after the clock ECO (project extraction, SS), partitions' registers led by design; clk flops of both levels spread over 82.3 ps at SS and 61.2 ps at FF in flat timing | 013, 016 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus | `dmap_chan` alone 1.41% VDD and 1.19% VSS against its 0.6% share; `dmap_top` outside the partitions 2.24% VDD and 2.65% VSS against 1.8% (sign-off's own figure, 5.19%, sits on the one node at which its solver draws each partition's current); clock cells 8.26% by `scripts/ir_clock_cells.py` on that figure; maps `runs/ir_*.png`, before the grid and clock fixes | 013, 016 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus | before the fixes: `dmap_chan` alone 1.41% VDD and 1.19% VSS against its 0.6% share; `dmap_top` outside the partitions 2.24% VDD and 2.65% VSS against 1.8% (sign-off's own figure, 5.19%, sits on the one node at which its solver draws each partition's current); clock cells 8.26% by the old single-node sum; maps `runs/ir_*.png`. The fixed grids (partition M5 every 2.7 um, top M8/M9 at 1.98 um every 6 um) are in runs 017 and 018, not yet signed off; OpenROAD's own solver read the partition's worst cell at 14.5 mV against 31.4 mV with run 013's grid, on the same placement | 013, 016, 017 |
 | layers | partition M1-M6, top M1-M7 | partition settings and straps held by `scripts/check_floorplan.tcl` | 004 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 12 of 12 | 010 |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_top` 26 of 30 and 19 of 20; `dmap_chan` 26 of 30 and 20 of 20, on the frozen RTL; no survivor left can change an output (`doc/specification.rst`) | `signoff run --only mutants` on the bench of the commit that added the reset-in-access and tie checks |
 | coverage | 90% of lines and of branches | 99.4% and 98.6% at the top, 99.1% and 97.5% at the partition, on the RTL of run 010 | CI of 7dded8d |
 | early sign-off | lock, sdc, constrained, exceptions, taps | pass at both levels | 004 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: whole run, 25 checks pass, ir and electrical open, figures recorded; `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open, figures recorded | 013, 016 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: whole run of run 013, 25 checks pass, ir and electrical open; `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open; runs 017 and 018 not yet signed off | 013, 016 |
 
 ## Layout of the repository
 
@@ -98,8 +92,9 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of ca21c9c took 16 minutes on this machine (8 cores
-asked), within the 20 minutes that CI aims at. Other targets:
+`.ci/run` from a clean clone of 4b083c7 with an empty HOME took 22 min 42 s on
+this machine while two flow runs shared its cores (16 minutes on an idle machine
+for ca21c9c), against the 20 minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
@@ -124,5 +119,12 @@ asked), within the 20 minutes that CI aims at. Other targets:
 routed database, `flow/scripts/eco_chan.tcl`), and `make top-route` the top's
 clock and timing ECO (`flow/scripts/eco_top.tcl`). `make top-views` and `make
 handoff` have run to the end on run 016. `make signoff` has not been run as one
-target; its parts (both levels' flows, both whole `signoff` runs and the own
-checks) were run one by one.
+target from a clean checkout; its parts (both levels' flows, both whole
+`signoff` runs and the own checks) were run one by one.
+
+The own checks also hold the power grid's via stacks (`make grid-stacks`,
+`scripts/check_grid.tcl`), the top's scan order (`make top-scan-order`), a flat
+scan shift simulation of the whole block in Verilator (`make scan-shift-flat`,
+`scripts/scan_shift_flat.py`) and OpenROAD's own IR estimate of a placed
+partition (`make ir-estimate-chan`). `make ci-cases`, part of `make ci`, runs
+those that need no routed database on their good and bad inputs.
