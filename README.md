@@ -92,9 +92,9 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 4b083c7 with an empty HOME took 22 min 42 s on
-this machine while two flow runs shared its cores (16 minutes on an idle machine
-for ca21c9c), against the 20 minutes that CI aims at. Other targets:
+`.ci/run` from a clean clone of 30e5e81 with an empty HOME passed in 18 min 57 s
+on this machine while a flow run shared its cores, within the 20 minutes that CI
+aims at. Other targets:
 
 | target | what it does |
 |---|---|
