@@ -80,3 +80,23 @@ markers are M2 and M3 spacing to the M2-M5 via stacks, which the 1.35 um pitch
 places every 1.35 um along each rail. Run 013 routed the same region clean with
 5.4 um straps. Run 017b was stopped there, and run 017 went on from its clock
 tree with the 2.7 um grid.
+
+Run 017, with the 2.7 um grid, went on from its clock tree: global route with no
+overflow (setup -41.5 ps, hold -0.4 ps, 205 hold buffers, 6 threads), then
+detailed route on 12 threads with 15,840, 2,658, 1,706, 120, 27, 26, 24 and 24
+markers in its first eight iterations. 24 of the 26 markers of the fifth
+iteration lie in the same window above the middle records (M4 end-of-line
+keep-out, M3 and M4 spacing and shorts). That window holds 43 BUFx12f clock
+buffers in run 017's clock-tree database. None of them stands on the row where
+the 5 um macro keep-out ends, so the keep-out did not put them there. The clock
+stage moves each buffer to the centre of its loads, and the record lines'
+buffers, whose loads lie around the middle records, meet there. Run 013 routed
+the same cluster with straps every 5.4 um, and each halving of the strap pitch
+doubles the M2 to M5 stacks that the cluster's wires must pass. The cure is to
+spread those buffers, not to thin the grid, and it needs the partition's clock
+stage again.
+
+Not done in this session: run 017's detailed route had not converged at the
+stop, so its ECO, final database, views and sign-off, and all of run 018 from
+the partition's views on (clock tree, routing, sign-off, flat timing, clock-cell
+IR on real maps, the M5.AUX.3 marker), are still to run.
