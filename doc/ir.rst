@@ -150,7 +150,9 @@ Results
 =======
 
 The figures before the fixes are from the partition's sign-off of run 013, the
-top's of run 016, and our own scripts on those runs. A drop is at the virus
+top's of run 016, and our own scripts on those runs. The fixed grids are built
+in runs 017 and 018, which had not reached sign-off at this writing, so the
+last column holds no measured figure yet. A drop is at the virus
 power, as sign-off gives it. The clock-cell figure is at 1.25 times that power.
 Slack is in both modes, at the project's sign-off corners, with 5% OCV.
 
@@ -165,79 +167,79 @@ Slack is in both modes, at the project's sign-off corners, with 5% OCV.
    * - Partition, VDD
      - 0.6%
      - 1.41% (run 013)
-     -
+     - not measured yet
    * - Partition, VSS
      - 0.6%
      - 1.19% (run 013)
-     -
+     - not measured yet
    * - Top outside the partitions, VDD
      - 1.8%
      - 2.24%, 15.7 mV (run 016)
-     -
+     - not measured yet
    * - Top outside the partitions, VSS
      - 1.8%
      - 2.65%, 18.6 mV (run 016)
-     -
+     - not measured yet
    * - Top at the partition supply pins, VDD
      - 1.8%
      - not measured
-     -
+     - not measured yet
    * - Top at the partition supply pins, VSS
      - 1.8%
      - not measured
-     -
+     - not measured yet
    * - Clock cells, both levels, at 1.25 times
      - 2%
      - 8.26% on the single node (runs 013 and 016)
-     -
+     - not measured yet
    * - ``dmap_chan`` setup, SS
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
-     -
+     - not measured yet
    * - ``dmap_chan`` setup, FF
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
-     -
+     - not measured yet
    * - ``dmap_chan`` hold, SS
      - 0 ps
      - at least +0.3 ps, the worst of all corners (run 013)
-     -
+     - not measured yet
    * - ``dmap_chan`` hold, FF
      - 0 ps
      - at least +0.3 ps, the worst of all corners (run 013)
-     -
+     - not measured yet
    * - ``dmap_top`` setup, SS
      - 0 ps
      - -31.9 ps (run 016)
-     -
+     - not measured yet
    * - ``dmap_top`` setup, FF
      - 0 ps
      - not recorded
-     -
+     - not measured yet
    * - ``dmap_top`` hold, SS
      - 0 ps
      - -6.2 ps (run 016)
-     -
+     - not measured yet
    * - ``dmap_top`` hold, FF
      - 0 ps
      - -24.2 ps (run 016)
-     -
+     - not measured yet
    * - Flat timing of both levels, setup, SS
      - 0 ps
      - -28.5 ps (run 016)
-     -
+     - not measured yet
    * - Flat timing of both levels, setup, FF
      - 0 ps
      - not recorded
-     -
+     - not measured yet
    * - Flat timing of both levels, hold, SS
      - 0 ps
      - -21.1 ps (run 016)
-     -
+     - not measured yet
    * - Flat timing of both levels, hold, FF
      - 0 ps
      - -27.0 ps (run 016)
-     -
+     - not measured yet
 
 Where the drops were worst before the fixes:
 
@@ -265,8 +267,4 @@ Map                                    Level        Rail  Run
 ``runs/ir_dmap_chan_VSS.png``          dmap_chan    VSS   013, before
 ``runs/ir_dmap_top_VDD.png``           dmap_top     VDD   016, before
 ``runs/ir_dmap_top_VSS.png``           dmap_top     VSS   016, before
-``runs/ir_dmap_chan_VDD_after.png``    dmap_chan    VDD
-``runs/ir_dmap_chan_VSS_after.png``    dmap_chan    VSS
-``runs/ir_dmap_top_VDD_after.png``     dmap_top     VDD
-``runs/ir_dmap_top_VSS_after.png``     dmap_top     VSS
 =====================================  ===========  ====  =============
