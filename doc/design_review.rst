@@ -108,7 +108,9 @@ First review
      - Rails split 0.6% partition and 1.8% top (2.4% at virus power, 3% at
        1.25 times). Clock cells get 0.4% plus 1.2%, checked by our own script
        over both levels' maps.
-     -
+     - Runs 017 (partition grid) and 018 (top grid) are built for it and had
+       not reached sign-off at this writing; ``scripts/ir_clock_cells.py``
+       runs on their maps once they exist
    * - B2
      - A 256-QAM codeword is 2,025 bins. Its refines and re-demaps take 4,050
        partition slots, during which 854 more live bins arrive, 2,879 against

@@ -62,20 +62,20 @@ the block's clock pin.
      - After, FF
    * - ``clk``, mean over the top's registers
      - not recorded
-     -
-     -
+     - not measured yet
+     - not measured yet
    * - ``clk``, the top's registers
      - 638.9 to 673.8 ps
-     -
-     -
+     - not measured yet
+     - not measured yet
    * - ``clk``, the partitions' registers
      - 582.5 to 610.1 ps
-     -
-     -
+     - not measured yet
+     - not measured yet
    * - ``reg_clk``, the register port's registers
      - not recorded
-     -
-     -
+     - not measured yet
+     - not measured yet
 
 The run 016 figures are after its clock ECO, with the project's extraction. The
 partitions' registers are clocked 40 ps ahead of the top's by design. Flat
@@ -247,16 +247,16 @@ The bumps carry the block's whole current:
      - After
    * - Power of the block
      - 281.8 mW
-     -
+     - not measured yet
    * - Current a rail at 0.7 V
      - 403 mA
-     -
+     - not measured yet
    * - Mean current a bump, 48 a rail
      - 8.4 mA
-     -
+     - not measured yet
    * - The same at 1.25 times
      - 10.5 mA
-     -
+     - not measured yet
 
 The power counts 4 mW for each record macro and 7 mW for each ring, because the
 SRAM models carry no power, so these figures and every IR figure are estimates.

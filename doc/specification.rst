@@ -1136,11 +1136,11 @@ partition's own figure.
      - After the fixes
    * - Partition (each)
      - 56.6 mW (run 013): 16 mW of record macros and 40.6 mW of logic
-     -
+     - not measured yet
    * - Top
      - 281.8 mW (run 016): four partitions at 56.6 mW (226.5 mW), 28 mW of
        rings and 27.3 mW of the top's own cells
-     -
+     - not measured yet
 
 The split of the logic from the macros is by difference. The IR limits and their
 split between the levels are in ``doc/ir.rst``.
