@@ -110,3 +110,9 @@ export CHAN_HOLD_BUFFER_PERCENT = 2
 export CHAN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export CHAN_HOLD_MEND_PASSES = 6
 export CHAN_HOLD_MEND_SETUP = 60
+
+# Hold ECO on the routed database (ps): misses and paths within the guard at the fast corner
+# take slower thresholds where setup keeps the margin (flow/scripts/eco_chan.tcl). Run 017's
+# sign-off missed hold by 1.2 ps at FF on six scan hops that its ECO did not look at.
+export CHAN_ECO_HOLD_GUARD = 3
+export CHAN_ECO_HOLD_SETUP = 30

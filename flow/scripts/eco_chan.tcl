@@ -42,6 +42,56 @@ proc drives_clock { inst } {
   return 0
 }
 
+# Hold at the fast corner
+# The cells of a path that misses hold, its launching flop first, take the next slower
+# threshold (SLVT to LVT, LVT to RVT) where their own setup slack keeps a margin. The
+# project's extraction read hold a few ps worse than sign-off's on run 017, so paths within
+# the guard count as misses too. Hold goes first, and the setup swaps below leave the
+# slowed cells alone.
+proc slower_twin { master_name } {
+  if { [regexp {^(.*_ASAP7_75t_)SL$} $master_name -> stem] } {
+    return ${stem}L
+  }
+  if { [regexp {^(.*_ASAP7_75t_)L$} $master_name -> stem] } {
+    return ${stem}R
+  }
+  return ""
+}
+
+set slowed 0
+set slowed_cells [dict create]
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $::env(CHAN_ECO_HOLD_GUARD)] {
+    foreach point [get_property $path points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      if { $inst != "NULL" && ![drives_clock $inst] && ![[$inst getMaster] isBlock] } {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  set changed 0
+  dict for { name inst } $candidates {
+    set twin [slower_twin [[$inst getMaster] getName]]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    if { $twin == "" || [llength $outputs] == 0 } {
+      continue
+    }
+    if { [get_property $outputs slack_max] > $::env(CHAN_ECO_HOLD_SETUP) } {
+      replace_cell [get_cells $name] $twin
+      dict set slowed_cells $name 1
+      incr changed
+    }
+  }
+  puts "eco hold pass $pass: [dict size $candidates] cells on misses, $changed slowed"
+  incr slowed $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+puts "eco: $slowed cells slowed for hold"
+
 set swapped 0
 set hold_guard 5
 for { set pass 1 } { $pass <= 6 } { incr pass } {
@@ -59,7 +109,7 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
   set candidates [dict create]
   dict for { name inst } $on_paths {
     set twin [slvt_twin [[$inst getMaster] getName]]
-    if { $twin == "" } {
+    if { $twin == "" || [dict exists $slowed_cells $name] } {
       continue
     }
     set hold_slack [get_property [get_pins -of_objects [get_cells $name] \
