@@ -151,8 +151,10 @@ Results
 
 The figures before the fixes are from the partition's sign-off of run 013, the
 top's of run 016, and our own scripts on those runs. The fixed grids are built
-in runs 017 and 018, which had not reached sign-off at this writing, so the
-last column holds no measured figure yet. A drop is at the virus
+in runs 017 and 018. The partition of run 017 is signed off; the top of run 018
+had not reached sign-off at this writing, so its rows hold no measured figure
+yet. The partition's maps after the fixes are ``runs/ir_dmap_chan_VDD_after.png``
+and ``runs/ir_dmap_chan_VSS_after.png``. A drop is at the virus
 power, as sign-off gives it. The clock-cell figure is at 1.25 times that power.
 Slack is in both modes, at the project's sign-off corners, with 5% OCV.
 
@@ -167,11 +169,11 @@ Slack is in both modes, at the project's sign-off corners, with 5% OCV.
    * - Partition, VDD
      - 0.6%
      - 1.41% (run 013)
-     - not measured yet
+     - 0.313% (run 017)
    * - Partition, VSS
      - 0.6%
      - 1.19% (run 013)
-     - not measured yet
+     - 0.338% (run 017)
    * - Top outside the partitions, VDD
      - 1.8%
      - 2.24%, 15.7 mV (run 016)

@@ -83,20 +83,60 @@ tree with the 2.7 um grid.
 
 Run 017, with the 2.7 um grid, went on from its clock tree: global route with no
 overflow (setup -41.5 ps, hold -0.4 ps, 205 hold buffers, 6 threads), then
-detailed route on 12 threads with 15,840, 2,658, 1,706, 120, 27, 26, 24 and 24
-markers in its first eight iterations. 24 of the 26 markers of the fifth
-iteration lie in the same window above the middle records (M4 end-of-line
-keep-out, M3 and M4 spacing and shorts). That window holds 43 BUFx12f clock
-buffers in run 017's clock-tree database. None of them stands on the row where
-the 5 um macro keep-out ends, so the keep-out did not put them there. The clock
-stage moves each buffer to the centre of its loads, and the record lines'
-buffers, whose loads lie around the middle records, meet there. Run 013 routed
-the same cluster with straps every 5.4 um, and each halving of the strap pitch
-doubles the M2 to M5 stacks that the cluster's wires must pass. The cure is to
-spread those buffers, not to thin the grid, and it needs the partition's clock
-stage again.
+detailed route on 12 threads with 15,840, 2,658, 1,706, 120, 27, 26, 24, 24 and
+0 markers in nine iterations, 1 h 38 min in all. The last markers lay in the
+same window above the middle records (M4 end-of-line keep-out, M3 and M4
+spacing and shorts). That window holds 43 BUFx12f clock buffers in run 017's
+clock-tree database. None of them stands on the row where the 5 um macro
+keep-out ends, so the keep-out did not put them there. The clock stage moves
+each buffer to the centre of its loads, and the record lines' buffers, whose
+loads lie around the middle records, meet there. Each halving of the strap
+pitch doubles the M2 to M5 stacks that the cluster's wires must pass, which is
+why 1.35 um stalled. Spreading those buffers would let a denser grid route.
 
-Not done in this session: run 017's detailed route had not converged at the
-stop, so its ECO, final database, views and sign-off, and all of run 018 from
-the partition's views on (clock tree, routing, sign-off, flat timing, clock-cell
-IR on real maps, the M5.AUX.3 marker), are still to run.
+Partition ECO and sign-off
+--------------------------
+
+The first whole sign-off of run 017 (before fd7faaf) passed ir at 0.338% on VSS
+and 0.313% on VDD against the 0.6% share (run 013: 1.41% and 1.19%), and
+electrical with the test-enable net buffered. Both failed only on their
+pending rows, which no longer had a miss under them. Its one real miss was hold
+at FF, -1.2 ps on six scan hops from ``u_stats.read_selected`` into the record
+lines' SI pins, which the ECO had not looked at::
+
+   FAIL slack hold/func/FF -0.001189 ns, u_stats.read_selected[46]$_DFF_P_/QN to
+        u_records.line_slice[0].lane_slice[2].u_record.data_out[30]$_DFF_P_/SI;
+        6 of 12757 endpoints miss, by 0.002426 ns in all
+
+The ECO now gives the cells of each hold miss, and of each path within 3 ps,
+the next slower threshold where their setup slack keeps 30 ps, before its setup
+swaps to SLVT, which then leave those cells alone. A first try that ran the hold
+step after the setup swaps lost 5.8 ps of setup, and one that let the setup
+swaps take back the slowed cells lost hold again (-7.2 ps). As committed, 111
+cells are slowed and 296 swapped; the project's extraction reads setup +1.0 ps
+and hold +1.3 ps on the final database.
+
+The second whole run, on the final database of fd7faaf, gives SIGNOFF PASS for
+``dmap_chan`` (28 checks pass, figures recorded): setup +1.0 ps and hold +1.3 ps
+at the worst corner and mode, static IR 0.338% on VSS and 0.313% on VDD, 0 DRC
+and router markers, 56.8 mW, register skew 51.0 ps. The maps are
+``runs/ir_dmap_chan_VDD_after.png`` and ``_VSS_after.png`` (``scripts/ir_map.py``).
+
+==================  ===============  ===============
+dmap_chan           run 013          run 017
+==================  ===============  ===============
+IR VDD / VSS        1.41% / 1.19%    0.313% / 0.338%
+setup / hold        +1.3 / +0.3 ps   +1.0 / +1.3 ps
+SE pin slew         0.328 ns         within 0.32 ns
+verdict             open             SIGNOFF PASS
+==================  ===============  ===============
+
+The partition's worst drop, in both runs, is at ``clkbuf_0_u_out.stage_clk``
+(81.7, 1.4 um), a clock buffer on the bottom row 2.75 um from the west middle
+record, inside the 5 um clearance that the clock stage should keep. Why the
+clearance did not move it was not traced.
+
+Not done in this session: run 018 from the partition's views on (clock tree,
+routing, sign-off, flat timing, clock-cell IR on real maps, the M5.AUX.3
+marker), the top's IR after its grid change, and make signoff from a clean
+checkout.

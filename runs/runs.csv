@@ -50,7 +50,9 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 017,2026-12-24,detailed place dmap_chan,-1.5,-38,10.6,,,,,54f149f,M5 straps at 2.7 um; 20% slew margin at repair; ideal clocks
 017,2026-12-24,clock tree dmap_chan,-27.3,-4478,6.1,,,,,54f149f,clock buffers kept 5 um from the macros; grid variants judged on this placement with OpenROAD's solver
 017,2026-12-24,global route dmap_chan,-41.5,-14558,-0.4,0,,,64165,54f149f,M5 4.6% used; 205 hold buffers; 6 threads
-017,2026-12-24,detailed route dmap_chan,,,,,24,,,54f149f,not converged at the stop: 15840 2658 1706 120 27 26 24 24 markers in 8 iterations on 12 threads; 24 of the last 26 in one 10 x 10 um window above the middle records holding 43 BUFx12f clock buffers
+017,2026-12-24,detailed route dmap_chan,,,,,0,,,54f149f,0 markers after 9 iterations (15840 2658 1706 120 27 26 24 24 0) in 1 h 38 min on 12 threads; the last markers all in one 10 x 10 um window above the middle records holding 43 BUFx12f clock buffers
+017,2026-12-24,ECO dmap_chan,1.0,0,1.3,,,,,fd7faaf,111 cells slowed for hold at FF and 296 swapped to SLVT for setup; project extraction on the final database (first ECO without the hold step: +1.0 / -3.2)
+017,2026-12-24,sign-off dmap_chan,1.0,0,1.3,,0,8081,64165,fd7faaf,whole run --record: SIGNOFF PASS (28 checks); ir 0.338% VSS 0.313% VDD (run 013: 1.41%/1.19%) worst at clkbuf_0_u_out.stage_clk; power 56.8 mW; skew 51.0 ps; utilization 51.5%
 017b,2026-12-24,detailed place dmap_chan,-3.7,-49,10.6,,,,,b0206c6,M5 straps at 1.35 um; 20% slew margin at repair; ideal clocks
 017b,2026-12-24,clock tree dmap_chan,-25.6,-2958,5.5,,,,,b0206c6,clock buffers kept 5 um from the macros; OpenROAD's IR estimate 0.32% VDD 0.27% VSS at sign-off power
 017b,2026-12-24,global route dmap_chan,-44.0,-16283,2.6,0,,,64244,b0206c6,M5 6.9% used; 285 hold buffers; 4 threads

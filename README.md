@@ -12,13 +12,14 @@ register port, and replays decoded bins so that each bin is demapped five times.
 
 The design is **not signed off**. This checkout holds the RTL, the testbench,
 the reference and protocol models, the constraints, both levels' flows and the
-project's own checks. The last whole `signoff` runs are those of the partition
-of run 013 (25 checks pass; static IR and one slew limit missed) and of the top
-of run 016 (22 checks pass; setup, hold, clock slew, a scan crossing, two DRC
-markers and static IR missed). The grid, clock and port fixes that answer those
-misses are in the flow: both levels were rebuilt from a clean build folder as
-runs 017 (partition) and 018 (top), which had not reached sign-off at this
-commit (`runs/017-ir-grid-and-closure.rst`). Every check that is not met stands
+project's own checks. `dmap_chan` is signed off: run 017, with its
+new power grid, gives SIGNOFF PASS in a whole `signoff` run (28 checks, static
+IR 0.338% against its 0.6% share, down from 1.41% in run 013). The top's last
+whole run is that of run 016 (22 checks pass; setup, hold, clock slew, a scan
+crossing, two DRC markers and static IR missed), built on an older partition.
+Its grid, clock and port fixes are in the flow, and run 018 rebuilt it to
+placement, but it has not been routed on run 017's partition nor signed off
+(`runs/017-ir-grid-and-closure.rst`). Every check that is not met stands
 in `signoff/pending` with its figure.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
@@ -37,10 +38,10 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan` at sign-off: setup +1.3 ps, hold +0.3 ps in both modes at every corner; `dmap_top` at sign-off (run 016): setup -31.9 ps at SS (6 endpoints, TNS -0.10 ns), hold -6.2 ps at SS and -24.2 ps at FF (20 endpoints); flat timing across both levels: setup -28.5 ps, hold -21.1 ps at SS and -27.0 ps at FF | 013, 016 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan` at sign-off (run 017): setup +1.0 ps, hold +1.3 ps in both modes at every corner; `dmap_top` at sign-off (run 016): setup -31.9 ps at SS (6 endpoints, TNS -0.10 ns), hold -6.2 ps at SS and -24.2 ps at FF (20 endpoints); flat timing across both levels: setup -28.5 ps, hold -21.1 ps at SS and -27.0 ps at FF | 017, 016 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -5.3 ps, met | 010 |
 | placed top timing | WNS >= -45 ps | +39.2 ps, TNS 0, hold +10.9 ps with the stand-in partition of run 004, met | 011 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +0.3 ps at sign-off; `dmap_top` -24.2 ps at sign-off, -27.0 ps flat | 013, 016 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.3 ps at sign-off (run 017); `dmap_top` -24.2 ps at sign-off, -27.0 ps flat | 013, 016 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 010, bench `latency` |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 010, bench `workload` |
 | SLVT share | <= 32% of cells | 18.8% of the final `dmap_chan` netlist, 6.6% of the final `dmap_top` netlist (`scripts/slvt_share.tcl`) | 013, 016 |
@@ -49,14 +50,14 @@ are estimates.
 | top size (plan) | about 14,000 cells | 35,985 placed | 011 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen: core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, plain channels 4.32 to 4.35 um; cell density 5.69% of the free core placed (run 018) and 6.4% final (run 016); whole-core utilization 53.35% final, reported and not held | 016, 018 |
 | skew | 80 ps partition, 100 ps hierarchy | partition 47.7 ps after extraction; top registers 34.9 ps after the clock ECO (project extraction, SS), partitions' registers led by design; clk flops of both levels spread over 82.3 ps at SS and 61.2 ps at FF in flat timing | 013, 016 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus | before the fixes: `dmap_chan` alone 1.41% VDD and 1.19% VSS against its 0.6% share; `dmap_top` outside the partitions 2.24% VDD and 2.65% VSS against 1.8% (sign-off's own figure, 5.19%, sits on the one node at which its solver draws each partition's current); clock cells 8.26% by the old single-node sum; maps `runs/ir_*.png`. The fixed grids (partition M5 every 2.7 um, top M8/M9 at 1.98 um every 6 um) are in runs 017 and 018, not yet signed off; OpenROAD's own solver read the partition's worst cell at 14.5 mV against 31.4 mV with run 013's grid, on the same placement | 013, 016, 017 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan`: 0.313% VDD and 0.338% VSS (run 017, maps `runs/ir_dmap_chan_*_after.png`), from 1.41% and 1.19% (run 013); `dmap_top` before its fixes: 2.24% VDD and 2.65% VSS outside the partitions (run 016; sign-off's own 5.19% sits on the one node at which its solver draws each partition's current); the top's new grid (M8/M9 at 1.98 um every 6 um) is not yet signed off, so the sum and the clock-cell figure are not measured | 017, 016 |
 | layers | partition M1-M6, top M1-M7 | partition settings and straps held by `scripts/check_floorplan.tcl` | 004 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 12 of 12 | 010 |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_top` 26 of 30 and 19 of 20; `dmap_chan` 26 of 30 and 20 of 20, on the frozen RTL; no survivor left can change an output (`doc/specification.rst`) | `signoff run --only mutants` on the bench of the commit that added the reset-in-access and tie checks |
 | coverage | 90% of lines and of branches | 99.4% and 98.6% at the top, 99.1% and 97.5% at the partition, on the RTL of run 010 | CI of 7dded8d |
 | early sign-off | lock, sdc, constrained, exceptions, taps | pass at both levels | 004 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: whole run of run 013, 25 checks pass, ir and electrical open; `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open; runs 017 and 018 not yet signed off | 013, 016 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF PASS, 28 checks, figures recorded (run 017, fd7faaf); `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open; run 018 not yet routed | 017, 016 |
 
 ## Layout of the repository
 
