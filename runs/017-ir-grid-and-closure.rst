@@ -140,3 +140,6 @@ Not done in this session: run 018 from the partition's views on (clock tree,
 routing, sign-off, flat timing, clock-cell IR on real maps, the M5.AUX.3
 marker), the top's IR after its grid change, and make signoff from a clean
 checkout.
+
+``runs/dmap_chan_routed.png`` is run 017's final partition, drawn by
+``scripts/layout_picture.py`` from sign-off's final DEF.

@@ -27,7 +27,7 @@ in `signoff/pending` with its figure.
 The picture is `dmap_top` after routing and its ECO (run 016): the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM (striped) in the lane to its west, and the top's logic in the
-north and south strips and in the lanes. The partition alone is in
+north and south strips and in the lanes. The signed-off partition (run 017) is in
 `runs/dmap_chan_routed.png`.
 
 ## Targets and results
