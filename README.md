@@ -93,9 +93,8 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 30e5e81 with an empty HOME passed in 18 min 57 s
-on this machine while a flow run shared its cores, within the 20 minutes that CI
-aims at. Other targets:
+`.ci/run` from a clean clone of 1199bdf with an empty HOME passed in 16 min 24 s
+on this machine, within the 20 minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
