@@ -1336,3 +1336,10 @@ None of the remaining survivors can change an output:
   samples' reset, the exponent-case mantissa bit and the kept-correlation
   constant, for the reasons given above.
 
+The RTL as released differs from that of run 010 only in the decision port,
+which is registered ahead of its buffer since commit 1aca89c. CI of commit
+1199bdf ran mutants and coverage on it. The draws and their outcomes are the
+same as above: 26 of 30 and 19 of 20 at the top, 26 of 30 and 20 of 20 at the
+partition, with the same nine survivors, and coverage of 99.4% of lines and
+98.6% of branches at the top and 99.1% and 97.5% at the partition.
+

@@ -54,8 +54,8 @@ are estimates.
 | layers | partition M1-M6, top M1-M7 | partition settings and straps held by `scripts/check_floorplan.tcl` | 004 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 12 of 12 | 010 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_top` 26 of 30 and 19 of 20; `dmap_chan` 26 of 30 and 20 of 20, on the frozen RTL; no survivor left can change an output (`doc/specification.rst`) | `signoff run --only mutants` on the bench of the commit that added the reset-in-access and tie checks |
-| coverage | 90% of lines and of branches | 99.4% and 98.6% at the top, 99.1% and 97.5% at the partition, on the RTL of run 010 | CI of 7dded8d |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_top` 26 of 30 and 19 of 20; `dmap_chan` 26 of 30 and 20 of 20, on the RTL as released; no survivor left can change an output (`doc/specification.rst`) | `signoff run --only mutants` in CI of 1199bdf |
+| coverage | 90% of lines and of branches | 99.4% and 98.6% at the top, 99.1% and 97.5% at the partition, on the RTL as released (decision port of 1aca89c) | CI of 1199bdf |
 | early sign-off | lock, sdc, constrained, exceptions, taps | pass at both levels | 004 |
 | sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF PASS, 28 checks, figures recorded (run 017, fd7faaf); `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open; run 018 not yet routed | 017, 016 |
 
