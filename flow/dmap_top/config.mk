@@ -125,6 +125,8 @@ export TOP_CHAN_CLOCK_LEAD = 40
 # the tree is held at the slow corner instead. Run 016's lockup latch read 67.3 ps at SS and
 # 61.3 ps at TT, so the SS bound is the TT limit itself.
 export TOP_CLOCK_SLEW_LIMIT = 60
+# Slow pins further apart than this take buffers of their own (about a BUFx12's reach at SS)
+export TOP_CLOCK_SLEW_RADIUS = 20
 
 # Ring taps, 50 ps ahead of the registers that write the rings, which covers their input hold
 export TOP_RING_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

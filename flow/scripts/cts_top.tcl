@@ -303,33 +303,11 @@ detailed_placement -max_displacement {30 70}
 estimate_parasitics -placement
 report_clock_arrivals "as built"
 
-proc pins_centroid { pins } {
-  set total_x 0.0
-  set total_y 0.0
-  foreach pin $pins {
-    lassign [pin_location $pin] x y
-    set total_x [expr { $total_x + $x }]
-    set total_y [expr { $total_y + $y }]
-  }
-  return [list [expr { $total_x / [llength $pins] }] [expr { $total_y / [llength $pins] }]]
-}
-
 # Slow clock pins
 # Leaf clusters that the tree builder stretched along a strip leave a few far registers on a
 # long wire. Those over TOP_CLOCK_SLEW_LIMIT get a clock buffer of their own beside them,
 # ahead of the balance, which then accounts for its delay.
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  if { [get_property $pin slew_max] > $::env(TOP_CLOCK_SLEW_LIMIT) && ![[master_of $pin] isBlock] } {
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-dict for { net pins } $slow_pins {
-  insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins $pins -location [pins_centroid $pins] \
-    -buffer_name clock_slew -net_name clock_slew_net
-}
-puts "slow clock pins: [dict size $slow_pins] leaf nets buffered"
-estimate_parasitics -placement
+buffer_slow_clock_pins -placement "as built"
 
 # Leaf balance
 # Within a region the registers of a small clock gate come early, and so do the leaves near
@@ -338,31 +316,6 @@ estimate_parasitics -placement
 # latest leaf as built. Buffers go in front of the registers and not of the leaf's driver,
 # since a driver may also feed a clock gate whose branch is already late. A leaf takes as
 # many buffers in a pass as TOP_BALANCE_STEP ps fit into its shortfall.
-proc region_of_net { net } {
-  if { [dict exists $::net_regions $net] } {
-    return [dict get $::net_regions $net]
-  }
-  set region ""
-  if { [regexp {^clock_(.+)_tap$} [$net getName] match name] } {
-    set region $name
-  } elseif { [$net getFirstOutput] != "NULL" } {
-    set driver [[$net getFirstOutput] getInst]
-    if { [regexp {clock_((north|lane|south)_[0-9]+)_[0-9]+$} [$driver getName] match name] } {
-      dict set ::net_regions $net $name
-      return $name
-    }
-    set input [$driver findITerm A]
-    if { [string match ICG* [[$driver getMaster] getName]] } {
-      set input [$driver findITerm CLK]
-    }
-    if { $input != "NULL" && [$input getNet] != "NULL" } {
-      set region [region_of_net [$input getNet]]
-    }
-  }
-  dict set ::net_regions $net $region
-  return $region
-}
-
 set leaves [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   if { ![[master_of $pin] isBlock] } {
@@ -487,88 +440,9 @@ for { set pass 1 } { $pass <= $::env(TOP_BALANCE_PASSES) } { incr pass } {
 }
 puts "leaf balance: $balance_buffers buffers"
 report_leaves "leaves balanced" $leaves $leaf_regions
+
 # Balance through the hierarchy
-# Each region's registers, and each partition's registers at its pin's arrival plus the
-# middle of its published insertion, are brought to within TOP_SKEW_TOLERANCE of the latest
-# of them, by buffers in front of the region's tap or the partition's clock pin. A group
-# takes as many buffers in a pass as TOP_BALANCE_STEP ps fit into its shortfall.
-proc group_means { } {
-  set totals [dict create]
-  set counts [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if { [[master_of $pin] isBlock] } {
-      continue
-    }
-    set region [region_of_net [[sta::sta_to_db_pin $pin] getNet]]
-    if { $region != "" } {
-      dict incr counts $region
-      if { ![dict exists $totals $region] } {
-        dict set totals $region 0.0
-      }
-      dict set totals $region [expr { [dict get $totals $region] + [get_property $pin arrival_max_rise] }]
-    }
-  }
-  set means [dict create]
-  dict for { group total } $totals {
-    dict set means $group [expr { $total / [dict get $counts $group] }]
-  }
-  # A partition counts TOP_CHAN_CLOCK_LEAD late, so that the balance leaves its registers
-  # that much ahead of the top's (see the top's configuration for the reason)
-  dict for { pin arrival } [chan_arrivals slow] {
-    dict set means $pin [expr { $arrival + $::env(TOP_CHAN_CLOCK_LEAD) }]
-  }
-  return $means
-}
-
-# The tree builder may clone a region's last repeater, and the clones take the same buffers
-set group_heads [dict create]
-foreach net [$block getNets] {
-  if { [regexp {^clock_(.+)_tap$} [$net getName] match region] } {
-    set driver_name [[[$net getFirstOutput] getInst] getName]
-    set pins {}
-    foreach inst [$block getInsts] {
-      if { [$inst getName] == $driver_name || [string match clone_*_$driver_name [$inst getName]] } {
-        lappend pins [get_pins [$inst getName]/A]
-      }
-    }
-    dict set group_heads $region $pins
-  }
-}
-foreach partition $partitions {
-  dict set group_heads [$partition getName]/clk [list [get_pins [$partition getName]/clk]]
-}
-
-set means [group_means]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-set balance_buffers 0
-for { set pass 1 } { $pass <= $::env(TOP_BALANCE_PASSES) } { incr pass } {
-  set inserted 0
-  dict for { group mean } $means {
-    set shortfall [expr { $target - $mean }]
-    if { $shortfall > $::env(TOP_SKEW_TOLERANCE) } {
-      set count [expr { max(1, int($shortfall / $::env(TOP_BALANCE_STEP))) }]
-      foreach pin [dict get $group_heads $group] {
-        for { set index 0 } { $index < $count } { incr index } {
-          insert_buffer -buffer_cell $::env(TOP_BALANCE_BUFFER) -load_pins $pin \
-            -location [pin_location $pin] -buffer_name clock_balance -net_name clock_balance_net
-        }
-      }
-      incr inserted $count
-    }
-  }
-  puts [format "group balance pass %d: %d groups to %.1f ps, %d buffers" $pass \
-    [dict size $means] $target $inserted]
-  if { $inserted == 0 } {
-    break
-  }
-  incr balance_buffers $inserted
-  estimate_parasitics -placement
-  set means [group_means]
-}
-dict for { group mean } $means {
-  puts [format "group %s: mean %.1f ps (partitions with their lead added)" $group $mean]
-}
-puts "group balance: $balance_buffers buffers"
+balance_groups -placement "tree"
 
 report_clock_arrivals "balanced"
 
@@ -699,6 +573,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
   -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS) -verbose
 repair_hold -placement
 
+# Balance and repair buffers can leave a far register on a long leaf again
+buffer_slow_clock_pins -placement "after repair"
 detailed_placement -max_displacement {30 70}
 optimize_mirroring
 check_placement -verbose

@@ -42,6 +42,19 @@ global_route -congestion_iterations 100 \
 # (GRT-0228).
 estimate_parasitics -global_routing
 report_clock_arrivals "global route"
+
+# Balance on routed clock wires
+# The tree is balanced on M5's resistance, and the trunk, routed at double width on M4 to
+# M7, comes out faster by up to 55 ps in the columns far from the root (run 018: skew 58.0 ps
+# after the tree, 101.6 ps here). The groups are balanced again on the routed estimate, and
+# the second route below takes the new buffers. The legalizer that places each new buffer
+# must have been set up by a detailed placement in this session (SIGFPE in
+# dpl::Opendp::pointOffMacro otherwise), and the placement is already legal, so it moves
+# nothing.
+detailed_placement -max_displacement {30 70}
+balance_groups -global_routing "global route"
+buffer_slow_clock_pins -global_routing "global route"
+report_clock_arrivals "global route, balanced"
 report_corner_slack
 
 # Electrical repair keeps a margin, since nets that cross a partition run 200 um or more

@@ -109,29 +109,51 @@ proc repair_hold { parasitics } {
 
 # Hold mending
 # repair_timing -hold leaves endpoints whose driver also feeds a failing setup path, since a
-# buffer at the driver would slow that path too. A buffer right at each such endpoint mends
-# it, one a pass, where the endpoint's own setup slack allows.
+# buffer at the driver would slow that path too. Each such endpoint's worst hold path gets a
+# buffer in front of the input pin along it with the most setup slack, one a pass, where that
+# slack allows. On run 018 the endpoint's own pin had 20 ps of setup (a long reset path into
+# the same gate), while the gate input that the port drives had 142 ps.
+proc path_inputs { path } {
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if { [sta::sta_to_db_pin $pin] != "NULL" && [get_property $pin direction] == "input"
+         && ![get_property $pin is_register_clock] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc mend_hold { parasitics } {
   set mended 0
   for { set pass 1 } { $pass <= $::env(TOP_HOLD_MEND_PASSES) } { incr pass } {
-    # A slack query updates timing, which frees the paths, so the endpoints are taken first
-    set failing {}
+    # A slack query updates timing, which frees the paths, so their pins are taken first
+    set path_pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
                     -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
-      lappend failing [get_property $path endpoint]
+      lappend path_pins [path_inputs $path]
     }
-    set endpoints [dict create]
-    foreach pin $failing {
-      if { [sta::sta_to_db_pin $pin] != "NULL"
-           && [get_property $pin slack_max] > $::env(TOP_HOLD_MEND_SETUP) } {
-        dict set endpoints [get_full_name $pin] $pin
+    set pins [dict create]
+    foreach candidates $path_pins {
+      set best ""
+      set best_slack -1e12
+      foreach pin $candidates {
+        set slack [get_property $pin slack_max]
+        if { $slack > $best_slack } {
+          set best $pin
+          set best_slack $slack
+        }
+      }
+      if { $best != "" && $best_slack > $::env(TOP_HOLD_MEND_SETUP) } {
+        dict set pins [get_full_name $best] $best
       }
     }
-    puts "hold mending pass $pass: [dict size $endpoints] endpoints"
-    if { [dict size $endpoints] == 0 } {
+    puts "hold mending pass $pass: [llength $path_pins] endpoints, [dict size $pins] pins"
+    if { [dict size $pins] == 0 } {
       break
     }
-    dict for { name pin } $endpoints {
+    dict for { name pin } $pins {
       insert_buffer -buffer_cell $::env(TOP_HOLD_BUFFER) -load_pins $pin \
         -location [pin_location $pin] -buffer_name hold_mend -net_name hold_mend_net
       incr mended
@@ -216,4 +238,165 @@ proc report_corner_slack { } {
   report_tns -digits 1
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+}
+
+proc pins_centroid { pins } {
+  set total_x 0.0
+  set total_y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set total_x [expr { $total_x + $x }]
+    set total_y [expr { $total_y + $y }]
+  }
+  return [list [expr { $total_x / [llength $pins] }] [expr { $total_y / [llength $pins] }]]
+}
+
+# Slow clock pins
+# Each leaf net's pins over TOP_CLOCK_SLEW_LIMIT are split into clusters of pins within
+# TOP_CLOCK_SLEW_RADIUS of each other, and each cluster gets a clock buffer at its centre.
+# One buffer for a whole net stood between pins on both sides of a ring macro on run 018,
+# 55 um from the latches that it was meant for.
+proc buffer_slow_clock_pins { parasitics title } {
+  set slow_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > $::env(TOP_CLOCK_SLEW_LIMIT) && ![[master_of $pin] isBlock] } {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set buffers 0
+  dict for { net pins } $slow_pins {
+    while { [llength $pins] > 0 } {
+      lassign [pin_location [lindex $pins 0]] seed_x seed_y
+      set cluster {}
+      set rest {}
+      foreach pin $pins {
+        lassign [pin_location $pin] x y
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= $::env(TOP_CLOCK_SLEW_RADIUS) } {
+          lappend cluster $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins $cluster \
+        -location [pins_centroid $cluster] -buffer_name clock_slew -net_name clock_slew_net
+      incr buffers
+      set pins $rest
+    }
+  }
+  puts "slow clock pins $title: [dict size $slow_pins] leaf nets, $buffers buffers"
+  estimate_parasitics $parasitics
+}
+
+# Region of a clock net: the tap or trunk repeater that it hangs from
+proc region_of_net { net } {
+  if { ![info exists ::net_regions] } {
+    set ::net_regions [dict create]
+  }
+  if { [dict exists $::net_regions $net] } {
+    return [dict get $::net_regions $net]
+  }
+  set region ""
+  if { [regexp {^clock_(.+)_tap$} [$net getName] match name] } {
+    set region $name
+  } elseif { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [regexp {clock_((north|lane|south)_[0-9]+)_[0-9]+$} [$driver getName] match name] } {
+      dict set ::net_regions $net $name
+      return $name
+    }
+    set input [$driver findITerm A]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      set input [$driver findITerm CLK]
+    }
+    if { $input != "NULL" && [$input getNet] != "NULL" } {
+      set region [region_of_net [$input getNet]]
+    }
+  }
+  dict set ::net_regions $net $region
+  return $region
+}
+
+# Balance through the hierarchy
+# Each region's registers, and each partition's registers at its pin's arrival plus the
+# middle of its published insertion, are brought to within TOP_SKEW_TOLERANCE of the latest
+# of them, by buffers in front of the region's tap or the partition's clock pin. A group
+# takes as many buffers in a pass as TOP_BALANCE_STEP ps fit into its shortfall.
+proc group_means { } {
+  set totals [dict create]
+  set counts [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [[master_of $pin] isBlock] } {
+      continue
+    }
+    set region [region_of_net [[sta::sta_to_db_pin $pin] getNet]]
+    if { $region != "" } {
+      dict incr counts $region
+      if { ![dict exists $totals $region] } {
+        dict set totals $region 0.0
+      }
+      dict set totals $region [expr { [dict get $totals $region] + [get_property $pin arrival_max_rise] }]
+    }
+  }
+  set means [dict create]
+  dict for { group total } $totals {
+    dict set means $group [expr { $total / [dict get $counts $group] }]
+  }
+  # A partition counts TOP_CHAN_CLOCK_LEAD late, so that the balance leaves its registers
+  # that much ahead of the top's (see the top's configuration for the reason)
+  dict for { pin arrival } [chan_arrivals slow] {
+    dict set means $pin [expr { $arrival + $::env(TOP_CHAN_CLOCK_LEAD) }]
+  }
+  return $means
+}
+
+proc balance_groups { parasitics title } {
+  # The tree builder may clone a region's last repeater, and the clones take the same buffers
+  set group_heads [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [regexp {^clock_(.+)_tap$} [$net getName] match region] } {
+      set driver_name [[[$net getFirstOutput] getInst] getName]
+      set pins {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if { [$inst getName] == $driver_name || [string match clone_*_$driver_name [$inst getName]] } {
+          lappend pins [get_pins [$inst getName]/A]
+        }
+      }
+      dict set group_heads $region $pins
+    }
+  }
+  foreach partition [instances_of dmap_chan] {
+    dict set group_heads [$partition getName]/clk [list [get_pins [$partition getName]/clk]]
+  }
+
+  set means [group_means]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set balance_buffers 0
+  for { set pass 1 } { $pass <= $::env(TOP_BALANCE_PASSES) } { incr pass } {
+    set inserted 0
+    dict for { group mean } $means {
+      set shortfall [expr { $target - $mean }]
+      if { $shortfall > $::env(TOP_SKEW_TOLERANCE) } {
+        set count [expr { max(1, int($shortfall / $::env(TOP_BALANCE_STEP))) }]
+        foreach pin [dict get $group_heads $group] {
+          for { set index 0 } { $index < $count } { incr index } {
+            insert_buffer -buffer_cell $::env(TOP_BALANCE_BUFFER) -load_pins $pin \
+              -location [pin_location $pin] -buffer_name clock_balance -net_name clock_balance_net
+          }
+        }
+        incr inserted $count
+      }
+    }
+    puts [format "group balance %s, pass %d: %d groups to %.1f ps, %d buffers" $title $pass \
+      [dict size $means] $target $inserted]
+    if { $inserted == 0 } {
+      break
+    }
+    incr balance_buffers $inserted
+    estimate_parasitics $parasitics
+    set means [group_means]
+  }
+  dict for { group mean } $means {
+    puts [format "group %s, %s: mean %.1f ps (partitions with their lead added)" $title $group $mean]
+  }
+  puts "group balance $title: $balance_buffers buffers"
 }
