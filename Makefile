@@ -4,7 +4,8 @@ CORES ?= 8
 SIGNOFF ?= signoff
 LEVELS := dmap_chan dmap_top
 
-.PHONY: all ci function bench mutants coverage model signoff handoff top-views lock clean
+.PHONY: all ci function bench mutants coverage model signoff handoff handoff-folders top-views lock \
+  clean
 
 all: ci
 
@@ -30,6 +31,7 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/grid.mk
 include scripts/scan_flat.mk
+include scripts/handoff.mk
 
 # What CI runs on every landing: function checks and the flow side by side
 ci: lock
@@ -67,11 +69,20 @@ top-views: top-final
 	$(FLOW_MAKE) $(TOP_VIEWS)/dmap_top.lef $(addprefix $(TOP_VIEWS)/dmap_top_,SS.lib TT.lib FF.lib)
 
 handoff: chan-views top-views
-	for level in dmap_chan dmap_top; do \
-	  work=build/$$level; results=$$work/results/asap7/$$level/base; out=$(HANDOFF)/$$level; \
-	  rm -rf $$out && mkdir -p $$out && \
-	  cp $$work/final/$$level.gds $$work/views/$$level.lef $$work/views/$${level}_*.lib $$out/ && \
-	  cp $$results/6_final.v $$out/$$level.v && cp $$results/6_final.spef $$out/$$level.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/ || exit 1; \
-	done
+	$(FLOW_MAKE) handoff-folders
 	ls -l $(HANDOFF)/*
+
+# Each level's folder from views already built. The constraints are written out from the
+# routed database, because the mode files source a helper of the sign-off tool that
+# integration does not have. The kit has one set of extraction rules, so the one extraction
+# is copied under each corner's name.
+handoff_folder = work=build/$(1); results=$$work/results/asap7/$(1)/base; out=$(HANDOFF)/$(1); \
+  rm -rf $$out && mkdir -p $$out && \
+  cp $$work/final/$(1).gds $$work/views/$(1).lef $$work/views/$(1)_*.lib $$out/ && \
+  cp $$results/6_final.v $$out/$(1).v && \
+  for corner in SS TT FF; do cp $$results/6_final.spef $$out/$(1)_$$corner.spef || exit 1; done && \
+  for mode in func shift; do $(call handoff_sdc,$(1),$$mode,$$out) || exit 1; done && \
+  tclsh scripts/handoff_readme.tcl $$out $(1)
+
+handoff-folders:
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_folder,$(level)) || exit 1;)

@@ -1,0 +1,1 @@
+/^  PIN in_valid$/,/^  END in_valid$/d
