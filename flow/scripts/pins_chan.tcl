@@ -38,8 +38,13 @@ proc place_chan_pins { args } {
   # of the north edge, where the rows above the macros join both logic bands
   set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
   set middle [expr { round(([$core xMin] + [$core xMax]) / 2.0 / $dbu / $site_width) * $site_width }]
+  # place_pin takes the pin's centre, so the centre stands half the pin's length below the
+  # edge: centred on the edge, the pin stood 0.2 um outside the outline, where the top's wire
+  # joined it and the merged shape gave the two M5.AUX.3 markers of runs 013 to 016
+  set pin_length 0.4
   place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
-    -location [list $middle [expr { double([$die yMax]) / $dbu }]] -pin_size {0.048 0.4}
+    -location [list $middle [expr { double([$die yMax]) / $dbu - $pin_length / 2.0 }]] \
+    -pin_size [list 0.048 $pin_length]
 
   # The pin placer does not see the clock pin, and put cfg_avg_shift[1] 12 nm from it
   # (a spacing marker that no router can clear in run 012), so the clock keeps 1 um each side
