@@ -58,3 +58,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 017b,2026-12-24,global route dmap_chan,-44.0,-16283,2.6,0,,,64244,b0206c6,M5 6.9% used; 285 hold buffers; 4 threads
 017b,2026-12-24,detailed route dmap_chan,,,,,247,,,b0206c6,stopped after 8 iterations (19451 4140 3093 561 314 267 247 247 markers) on 8 threads; every marker in one 10 x 10 um window above the middle records (46 BUFx12f and 32 clock gates at 80% density among the M2-M5 stacks)
 018,2026-12-24,detailed place dmap_top,-107.8,-6630,7.1,,,,,b0206c6,stand-in views of run 017's placement; M8/M9 1.98 um pairs at 6 um; worst path u_reset.column_stage[3] to g_channel[3].u_regs.fft8k placed 300 um west of its channel; cell density 5.69% of the core free of hard blocks
+019,2026-12-24,detailed place dmap_top,15.4,0,6.7,,,,,59e8fc0,run 017's views; each channel's register block and reset stage seeded FIRM above its partition's pins in global placement (run 018: -107.8 ps); databases lost with the machine before detailed route
+019,2026-12-24,clock tree dmap_top,-41.5,,-16.8,,,,,59e8fc0,setup figure on a scan-in pin timed at the functional period (not a sign-off path); hold at FF on g_channel[3].u_ports input-port registers; worst register clock slew 60.8 ps (run 018: 82.0); skew 64.7 ps
+019,2026-12-24,global route dmap_top,-13.2,-61,3.0,0,,,,59e8fc0,groups balanced again on the routed estimate: skew 105.8 to 80.1 ps with 15 buffers; no register clock pin over 60 ps (worst 58.1); hold +14.4 ps at SS and +3.0 ps at FF; 12 threads
