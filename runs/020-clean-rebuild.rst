@@ -1,0 +1,87 @@
+Both levels from an empty build folder: run 020
+================================================
+
+The machine that held runs 017 to 019 was replaced, and with it every build
+product. Run 020 rebuilt both levels from the committed files in an empty
+``build/`` folder: the partition with ``make chan-views`` on 12 threads, then
+the top on the partition's final views with ``make .../dmap_top.gds`` on 12
+threads. The flow is that of 59e8fc0 (run 019's top flow) with one change in the
+partition's floorplan, the clock pin below (20bae5f). The partition flow is
+otherwise that of run 017, so the partition's figures differ from run 017's
+only through the pin and the thread counts (run 017 ran its stages at 4 to 12
+threads).
+
+The top's stages up to placement ran beside the partition's clock tree and
+routing, on stand-in views written from the partition's placement
+(``TOP_ROUTED_VIEWS=build/dmap_top/stand_in`` on the command line, since the
+top's synthesis reads the partition's views of each corner and those did not
+exist yet). The stages from ``3_views.odb`` on read the partition's final views.
+A trial of the top's clock tree and global route on stand-in views written from
+the partition's global-route database (run 020t, in a build folder of its own)
+ran beside the partition's detailed route.
+
+Partition clock pin and the M5.AUX.3 markers
+--------------------------------------------
+
+Runs 013 to 016 left two ``M5.AUX.3`` markers (M5 may not bend) at (199.92,
+169.80) um, the north end of ``u_chan0``'s clock pin, and the router's M5 wire
+to that pin was straight in the DEF. ``pins_chan.tcl`` placed the clock pin with
+``place_pin -location {x yMax} -pin_size {0.048 0.4}``; ``place_pin`` takes the
+pin's centre, so the pin ran from 135.61 to 136.01 um against the partition's
+135.81 um outline, 0.2 um outside it. In the top that stub stood at 169.60 to
+169.80 um and beyond, where the top's own M5 wire to the pin joined it, and the
+merged shape of the two is what bent. The pin's centre now stands half its
+length below the edge: in run 020's floorplan the pin's box is (101.172,
+135.410) to (101.220, 135.810) um, inside the outline.
+
+Partition
+---------
+
+======================  ==================  ==================
+stage                   run 017             run 020
+======================  ==================  ==================
+placement, setup WNS    -1.5 ps             -8.5 ps
+clock tree, setup WNS   -27.3 ps            -26.6 ps
+clock tree, hold        +6.1 ps             +3.1 ps
+global route, setup     -41.5 ps            -54.6 ps
+global route, hold      -0.4 ps             +5.6 ps (550 hold buffers)
+global route overflow   0                   0
+detailed route markers  15840 2658 1706     15826 2888 2065
+by iteration            120 27 26 24 24 0   108 11 2 0
+detailed route time     1 h 38 min, 12 th   1 h 15 min, 12 th
+ECO cells slowed        111                 60
+for hold
+ECO cells to SLVT       296                 706
+sign-off setup (SS)     +1.0 ps             -12.9 ps (48 endpoints,
+                                            TNS -0.22 ns)
+sign-off hold (FF)      +1.3 ps             -1.3 ps (2 endpoints)
+static IR, VDD / VSS    0.313% / 0.338%     0.486% / 0.553%
+power                   56.8 mW             57.0 mW
+cell area               8,080.7 um2         8,122.1 um2
+sign-off                SIGNOFF PASS        SIGNOFF FAIL on slack
+                        (28 checks)         only (27 pass)
+======================  ==================  ==================
+
+The partition's whole ``signoff run signoff/dmap_chan.toml --record`` (46
+minutes on 3 cores) passed every check but slack. The setup miss is on 48
+paths from ``u_stats.read_mantissa[*]`` into the record lines'
+``data_out`` registers, 40-stage paths that are SLVT in every cell but the
+launching flop and one BUFx6f after the ECO. Their capture clock arrives 55 ps
+before the launch clock (366.7 against 421.2 ps at SS); why the tree put
+those registers that early was not traced in this run. A probe on ``5_3_eco.odb`` swapped the last BUFx6f and the
+launching flop to SLVT and gained 0.5 ps, since another ``read_mantissa`` flop
+then leads the worst path, so no threshold swap closes it. Run 017 met the same
+paths after a global route at -41.5 ps; run 020's came out at -54.6 ps with 550
+hold buffers against 205, so the routed starting point, not the ECO, is what
+moved. The ECO session printed a worst setup slack of -1,566 ps after its hold
+step and -2,063 ps at its end while its own per-group report read -12.9 ps; a
+fresh session on the written database reads -12.9 ps, and replaying the hold
+swaps in a probe did not reproduce the large figure, so its cause is not
+found. The swap passes pick their cells from the 2,000 worst paths, and if
+that reading was wrong they worked on the wrong paths; this is listed as a
+weakness of ``eco_chan.tcl``.
+
+The static drop rose from 0.338% to 0.553% on VSS and stays under the 0.6%
+share. It is worst at ``clkbuf_3_6_0_u_llr.stage_clk`` (81.7, 56.4 um), a
+clock buffer beside the middle record macros, the region of run 013's worst
+drop, where run 020's tree put a buffer that run 017's did not.
