@@ -67,8 +67,11 @@ minutes on 3 cores) passed every check but slack. The setup miss is on 48
 paths from ``u_stats.read_mantissa[*]`` into the record lines'
 ``data_out`` registers, 40-stage paths that are SLVT in every cell but the
 launching flop and one BUFx6f after the ECO. Their capture clock arrives 55 ps
-before the launch clock (366.7 against 421.2 ps at SS); why the tree put
-those registers that early was not traced in this run. A probe on ``5_3_eco.odb`` swapped the last BUFx6f and the
+before the launch clock (366.7 against 421.2 ps at SS). The clock-expanded
+path shows why: the capture registers hang from the record line's clock gate
+(``u_record.u_clock_gate``), which the tree's balance fed through two BUFx2
+balance buffers from the root, while the launching unit's gate
+(``u_stats.u_gate``) sits behind five. A probe on ``5_3_eco.odb`` swapped the last BUFx6f and the
 launching flop to SLVT and gained 0.5 ps, since another ``read_mantissa`` flop
 then leads the worst path, so no threshold swap closes it. Run 017 met the same
 paths after a global route at -41.5 ps; run 020's came out at -54.6 ps with 550

@@ -61,3 +61,9 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 019,2026-12-24,detailed place dmap_top,15.4,0,6.7,,,,,59e8fc0,run 017's views; each channel's register block and reset stage seeded FIRM above its partition's pins in global placement (run 018: -107.8 ps); databases lost with the machine before detailed route
 019,2026-12-24,clock tree dmap_top,-41.5,,-16.8,,,,,59e8fc0,setup figure on a scan-in pin timed at the functional period (not a sign-off path); hold at FF on g_channel[3].u_ports input-port registers; worst register clock slew 60.8 ps (run 018: 82.0); skew 64.7 ps
 019,2026-12-24,global route dmap_top,-13.2,-61,3.0,0,,,,59e8fc0,groups balanced again on the routed estimate: skew 105.8 to 80.1 ps with 15 buffers; no register clock pin over 60 ps (worst 58.1); hold +14.4 ps at SS and +3.0 ps at FF; 12 threads
+020,2026-12-24,detailed place dmap_chan,-8.5,-37,10.8,,,,,20bae5f,empty build folder on a new machine; clock pin inside the outline; 12 threads
+020,2026-12-24,clock tree dmap_chan,-26.6,,3.1,,,,,20bae5f,skew 48.0 ps after repair
+020,2026-12-24,global route dmap_chan,-54.6,,5.6,0,,,,20bae5f,M5 4.9% used; 550 hold buffers (run 017: 205); 12 threads
+020,2026-12-24,detailed route dmap_chan,,,,,0,,,20bae5f,0 markers after 7 iterations (15826 2888 2065 108 11 2 0) in 1 h 15 min on 12 threads
+020,2026-12-24,ECO dmap_chan,-12.9,-224,-1.3,,,,,20bae5f,60 cells slowed for hold and 706 swapped to SLVT; the 48 paths left are SLVT but for their launching flops
+020,2026-12-24,sign-off dmap_chan,-12.9,-224,-1.3,,0,8122,64895,20bae5f,whole run --record: SIGNOFF FAIL on slack only (27 pass); ir 0.553% VSS 0.486% VDD at clkbuf_3_6_0_u_llr.stage_clk; power 57.0 mW; skew 65.8 ps; utilization 51.7%
