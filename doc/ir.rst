@@ -169,11 +169,11 @@ Slack is in both modes, at the project's sign-off corners, with 5% OCV.
    * - Partition, VDD
      - 0.6%
      - 1.41% (run 013)
-     - 0.313% (run 017)
+     - 0.486%, 3.40 mV (run 020); 0.313% (run 017)
    * - Partition, VSS
      - 0.6%
      - 1.19% (run 013)
-     - 0.338% (run 017)
+     - 0.553%, 3.87 mV (run 020); 0.338% (run 017)
    * - Top outside the partitions, VDD
      - 1.8%
      - 2.24%, 15.7 mV (run 016)
@@ -197,19 +197,19 @@ Slack is in both modes, at the project's sign-off corners, with 5% OCV.
    * - ``dmap_chan`` setup, SS
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
-     - not measured yet
+     - -12.9 ps, 48 endpoints (run 020); +1.0 ps (run 017)
    * - ``dmap_chan`` setup, FF
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
-     - not measured yet
+     - +228.9 ps (run 020)
    * - ``dmap_chan`` hold, SS
      - 0 ps
      - at least +0.3 ps, the worst of all corners (run 013)
-     - not measured yet
+     - +3.2 ps (run 020)
    * - ``dmap_chan`` hold, FF
      - 0 ps
      - at least +0.3 ps, the worst of all corners (run 013)
-     - not measured yet
+     - -1.3 ps, 2 endpoints (run 020); +1.3 ps (run 017)
    * - ``dmap_top`` setup, SS
      - 0 ps
      - -31.9 ps (run 016)

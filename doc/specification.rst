@@ -1136,7 +1136,8 @@ partition's own figure.
      - After the fixes
    * - Partition (each)
      - 56.6 mW (run 013): 16 mW of record macros and 40.6 mW of logic
-     - not measured yet
+     - 57.0 mW (run 020; run 017: 56.8 mW): 16 mW of record macros and
+       41.0 mW of logic
    * - Top
      - 281.8 mW (run 016): four partitions at 56.6 mW (226.5 mW), 28 mW of
        rings and 27.3 mW of the top's own cells

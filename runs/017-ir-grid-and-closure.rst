@@ -119,8 +119,9 @@ and hold +1.3 ps on the final database.
 The second whole run, on the final database of fd7faaf, gives SIGNOFF PASS for
 ``dmap_chan`` (28 checks pass, figures recorded): setup +1.0 ps and hold +1.3 ps
 at the worst corner and mode, static IR 0.338% on VSS and 0.313% on VDD, 0 DRC
-and router markers, 56.8 mW, register skew 51.0 ps. The maps are
-``runs/ir_dmap_chan_VDD_after.png`` and ``_VSS_after.png`` (``scripts/ir_map.py``).
+and router markers, 56.8 mW, register skew 51.0 ps. Its maps were
+``runs/ir_dmap_chan_VDD_after.png`` and ``_VSS_after.png`` (``scripts/ir_map.py``)
+as committed in 1199bdf; those files now hold run 020's maps.
 
 ==================  ===============  ===============
 dmap_chan           run 013          run 017

@@ -32,7 +32,13 @@ pin's centre, so the pin ran from 135.61 to 136.01 um against the partition's
 169.80 um and beyond, where the top's own M5 wire to the pin joined it, and the
 merged shape of the two is what bent. The pin's centre now stands half its
 length below the edge: in run 020's floorplan the pin's box is (101.172,
-135.410) to (101.220, 135.810) um, inside the outline.
+135.410) to (101.220, 135.810) um, inside the outline, and the partition's
+GDS lies within its abstract's 202.392 x 135.810 um (``scripts/handoff_gds.py``
+on run 020's final GDS and abstract). In run 020's merged top GDS every M5
+shape within 0.6 um of the pin's north end (200.124, 169.602) um is a
+rectangle: the top's wire runs from 169.552 to 170.6 um at x 200.112 to 200.136
+um (a KLayout probe of layer 50/0 with the shapes merged, run by hand and not
+kept as a check).
 
 Partition
 ---------
