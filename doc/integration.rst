@@ -58,27 +58,28 @@ the block's clock pin.
 
    * - Clock and registers
      - Before (run 016, SS)
-     - After, SS
+     - After (run 020, SS)
      - After, FF
    * - ``clk``, mean over the top's registers
      - not recorded
-     - not measured yet
-     - not measured yet
+     - 742.1 ps
+     - not reported by the flow
    * - ``clk``, the top's registers
      - 638.9 to 673.8 ps
-     - not measured yet
-     - not measured yet
+     - 708.1 to 763.5 ps
+     - not reported by the flow
    * - ``clk``, the partitions' registers
      - 582.5 to 610.1 ps
-     - not measured yet
-     - not measured yet
+     - 696.6 to 703.2 ps (mean of each copy)
+     - not reported by the flow
    * - ``reg_clk``, the register port's registers
      - not recorded
-     - not measured yet
-     - not measured yet
+     - not reported by the flow
+     - not reported by the flow
 
-The run 016 figures are after its clock ECO, with the project's extraction. The
-partitions' registers are clocked 40 ps ahead of the top's by design. Flat
+The figures of runs 016 and 020 are after each run's clock ECO, with the
+project's extraction of the final database (``flow/scripts/final_top.tcl``).
+The partitions' registers are clocked about 40 ps ahead of the top's by design. Flat
 timing of run 016 spread the ``clk`` registers of both levels over 82.3 ps at SS
 and 61.2 ps at FF, against the 100 ps limit through the hierarchy.
 
