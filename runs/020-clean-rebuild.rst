@@ -94,3 +94,48 @@ The static drop rose from 0.338% to 0.553% on VSS and stays under the 0.6%
 share. It is worst at ``clkbuf_3_6_0_u_llr.stage_clk`` (81.7, 56.4 um), a
 clock buffer beside the middle record macros, the region of run 013's worst
 drop, where run 020's tree put a buffer that run 017's did not.
+
+Top
+---
+
+The top's stages from the clock tree on read the partition's final views of
+run 020. At SS unless marked; run 019 (same flow, run 017's partition) for
+comparison where it got that far.
+
+=============================  ==============  ==============================
+figure                         run 019         run 020
+=============================  ==============  ==============================
+placed setup WNS / hold        +15.4 / +6.7    +25.5 / +6.8 ps
+                               ps              (stand-in views of run 020's
+                                               placement)
+tree, setup WNS (SI pin)       -41.5 ps        -30.2 ps
+tree, hold at FF               -16.8 ps        -6.1 ps
+tree, register skew            64.7 ps         66.8 ps (128 balance buffers)
+tree, worst register slew      60.8 ps         58.1 ps, 0 pins over 60 ps
+global route, skew before /    105.8 / 80.1    97.1 / 70.5 ps (13 buffers)
+after balance                  ps
+global route, setup / TNS      -13.2 / -60.9   -29.0 ps / -645 ps
+global route, hold SS / FF     +14.4 / +3.0    +15.3 / +1.9 ps
+global route overflow          0               0
+detailed route                 not reached     0 markers after 54 iterations,
+                                               47 min on 12 threads
+routed register skew           not reached     102.6 ps (project extraction)
+after the clock ECO            not reached     55.4 ps, 786 clock cells swapped
+after the data ECO (final)     not reached     setup -28.2 ps, hold at FF
+                                               -6.0 ps (flow's reading)
+=============================  ==============  ==============================
+
+The routed skew is 32 ps over the 70.6 ps that global route estimated, so the
+double-width trunk rule on M4 to M7 did not hold the routed tree within the
+10 ps aimed at, and the clock ECO's 786 swaps are still what brings
+it back to 55.4 ps. Detailed route spent iterations 6 to 53 on 9 to 28
+markers, among them ``Rect Only`` markers on M4 of four trunk nets with the
+double-width rule (``clock_lane_3_3_net``, ``clock_partition_2_1_net``,
+``clock_south_1_1_net``, ``clock_south_2_0_net``) and end-of-line keep-outs,
+and cleared them at iteration 54.
+
+The top's data ECO swapped 121 cells to SLVT and 406 to slower forms for hold
+in two passes; its third pass read a worst setup slack of -1,463 ps at SS and
+found no cell to swap. The final stage, in a session of its own on the same
+database, reads -28.2 ps, so that figure is an artefact of the ECO session (the
+partition's ECO printed the same kind of figure); its cause is not found.

@@ -67,3 +67,8 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 020,2026-12-24,detailed route dmap_chan,,,,,0,,,20bae5f,0 markers after 7 iterations (15826 2888 2065 108 11 2 0) in 1 h 15 min on 12 threads
 020,2026-12-24,ECO dmap_chan,-12.9,-224,-1.3,,,,,20bae5f,60 cells slowed for hold and 706 swapped to SLVT; the 48 paths left are SLVT but for their launching flops
 020,2026-12-24,sign-off dmap_chan,-12.9,-224,-1.3,,0,8122,64895,20bae5f,whole run --record: SIGNOFF FAIL on slack only (27 pass); ir 0.553% VSS 0.486% VDD at clkbuf_3_6_0_u_llr.stage_clk; power 57.0 mW; skew 65.8 ps; utilization 51.7%
+020,2026-12-24,detailed place dmap_top,25.5,0,6.8,,,,,20bae5f,stand-in views of run 020's placement; 4 threads beside the partition's clock tree
+020,2026-12-24,clock tree dmap_top,-30.2,,-6.1,,,,,20bae5f,setup figure on a scan-in pin timed at the functional period; hold at FF; register skew 66.8 ps; 128 balance buffers; worst register slew 58.1 ps
+020,2026-12-24,global route dmap_top,-29.0,-645,1.9,0,,,,20bae5f,skew 97.1 to 70.5 ps by the balance (13 buffers); hold +15.3 ps at SS and +1.9 ps at FF; worst path u_chan3/in_ready into a live-FIFO clock-gate enable
+020,2026-12-24,detailed route dmap_top,,,,,0,,,20bae5f,0 markers after 54 iterations (14528 1704 1008 81 25 ... 9 3 3 0) in 47 min on 12 threads; Rect Only markers on M4 of double-width trunk nets among the last
+020,2026-12-24,ECO dmap_top,-28.2,-445,-6.0,,,,,20bae5f,routed skew 102.6 ps pulled to 55.4 ps by 786 clock-cell swaps; 121 cells to SLVT and 406 slower for hold; figures from the final stage's extraction

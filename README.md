@@ -11,53 +11,50 @@ replay ring per channel in a 256x256 SRAM, the LLR and decision ports and the
 register port, and replays decoded bins so that each bin is demapped five times.
 
 The design is **not signed off**. This checkout holds the RTL, the testbench,
-the reference and protocol models, the constraints, both levels' flows and the
-project's own checks. `dmap_chan` is signed off: run 017, with its
-new power grid, gives SIGNOFF PASS in a whole `signoff` run (28 checks, static
-IR 0.338% against its 0.6% share, down from 1.41% in run 013). The top's last
-whole run is that of run 016 (22 checks pass; setup, hold, clock slew, a scan
-crossing, two DRC markers and static IR missed), built on an older partition.
-Its grid, clock and port fixes are in the flow, and run 018 rebuilt it to
-placement, but it has not been routed on run 017's partition nor signed off
-(`runs/017-ir-grid-and-closure.rst`). Every check that is not met stands
-in `signoff/pending` with its figure.
+the reference and protocol models, the constraints, both levels' flows, the
+project's own checks and the hand-off targets. Run 020 rebuilt both levels from
+an empty build folder (`runs/020-clean-rebuild.rst`). Its partition passes 27
+of its 28 sign-off checks and misses setup by 12.9 ps and hold by 1.3 ps
+(run 017, the same flow on another machine, passed all 28). Its top, routed
+with 0 markers on that partition, misses setup by 28.2 ps and hold by 22.0 ps,
+and the solver that sign-off uses for the top's static IR cannot give the drop
+at the partitions' supply pins. Every check that is not met stands in
+`signoff/pending` with its figure and cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` after routing and its ECO (run 016): the four
+The picture is `dmap_top` of run 020 after routing and its ECO: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
-replay ring SRAM (striped) in the lane to its west, and the top's logic in the
-north and south strips and in the lanes. The signed-off partition (run 017) is in
+replay ring SRAM in the lane to its west, and the top's logic in the north and
+south strips and in the lanes. The partition of run 020 is in
 `runs/dmap_chan_routed.png`.
 
 ## Targets and results
 
-Figures are from the runs in `runs/runs.csv`; the RTL commit of each run is in
-that table. Figures resting on the SRAM models, which have typical views only,
-are estimates.
+Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
+`runs/signoff.csv` (both levels written by run 020's `--record` runs). Figures
+resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan` at sign-off (run 017): setup +1.0 ps, hold +1.3 ps in both modes at every corner; `dmap_top` at sign-off (run 016): setup -31.9 ps at SS (6 endpoints, TNS -0.10 ns), hold -6.2 ps at SS and -24.2 ps at FF (20 endpoints); flat timing across both levels: setup -28.5 ps, hold -21.1 ps at SS and -27.0 ps at FF | 017, 016 |
-| placed partition timing (trial goal) | WNS >= -45 ps | -5.3 ps, met | 010 |
-| placed top timing | WNS >= -45 ps | +39.2 ps, TNS 0, hold +10.9 ps with the stand-in partition of run 004, met | 011 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.3 ps at sign-off (run 017); `dmap_top` -24.2 ps at sign-off, -27.0 ps flat | 013, 016 |
-| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 010, bench `latency` |
-| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 010, bench `workload` |
-| SLVT share | <= 32% of cells | 18.8% of the final `dmap_chan` netlist, 6.6% of the final `dmap_top` netlist (`scripts/slvt_share.tcl`) | 013, 016 |
-| partition outline | 1.5:1 at 53% | frozen: die 202.392 x 135.810 um, core 200.232 x 133.650 um | 013 |
-| partition size (plan) | about 26,000 cells | 58,909 placed at one tap (80,093 after synthesis at two) | 010, 001 |
-| top size (plan) | about 14,000 cells | 35,985 placed | 011 |
-| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen: core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, plain channels 4.32 to 4.35 um; cell density 5.69% of the free core placed (run 018) and 6.4% final (run 016); whole-core utilization 53.35% final, reported and not held | 016, 018 |
-| skew | 80 ps partition, 100 ps hierarchy | partition 47.7 ps after extraction; top registers 34.9 ps after the clock ECO (project extraction, SS), partitions' registers led by design; clk flops of both levels spread over 82.3 ps at SS and 61.2 ps at FF in flat timing | 013, 016 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan`: 0.313% VDD and 0.338% VSS (run 017, maps `runs/ir_dmap_chan_*_after.png`), from 1.41% and 1.19% (run 013); `dmap_top` before its fixes: 2.24% VDD and 2.65% VSS outside the partitions (run 016; sign-off's own 5.19% sits on the one node at which its solver draws each partition's current); the top's new grid (M8/M9 at 1.98 um every 6 um) is not yet signed off, so the sum and the clock-cell figure are not measured | 017, 016 |
-| layers | partition M1-M6, top M1-M7 | partition settings and straps held by `scripts/check_floorplan.tcl` | 004 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup -12.9 ps at SS (48 endpoints, TNS -0.22 ns), met at TT and FF; `dmap_top`: setup -28.2 ps at SS (38 endpoints, TNS -0.38 ns), `u_chan3/in_ready` into live-FIFO clock-gate enables | 020 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` -1.3 ps at FF (2 endpoints), +3.2 ps at SS; `dmap_top` -22.0 ps at FF (49 endpoints) and -11.5 ps at TT, input ports into `g_channel[3].u_ports` registers | 020 |
+| placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
+| placed top timing | WNS >= -45 ps | +25.5 ps, TNS 0, hold +6.8 ps on stand-in views, met | 020 |
+| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
+| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
+| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 6.5% of the final `dmap_top` netlist (`make slvt-share`) | 020 |
+| partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
+| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | core 1204.31 x 201.15 um (5.987:1), cell density 6.69% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.56 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` fails) | 020 |
+| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off; top registers 102.6 ps as routed and 55.4 ps after the clock ECO (project extraction, SS); the clocks checks of both levels pass | 020 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan`: 0.486% VDD, 0.553% VSS (maps `runs/ir_dmap_chan_*_after.png`; run 013: 1.41% and 1.19%); `dmap_top` outside the copies: 0.600% VDD, 0.666% VSS (run 016: 2.24% and 2.65%); sign-off's own top figure, 2.75%, sits on the one node at which its solver draws each copy's current, and the drop at the partition pins and at clock cells cannot be read from it (`signoff/pending`, 'tool:') | 020 |
+| layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 12 of 12 | 010 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_top` 26 of 30 and 19 of 20; `dmap_chan` 26 of 30 and 20 of 20, on the RTL as released; no survivor left can change an output (`doc/specification.rst`) | `signoff run --only mutants` in CI of 1199bdf |
-| coverage | 90% of lines and of branches | 99.4% and 98.6% at the top, 99.1% and 97.5% at the partition, on the RTL as released (decision port of 1aca89c) | CI of 1199bdf |
-| early sign-off | lock, sdc, constrained, exceptions, taps | pass at both levels | 004 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF PASS, 28 checks, figures recorded (run 017, fd7faaf); `dmap_top`: whole run of run 016, 22 checks pass, slack, clocks, crossings, drc, ir and levels open; run 018 not yet routed | 017, 016 |
+| testbench | 12 runs pass at both levels | 16 of 16 bench items at the top, 15 of 15 at the partition | 020 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
+| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
+| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`) | 020 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF FAIL on slack only, 27 checks pass (run 017 passed all 28 at fd7faaf); `dmap_top`: see `signoff/pending` | 020 |
 
 ## Layout of the repository
 
@@ -93,8 +90,9 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 1199bdf with an empty HOME passed in 16 min 24 s
-on this machine, within the 20 minutes that CI aims at. Other targets:
+`.ci/run` from a clean clone of f01ae9e with an empty HOME passed in 19 min 23 s
+on this machine while the partition's flow ran beside it, within about the 20
+minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
@@ -117,10 +115,21 @@ on this machine, within the 20 minutes that CI aims at. Other targets:
 
 `make chan-route` includes the partition's timing ECO (threshold swaps on the
 routed database, `flow/scripts/eco_chan.tcl`), and `make top-route` the top's
-clock and timing ECO (`flow/scripts/eco_top.tcl`). `make top-views` and `make
-handoff` have run to the end on run 016. `make signoff` has not been run as one
-target from a clean checkout; its parts (both levels' flows, both whole
-`signoff` runs and the own checks) were run one by one.
+clock and timing ECO (`flow/scripts/eco_top.tcl`). In run 020, `make
+top-views`, `make handoff`, `make handoff-check` (every view of both levels read
+back by OpenSTA, OpenROAD and KLayout) and `make handoff-check-bad` (seven
+damaged copies, each failing for its own reason) ran to the end on the final
+databases. `make signoff` has not been run as one target from a clean checkout;
+in run 020 its parts ran one by one from an empty build folder: `make
+chan-views`, the top's file targets up to `build/dmap_top/final/dmap_top.gds`,
+both whole `signoff run --record` runs, and the own checks. The top's stages up
+to placement ran beside the partition's routing with
+`TOP_ROUTED_VIEWS=build/dmap_top/stand_in`, since the top's synthesis reads the
+partition's views, which `make signoff` builds first.
+
+`make ir-clock-cells` fails on run 020: the top's voltage files hold no node on
+the partitions' supply pins (`signoff/pending`, rows `dmap_top:ir` and
+`ir_clock_cells`).
 
 The own checks also hold the power grid's via stacks (`make grid-stacks`,
 `scripts/check_grid.tcl`), the top's scan order (`make top-scan-order`), a flat
