@@ -108,9 +108,11 @@ First review
      - Rails split 0.6% partition and 1.8% top (2.4% at virus power, 3% at
        1.25 times). Clock cells get 0.4% plus 1.2%, checked by our own script
        over both levels' maps.
-     - Runs 017 (partition grid) and 018 (top grid) are built for it and had
-       not reached sign-off at this writing; ``scripts/ir_clock_cells.py``
-       runs on their maps once they exist
+     - Runs 017 (partition grid) and 018 (top grid) are built for it, and run
+       020 signed both grids off: partition 0.553%, the top 0.666% outside the
+       copies. ``scripts/ir_clock_cells.py`` fails on run 020 because the
+       top's solver output has no node on the partition pins
+       (``signoff/pending``)
    * - B2
      - A 256-QAM codeword is 2,025 bins. Its refines and re-demaps take 4,050
        partition slots, during which 854 more live bins arrive, 2,879 against

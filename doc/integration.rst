@@ -248,16 +248,16 @@ The bumps carry the block's whole current:
      - After
    * - Power of the block
      - 281.8 mW
-     - not measured yet
+     - 283.9 mW (run 020)
    * - Current a rail at 0.7 V
      - 403 mA
-     - not measured yet
+     - 406 mA
    * - Mean current a bump, 48 a rail
      - 8.4 mA
-     - not measured yet
+     - 8.4 mA
    * - The same at 1.25 times
      - 10.5 mA
-     - not measured yet
+     - 10.6 mA
 
 The power counts 4 mW for each record macro and 7 mW for each ring, because the
 SRAM models carry no power, so these figures and every IR figure are estimates.
@@ -309,8 +309,13 @@ Hand-off views
 
 ``make handoff`` builds these views from the final databases of both levels,
 in ``build/handoff/dmap_top`` and ``build/handoff/dmap_chan``. It last ran on
-the top of run 016 and the partition of run 013, neither of which is signed
-off. The open items stand in ``signoff/pending``.
+run 020, whose levels are not signed off, and ``make handoff-check`` read every
+view of both levels back without a failure. The open items stand in
+``signoff/pending``. The hand-off constraints are written by OpenSTA from the
+routed database with the slow corner alone loaded, so the register that each
+port delay counts from is the one nearest the mean arrival at SS; the flow's
+own stages load the slow and fast corners together, and their choice of that
+register may differ by a few ps of arrival.
 
 ==================  ========================================================
 View                Content

@@ -123,8 +123,20 @@ top's own cells and the rings.
 Top drop at the partition supply pins
 -------------------------------------
 
-The project's stand-in for the single-node figure reads the top's drop at the
-partition supply pins, where the top hands its current to each copy.
+The project's stand-in for the single-node figure was to read the top's drop
+at the partition supply pins, where the top hands its current to each copy.
+Run 020 shows that the solver's output cannot give it. The partition's
+abstract has 25 VDD and 25 VSS pin shapes, all on M6, and on run 020's final
+database the top's M7-to-M6 vias land on every one of them in each copy (450 to
+475 vias a rail a copy). The voltage file of each rail holds 442,663 nodes,
+all of them M1 instance terminals, and over each copy exactly one, the copy's
+own terminal at its centre, for example ``u_chan3,VDD,M1,1099.98,100.569,
+0.680717``. The worst drop, 19.3 mV (2.75%) on both rails, sits on those
+nodes. The cause is therefore the solver's model of a hardened block, not the
+abstract, and the ``dmap_top:ir`` row keeps its 'tool:' reason. The top's own
+drop is read from the nodes outside the copies; those nodes also carry the
+copies' current drawn at their centres, so the figure is the solver's, not a
+measurement at the pins.
 
 
 Clock cells
@@ -150,10 +162,9 @@ Results
 =======
 
 The figures before the fixes are from the partition's sign-off of run 013, the
-top's of run 016, and our own scripts on those runs. The fixed grids are built
-in runs 017 and 018. The partition of run 017 is signed off; the top of run 018
-had not reached sign-off at this writing, so its rows hold no measured figure
-yet. The partition's maps after the fixes are ``runs/ir_dmap_chan_VDD_after.png``
+top's of run 016, and the project's scripts on those runs. The fixed grids were
+built in runs 017 and 018 and built again, with the same flow, in run 020, whose
+sign-off runs of both levels give the figures after the fixes. The partition's maps after the fixes are ``runs/ir_dmap_chan_VDD_after.png``
 and ``runs/ir_dmap_chan_VSS_after.png``. A drop is at the virus
 power, as sign-off gives it. The clock-cell figure is at 1.25 times that power.
 Slack is in both modes, at the project's sign-off corners, with 5% OCV.
@@ -177,23 +188,25 @@ Slack is in both modes, at the project's sign-off corners, with 5% OCV.
    * - Top outside the partitions, VDD
      - 1.8%
      - 2.24%, 15.7 mV (run 016)
-     - not measured yet
+     - 0.600%, 4.20 mV at ``clock_balance6606`` (486.2, 31.1) um (run 020)
    * - Top outside the partitions, VSS
      - 1.8%
      - 2.65%, 18.6 mV (run 016)
-     - not measured yet
+     - 0.666%, 4.67 mV at ``clock_balance6329`` (493.4, 172.3) um (run 020)
    * - Top at the partition supply pins, VDD
      - 1.8%
      - not measured
-     - not measured yet
+     - not measurable: no node of the solver's output lies on the pins (run 020)
    * - Top at the partition supply pins, VSS
      - 1.8%
      - not measured
-     - not measured yet
+     - not measurable, as for VDD (run 020)
    * - Clock cells, both levels, at 1.25 times
      - 2%
      - 8.26% on the single node (runs 013 and 016)
-     - not measured yet
+     - ``make ir-clock-cells`` fails for want of pin nodes (run 020); the
+       partition's worst clock cell with the top's worst node outside the
+       copies would give 1.25 x (0.553% + 0.666%) = 1.52%
    * - ``dmap_chan`` setup, SS
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
@@ -213,35 +226,35 @@ Slack is in both modes, at the project's sign-off corners, with 5% OCV.
    * - ``dmap_top`` setup, SS
      - 0 ps
      - -31.9 ps (run 016)
-     - not measured yet
+     - -28.2 ps, 38 endpoints (run 020)
    * - ``dmap_top`` setup, FF
      - 0 ps
      - not recorded
-     - not measured yet
+     - +171.0 ps (run 020)
    * - ``dmap_top`` hold, SS
      - 0 ps
      - -6.2 ps (run 016)
-     - not measured yet
+     - met (run 020); -11.5 ps at TT
    * - ``dmap_top`` hold, FF
      - 0 ps
      - -24.2 ps (run 016)
-     - not measured yet
+     - -22.0 ps, 49 endpoints (run 020)
    * - Flat timing of both levels, setup, SS
      - 0 ps
      - -28.5 ps (run 016)
-     - not measured yet
+     - -37.3 ps (run 020)
    * - Flat timing of both levels, setup, FF
      - 0 ps
      - not recorded
-     - not measured yet
+     - +174.9 ps (run 020)
    * - Flat timing of both levels, hold, SS
      - 0 ps
      - -21.1 ps (run 016)
-     - not measured yet
+     - -10.9 ps (run 020)
    * - Flat timing of both levels, hold, FF
      - 0 ps
      - -27.0 ps (run 016)
-     - not measured yet
+     - -40.9 ps (run 020)
 
 Where the drops were worst before the fixes:
 
@@ -269,4 +282,13 @@ Map                                    Level        Rail  Run
 ``runs/ir_dmap_chan_VSS.png``          dmap_chan    VSS   013, before
 ``runs/ir_dmap_top_VDD.png``           dmap_top     VDD   016, before
 ``runs/ir_dmap_top_VSS.png``           dmap_top     VSS   016, before
+``runs/ir_dmap_chan_VDD_after.png``    dmap_chan    VDD   020, after
+``runs/ir_dmap_chan_VSS_after.png``    dmap_chan    VSS   020, after
 =====================================  ===========  ====  =============
+
+There is no map of the top after the fixes: ``scripts/ir_map.py`` stops on run
+020's top with "holds no node on the VDD pins of u_chan0", since it was written
+to read the top's drop at the partition pins, and the solver's output has no
+node there (see above). The top's figures after the fixes were read from the
+same voltage files by a short calculation over the nodes outside the copies,
+run by hand in run 020 and not kept as a script.

@@ -1141,7 +1141,8 @@ partition's own figure.
    * - Top
      - 281.8 mW (run 016): four partitions at 56.6 mW (226.5 mW), 28 mW of
        rings and 27.3 mW of the top's own cells
-     - not measured yet
+     - 283.9 mW (run 020): four partitions at 57.0 mW (228.2 mW), 28 mW of
+       rings and 27.7 mW of the top's own cells
 
 The split of the logic from the macros is by difference. The IR limits and their
 split between the levels are in ``doc/ir.rst``.

@@ -37,8 +37,8 @@ resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup -12.9 ps at SS (48 endpoints, TNS -0.22 ns), met at TT and FF; `dmap_top`: setup -28.2 ps at SS (38 endpoints, TNS -0.38 ns), `u_chan3/in_ready` into live-FIFO clock-gate enables | 020 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` -1.3 ps at FF (2 endpoints), +3.2 ps at SS; `dmap_top` -22.0 ps at FF (49 endpoints) and -11.5 ps at TT, input ports into `g_channel[3].u_ports` registers | 020 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup -12.9 ps at SS (48 endpoints, TNS -0.22 ns), met at TT and FF; `dmap_top`: setup -28.2 ps at SS (38 endpoints, TNS -0.38 ns), `u_chan3/in_ready` into live-FIFO clock-gate enables; flat timing across both levels (`make flat-timing`): setup -37.3 ps at SS | 020 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` -1.3 ps at FF (2 endpoints), +3.2 ps at SS; `dmap_top` -22.0 ps at FF (49 endpoints) and -11.5 ps at TT, input ports into `g_channel[3].u_ports` registers; flat timing: hold -10.9 ps at SS and -40.9 ps at FF, partition outputs into the top's port registers | 020 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
 | placed top timing | WNS >= -45 ps | +25.5 ps, TNS 0, hold +6.8 ps on stand-in views, met | 020 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
@@ -46,7 +46,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 6.5% of the final `dmap_top` netlist (`make slvt-share`) | 020 |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | core 1204.31 x 201.15 um (5.987:1), cell density 6.69% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.56 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` fails) | 020 |
-| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off; top registers 102.6 ps as routed and 55.4 ps after the clock ECO (project extraction, SS); the clocks checks of both levels pass | 020 |
+| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off; top registers 102.6 ps as routed and 55.4 ps after the clock ECO (project extraction, SS); the clocks checks of both levels pass; clk flops of both levels spread over 76.9 ps at SS and 82.9 ps at FF in flat timing | 020 |
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan`: 0.486% VDD, 0.553% VSS (maps `runs/ir_dmap_chan_*_after.png`; run 013: 1.41% and 1.19%); `dmap_top` outside the copies: 0.600% VDD, 0.666% VSS (run 016: 2.24% and 2.65%); sign-off's own top figure, 2.75%, sits on the one node at which its solver draws each copy's current, and the drop at the partition pins and at clock cells cannot be read from it (`signoff/pending`, 'tool:') | 020 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
@@ -90,8 +90,8 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of f01ae9e with an empty HOME passed in 19 min 23 s
-on this machine while the partition's flow ran beside it, within about the 20
+`.ci/run` from a clean clone of d88d0cc with an empty HOME passed in 18 min 43 s
+on this machine while the top's sign-off ran beside it, within about the 20
 minutes that CI aims at. Other targets:
 
 | target | what it does |
