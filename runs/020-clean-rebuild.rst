@@ -139,3 +139,60 @@ in two passes; its third pass read a worst setup slack of -1,463 ps at SS and
 found no cell to swap. The final stage, in a session of its own on the same
 database, reads -28.2 ps, so that figure is an artefact of the ECO session (the
 partition's ECO printed the same kind of figure); its cause is not found.
+
+Top sign-off
+------------
+
+``signoff run signoff/dmap_top.toml --record`` on run 020's final top (about
+60 minutes on 10 cores) passed 22 checks. Crossings and clocks now pass, and
+their pending rows, which no longer had a miss under them, made those two
+checks fail until they were removed. The rest:
+
+- slack: setup -28.2 ps at SS (38 endpoints, TNS -0.38 ns), ``u_chan3/in_ready``
+  through the distributor into the live-bin FIFO's entry clock-gate enables
+  (ICGx1, 67 ps of setup at SS); hold -11.5 ps at TT and -22.0 ps at FF, input
+  ports such as ``eq3_valid`` into ``g_channel[3].u_ports`` registers. The
+  flow's final stage read -6.0 ps of hold at FF on the same database and does
+  not time TT.
+- drc: 24 M4.W.3 and 6 M5.W.3 markers on the double-width clock trunk (a width
+  of twice the minimum is one the deck forbids), and 8 M5.AUX.3 markers where
+  the partitions' clock pins meet the partition outline, two a copy.
+- ir: 2.75% on the solver's single node a copy (run 016: 5.19%); the top's own
+  drop at the nodes outside the copies is 0.600% VDD and 0.666% VSS (run 016:
+  2.24% and 2.65%), against the 1.8% share. The abstract's 25 VDD and 25 VSS
+  M6 pins each carry the top's vias (450 to 475 a rail a copy), and the
+  voltage files hold one node over each copy, so the row keeps its 'tool:'
+  reason.
+- goals: the die, 1206.468 x 203.310 um (245,287 um2), is 0.29% over the
+  frozen outline, because ``floorplan_top.tcl`` derives the core from the
+  top's grown netlist area each run and that netlist grew from 35,387 to
+  37,063 cells since run 016.
+- levels: the partition's own sign-off fails (slack).
+
+The own checks on run 020's final databases: four-state simulation passes at
+both levels; the flat scan shift simulation (Verilator, the top's and four
+partitions' final netlists) flushes 8 of 8 chains, 35,517 flops (build 1,127 s,
+runs 435 and 423 s); SLVT is 19.1% of the partition and 6.5% of the top; flat
+timing fails (func setup -37.3 ps at SS, hold -10.9 ps at SS and -40.9 ps at
+FF, shift hold -13.1 ps at FF; clk spread 76.9 and 82.9 ps); the clock-cell IR
+script fails for want of nodes on the partition pins; the partition's outline
+check passes and the top's fails on the lane between ``u_chan0`` and
+``u_chan1``. ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-bad`` pass, the partition's and the top's GDS now lying within
+their abstracts.
+
+What a next run of the top should take in
+-----------------------------------------
+
+Each item has its cause above; none was run in run 020.
+
+- The trunk's non-default rule at an odd width multiple, or default width on
+  M4 and M5, for the W.3 markers.
+- The frozen outline as a fixed input of the top's floorplan, for the die-area
+  goal and the plain lane beside ring 1.
+- Hold repair at the typical corner as well as SS and FF, and the input-port
+  hold difference between the flow (-6.0 ps at FF) and sign-off (-22.0 ps)
+  traced.
+- The live-FIFO entry gates' enable path from the partition's ``in_ready``.
+- In the partition, the record lines' clock gates balanced no earlier than the
+  units that launch into their registers.

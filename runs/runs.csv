@@ -72,3 +72,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 020,2026-12-24,global route dmap_top,-29.0,-645,1.9,0,,,,20bae5f,skew 97.1 to 70.5 ps by the balance (13 buffers); hold +15.3 ps at SS and +1.9 ps at FF; worst path u_chan3/in_ready into a live-FIFO clock-gate enable
 020,2026-12-24,detailed route dmap_top,,,,,0,,,20bae5f,0 markers after 54 iterations (14528 1704 1008 81 25 ... 9 3 3 0) in 47 min on 12 threads; Rect Only markers on M4 of double-width trunk nets among the last
 020,2026-12-24,ECO dmap_top,-28.2,-445,-6.0,,,,,20bae5f,routed skew 102.6 ps pulled to 55.4 ps by 786 clock-cell swaps; 121 cells to SLVT and 406 slower for hold; figures from the final stage's extraction
+020,2026-12-24,sign-off dmap_top,-28.2,-375,-22.0,,38,7680,46967,20bae5f,whole run --record (about 60 min on 10 cores): 22 checks pass; open slack drc (24 M4.W.3 and 6 M5.W.3 on double-width trunk nets; 8 M5.AUX.3 at the partition clock pins) ir (tool: 2.75% on the solver's one node a copy; 0.600%/0.666% outside the copies) levels; failed goals (die 245287 um2 over the frozen outline) and two stale pending rows (crossings and clocks now pass); power 283.9 mW

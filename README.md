@@ -54,7 +54,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`) | 020 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF FAIL on slack only, 27 checks pass (run 017 passed all 28 at fd7faaf); `dmap_top`: see `signoff/pending` | 020 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF FAIL on slack only, 27 checks pass (run 017 passed all 28 at fd7faaf); `dmap_top`: SIGNOFF FAIL, 22 checks pass; slack, drc, ir ('tool:'), goals (die 0.29% over the frozen outline) and levels open | 020 |
 
 ## Layout of the repository
 
