@@ -90,7 +90,7 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of d88d0cc with an empty HOME passed in 18 min 43 s
+`.ci/run` from a clean clone of ecf6d0c with an empty HOME passed in 17 min 52 s
 on this machine while the top's sign-off ran beside it, within about the 20
 minutes that CI aims at. Other targets:
 
