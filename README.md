@@ -32,7 +32,11 @@ south strips and in the lanes. The partition of run 020 is in
 ## Targets and results
 
 Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
-`runs/signoff.csv` (both levels written by run 020's `--record` runs). Figures
+`runs/signoff.csv` (both levels written by run 020's `--record` runs). Run 020
+was built from the flow and RTL at 20bae5f; its figures were committed in
+90662d6 (partition), e0a774c and ecf6d0c (top and own checks), and excerpts of
+its reports are in `runs/020-excerpts.txt`. Rows naming older runs carry the
+commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
