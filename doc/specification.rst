@@ -935,11 +935,14 @@ its partition, whose input edge faces the lane. Live and replay data thus stay
 inside the channel's column. A strip south and north of the row of blocks holds
 the port logic, and the clock trunk runs along the north strip.
 
-The plan's row of 910 x 152 um assumed 166 um partitions. As built
-(``flow/scripts/floorplan_top.tcl``), the core holds the four partitions, the
-four rings and the top's scan netlist grown by 15%, at 53% utilization and 6:1,
-which gives the frozen core of 1202.472 x 200.880 um above. The rest of the row
-follows from that core:
+The plan's row of 910 x 152 um assumed 166 um partitions. The core was sized
+to hold the four partitions, the four rings and the top's scan netlist grown by
+15%, at 53% utilization and 6:1, which gave the frozen core of 1202.472 x
+200.880 um above. Since run 021 ``flow/scripts/floorplan_top.tcl`` takes that
+core as a fixed input (``TOP_CORE_SIZE``) and reports the utilization that each
+run's netlist gives in it (53.15% in run 021), stopping above 55%; until run 020
+it derived the core from each run's netlist, and the die drifted 0.29% over the
+frozen outline. The rest of the row follows from that core:
 
 ================  ==============  ============================================
 Item              Size (um)       Derivation

@@ -86,7 +86,9 @@ $(CHAN_RESULTS)/5_2_route.odb: $(CHAN_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/detai
 
 # Timing ECO on the routed database
 $(CHAN_RESULTS)/5_3_eco.odb: $(CHAN_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_chan.tcl \
-    $(FLOW_SCRIPTS)/eco_apply_chan.tcl $(CHAN_TIMING)
+    $(FLOW_SCRIPTS)/eco_extract_chan.tcl $(FLOW_SCRIPTS)/eco_skew.tcl $(FLOW_SCRIPTS)/eco_apply_chan.tcl \
+    $(CHAN_TIMING)
+	$(call chan_stage,eco_extract_chan.tcl,5_3_eco_extract)
 	$(call chan_stage,eco_chan.tcl,5_3_eco)
 	$(call chan_stage,eco_apply_chan.tcl,5_4_eco_apply)
 

@@ -112,7 +112,9 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_
 
 # Clock and timing ECO on the routed database by threshold swaps, which need no routing
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_top.tcl \
-    $(FLOW_SCRIPTS)/eco_apply_top.tcl $(TOP_TIMING)
+    $(FLOW_SCRIPTS)/eco_extract_top.tcl $(FLOW_SCRIPTS)/eco_skew.tcl $(FLOW_SCRIPTS)/eco_apply_top.tcl \
+    $(TOP_TIMING)
+	$(call top_stage,eco_extract_top.tcl,5_3_eco_extract,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 	$(call top_stage,eco_top.tcl,5_3_eco,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 	$(call top_stage,eco_apply_top.tcl,5_4_eco_apply,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 

@@ -116,3 +116,13 @@ export CHAN_HOLD_MEND_SETUP = 60
 # sign-off missed hold by 1.2 ps at FF on six scan hops that its ECO did not look at.
 export CHAN_ECO_HOLD_GUARD = 3
 export CHAN_ECO_HOLD_SETUP = 30
+
+# Useful-skew ECO on the routed clock tree (ps; flow/scripts/eco_chan.tcl): clock cells on a
+# setup miss's capture path take slower thresholds while every register below them keeps
+# CHAN_ECO_SKEW_HOLD of hold slack on its inputs and CHAN_ECO_SKEW_SETUP of setup slack on
+# the paths it launches. A gate branch holds up to about 40 registers, so cells with more
+# than CHAN_ECO_SKEW_SINKS below them, the trunk's, are left alone.
+export CHAN_ECO_SKEW_PASSES = 6
+export CHAN_ECO_SKEW_HOLD = 6
+export CHAN_ECO_SKEW_SETUP = 5
+export CHAN_ECO_SKEW_SINKS = 64

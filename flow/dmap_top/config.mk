@@ -37,11 +37,16 @@ export TOP_CHAN_LIB = $(TOP_CHAN_VIEWS)/dmap_chan_SS.lib
 export ADDITIONAL_LEFS += $(TOP_CHAN_LEF)
 
 # Floorplan
-# The core holds the four partitions, the four rings and the top's scan netlist grown by
-# 15% for the clock tree, timing repair and the rings' hold buffers, at 53% of the core,
-# six times as wide as tall. The taps (385 um2) come out of the 15%.
+# The core is the frozen outline of the specification's RTL freeze table, 1202.472 x 200.880
+# um inside a die of 1204.632 x 203.040 um (6:1), which the die_area_um2 goal holds within
+# 0.1%. It was sized to hold the four partitions, the four rings and the top's scan netlist
+# grown by 15% for the clock tree, timing repair and the rings' hold buffers, at 53% of the
+# core. Each run prints the utilization that its own netlist gives in that outline, and the
+# stage stops if that passes TOP_UTILIZATION_LIMIT. Before run 021 the core was derived from
+# each run's netlist, and the die drifted 0.29% over the frozen outline (run 020).
+export TOP_CORE_SIZE = 1202.472 200.880
 export TOP_UTILIZATION = 53
-export TOP_ASPECT_RATIO = 6
+export TOP_UTILIZATION_LIMIT = 55
 export TOP_CELL_GROWTH = 1.15
 export TOP_CORE_MARGIN = 1.08
 export TOP_MACRO_HALO = 2.16 1.08
@@ -139,6 +144,8 @@ export TOP_RING_FEED_MARGIN = 90
 # within it and took 10,000 hold buffers.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+# Hold margin of the paths from input ports (flow/scripts/timing_top.tcl, mend_hold)
+export TOP_PORT_HOLD_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # Setup repair is bounded. The misses after the tree are partition outputs (in_ready,
@@ -173,3 +180,12 @@ export TOP_ECO_CLOCK_SLEW = 70
 export TOP_ECO_PASSES = 8
 export TOP_ECO_HOLD_GUARD = 5
 export TOP_ECO_SETUP_GUARD = 20
+
+# Useful-skew ECO (ps; flow/scripts/eco_skew.tcl): clock cells above a setup miss's capture
+# take slower thresholds while every register and gate below keeps TOP_ECO_SKEW_HOLD of hold
+# slack and TOP_ECO_SKEW_SETUP of setup slack on what it launches. A region leaf drives up to
+# five gates of about 40 registers each; the trunk's cells, above TOP_ECO_SKEW_SINKS, stay.
+export TOP_ECO_SKEW_PASSES = 6
+export TOP_ECO_SKEW_HOLD = 6
+export TOP_ECO_SKEW_SETUP = 5
+export TOP_ECO_SKEW_SINKS = 400

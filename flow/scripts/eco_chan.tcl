@@ -9,10 +9,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Parasitics as routed
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+# Parasitics as routed, extracted in a session of their own (eco_extract_chan.tcl): in the
+# session that extracted them, every cell swap after the first few read worst slacks of -1.5
+# to -2 ns (runs 017 to 020), while the same swaps on the same SPEF read in a fresh session
+# moved nothing (probe on run 020's routed database, 60 hold swaps one by one)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
@@ -31,16 +31,9 @@ proc slvt_twin { master_name } {
   return ""
 }
 
-# The paths' points include the clock network, whose cells stay as built
-proc drives_clock { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL"
-         && [[$iterm getNet] getSigType] == "CLOCK" } {
-      return 1
-    }
-  }
-  return 0
-}
+# Threshold twins and clock-network helpers, shared with the top's ECO; the paths' points
+# include the clock network, whose cells stay as built
+source [file join [file dirname [info script]] eco_skew.tcl]
 
 # Hold at the fast corner
 # The cells of a path that misses hold, its launching flop first, take the next slower
@@ -48,16 +41,6 @@ proc drives_clock { inst } {
 # project's extraction read hold a few ps worse than sign-off's on run 017, so paths within
 # the guard count as misses too. Hold goes first, and the setup swaps below leave the
 # slowed cells alone.
-proc slower_twin { master_name } {
-  if { [regexp {^(.*_ASAP7_75t_)SL$} $master_name -> stem] } {
-    return ${stem}L
-  }
-  if { [regexp {^(.*_ASAP7_75t_)L$} $master_name -> stem] } {
-    return ${stem}R
-  }
-  return ""
-}
-
 set slowed 0
 set slowed_cells [dict create]
 for { set pass 1 } { $pass <= 3 } { incr pass } {
@@ -129,6 +112,17 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
   }
 }
 puts "eco: $swapped cells swapped to SLVT"
+report_corner_slack
+
+# Useful skew on the routed clock tree (eco_skew.tcl)
+# Branch balance at the tree equalizes each clock gate's mean arrival on placement estimates,
+# and the routed tree moves branches apart again: on run 020 the record lines' gates came out
+# 55 ps ahead of u_stats's, whose read_mantissa registers launch a 0.81 ns path into the
+# records' data_out registers, and 48 of those endpoints missed setup at SS by up to 12.9 ps
+# with every cell on them SLVT already. For the misses that the swaps above leave, the
+# capture clock is delayed instead, by slower thresholds on the clock cells above it.
+useful_skew $::env(CHAN_ECO_SKEW_PASSES) $::env(CHAN_ECO_SKEW_HOLD) $::env(CHAN_ECO_SKEW_SETUP) \
+  $::env(CHAN_ECO_SKEW_SINKS)
 report_corner_slack
 
 # Swap list

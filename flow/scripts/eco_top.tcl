@@ -11,7 +11,9 @@
 #      of the top's registers, and TOP_CHAN_CLOCK_LEAD before it for a partition.
 #   2. Leaves: the buffers that drive one leaf alone are swapped alike, so that each leaf's
 #      mean comes within the tolerance of the same target.
-#   3. Data paths: cells on failing setup paths go to SL, as in the partition's ECO, where
+#   3. Useful skew: clock cells above a setup miss's capture take slower forms where the
+#      registers and gates below keep their hold and setup (eco_skew.tcl).
+#   4. Data paths: cells on failing setup paths go to SL, as in the partition's ECO, where
 #      their output keeps TOP_ECO_HOLD_GUARD of hold slack; cells on failing hold paths go
 #      from SL or L to the slower form where their output keeps TOP_ECO_SETUP_GUARD of setup
 #      slack.
@@ -27,10 +29,9 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Parasitics as routed
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+# Parasitics as routed, extracted in a session of their own (eco_extract_top.tcl): in the
+# session that extracted them, the swaps read worst slacks of -1.5 to -2 ns (runs 017 to 020)
+# that a fresh session on the same SPEF does not give
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
@@ -268,17 +269,15 @@ foreach corner $::env(CORNERS) {
 report_clock_arrivals "after the clock ECO"
 report_corner_slack
 
-# Data paths
-proc drives_clock { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL"
-         && [[$iterm getNet] getSigType] == "CLOCK" } {
-      return 1
-    }
-  }
-  return 0
-}
+# Useful skew (eco_skew.tcl): run 020's last setup misses were clock-gate enables fed late
+# from a partition output (u_chan3/in_ready into the live-bin FIFO's entry gates), whose
+# cells were SLVT already; a later clock at the gate and its registers is what is left
+source [file join [file dirname [info script]] eco_skew.tcl]
+useful_skew $::env(TOP_ECO_SKEW_PASSES) $::env(TOP_ECO_SKEW_HOLD) $::env(TOP_ECO_SKEW_SETUP) \
+  $::env(TOP_ECO_SKEW_SINKS)
+report_corner_slack
 
+# Data paths (drives_clock is eco_skew.tcl's)
 proc path_cells { paths } {
   set cells [dict create]
   foreach path $paths {

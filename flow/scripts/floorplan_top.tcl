@@ -54,15 +54,24 @@ set partition_area [expr { 4 * $partition_width * $partition_height }]
 set ring_area [expr { 4 * $ring_width * $ring_height }]
 
 # Core outline
-# The area gives the outline at the target ratio; the partitions fill the middle of the
-# height, with equal strips to the north and south.
+# The core is the frozen outline (TOP_CORE_SIZE); the partitions fill the middle of the
+# height, with equal strips to the north and south. The utilization that this run's netlist
+# gives there, with the same growth allowance that sized the outline, is reported and bounded.
 set grown_area [expr { $cell_area * $::env(TOP_CELL_GROWTH) }]
-set core_area [expr { ($grown_area + $ring_area + $partition_area) / ($::env(TOP_UTILIZATION) / 100.0) }]
-set core_height [snap [expr { sqrt($core_area / $::env(TOP_ASPECT_RATIO)) }] $row_height]
-set core_width [snap [expr { $core_area / $core_height }] $site_width]
+lassign $::env(TOP_CORE_SIZE) core_width core_height
+if { abs([snap $core_height $row_height] - $core_height) > 1e-6
+     || abs([snap $core_width $site_width] - $core_width) > 1e-6 } {
+  utl::error FLW 9203 "TOP_CORE_SIZE $core_width x $core_height is not a whole number of sites and rows"
+}
+set utilization [expr { 100.0 * ($grown_area + $ring_area + $partition_area) / ($core_width * $core_height) }]
 set strip [snap [expr { ($core_height - $partition_height) / 2.0 }] $row_height]
-puts [format "outline: cells %.0f um2 (grown %.0f), rings %.0f um2, partitions %.0f um2, core %.2f x %.2f um" \
-  $cell_area $grown_area $ring_area $partition_area $core_width $core_height]
+puts [format "outline: cells %.0f um2 (grown %.0f), rings %.0f um2, partitions %.0f um2, core %.3f x %.3f um, utilization %.2f%% (sized at %s%%)" \
+  $cell_area $grown_area $ring_area $partition_area $core_width $core_height $utilization \
+  $::env(TOP_UTILIZATION)]
+if { $utilization > $::env(TOP_UTILIZATION_LIMIT) } {
+  utl::error FLW 9204 [format "the netlist needs %.2f%% of the frozen core, over TOP_UTILIZATION_LIMIT %s%%" \
+    $utilization $::env(TOP_UTILIZATION_LIMIT)]
+}
 
 set margin $::env(TOP_CORE_MARGIN)
 set core_left $margin

@@ -5,11 +5,14 @@ load_corners 4_cts.odb
 read_built_constraints
 
 # Clock trunk
-# The trunk's repeater nets and the region taps run hundreds of um. At double width and
-# spacing from M4 up, their routed resistance stays near the M5 estimate that the tree was
-# balanced on. The last net into each partition keeps the default rule, since the
-# partition's clock pin is 24 nm wide.
-create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+# The trunk's repeater nets and the region taps run hundreds of um. At double spacing from
+# M4 up, their coupling stays near the estimate that the tree was balanced on. The wires keep
+# the layers' own width: the deck forbids every even multiple of the minimum width on M4 to
+# M7 (M4.W.3 to M7.W.3; run 020's double width left 24 M4.W.3 and 6 M5.W.3 markers), and an
+# odd multiple would need vias as wide as the wire (V3.M4.AUX.2 and the like), which the
+# kit's via definitions, one width each, do not give. The last net into each partition keeps
+# the default rule, since the partition's clock pin is 24 nm wide.
+create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
@@ -28,7 +31,7 @@ foreach net [[ord::get_db_block] getNets] {
     incr trunk_nets
   }
 }
-puts "clock trunk: $trunk_nets nets at double width and spacing"
+puts "clock trunk: $trunk_nets nets at double spacing"
 
 source $::env(FASTROUTE_TCL)
 pin_access
@@ -45,7 +48,7 @@ report_clock_arrivals "global route"
 
 # Balance on routed clock wires
 # The tree is balanced on M5's resistance, and the trunk, routed at double width on M4 to
-# M7, comes out faster by up to 55 ps in the columns far from the root (run 018: skew 58.0 ps
+# M7 in run 018, came out faster by up to 55 ps in the columns far from the root (skew 58.0 ps
 # after the tree, 101.6 ps here). The groups are balanced again on the routed estimate, and
 # the second route below takes the new buffers. The legalizer that places each new buffer
 # must have been set up by a detailed placement in this session (SIGFPE in

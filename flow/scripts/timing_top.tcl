@@ -125,13 +125,29 @@ proc path_inputs { path } {
   return $pins
 }
 
+# Paths from the input ports are mended to TOP_PORT_HOLD_MARGIN. Their input delays count
+# from the register nearest the clock's mean arrival (at_mean_arrival in the SDC), and
+# sign-off's timer counts the partitions' and rings' clock pins into that mean where an
+# OpenROAD session leaves hard blocks out, so sign-off's reference sits earlier: on run 020 at
+# FF, 405.6 ps (g_channel[0].u_ports.u_llr_skid.out_data[51]) against 420.7 ps
+# (g_channel[3].u_dist.ring_write_word[0]) in a session of the flow, and eq3_valid's hold
+# read -22.0 ps at sign-off against -7.0 ps here (runs/021-closure.rst).
 proc mend_hold { parasitics } {
+  mend_hold_paths $parasitics $::env(HOLD_SLACK_MARGIN) {}
+  mend_hold_paths $parasitics $::env(TOP_PORT_HOLD_MARGIN) [all_inputs -no_clocks]
+}
+
+proc mend_hold_paths { parasitics margin from } {
   set mended 0
   for { set pass 1 } { $pass <= $::env(TOP_HOLD_MEND_PASSES) } { incr pass } {
     # A slack query updates timing, which frees the paths, so their pins are taken first
     set path_pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
-                    -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set options [list -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                   -slack_max $margin]
+    if { [llength $from] > 0 } {
+      lappend options -from $from
+    }
+    foreach path [find_timing_paths {*}$options] {
       lappend path_pins [path_inputs $path]
     }
     set pins [dict create]
@@ -149,7 +165,7 @@ proc mend_hold { parasitics } {
         dict set pins [get_full_name $best] $best
       }
     }
-    puts "hold mending pass $pass: [llength $path_pins] endpoints, [dict size $pins] pins"
+    puts "hold mending pass $pass to $margin ps: [llength $path_pins] endpoints, [dict size $pins] pins"
     if { [dict size $pins] == 0 } {
       break
     }
@@ -160,7 +176,7 @@ proc mend_hold { parasitics } {
     }
     estimate_parasitics $parasitics
   }
-  puts "hold mending: $mended buffers"
+  puts "hold mending to $margin ps: $mended buffers"
 }
 
 # Clock arrivals at the top's clk registers, the rings and the partitions
