@@ -92,13 +92,18 @@ $(CHAN_RESULTS)/5_3_eco.odb: $(CHAN_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_c
 	$(call chan_stage,eco_chan.tcl,5_3_eco)
 	$(call chan_stage,eco_apply_chan.tcl,5_4_eco_apply)
 
+# Hold buffers in front of the scan hops that the useful skew left short, routed incrementally
+$(CHAN_RESULTS)/5_5_hold.odb: $(CHAN_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/eco_hold_route_chan.tcl \
+    $(CHAN_TIMING)
+	$(call chan_stage,eco_hold_route_chan.tcl,5_5_hold_route)
+
 chan-route: chan-cts
-	$(FLOW_MAKE) $(CHAN_RESULTS)/5_3_eco.odb
+	$(FLOW_MAKE) $(CHAN_RESULTS)/5_5_hold.odb
 
 # Fill, netlist, parasitics, GDS through the flow's merge, and the copies that sign-off reads
 CHAN_FINAL := $(CHAN_WORK)/final
 
-$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/final_chan.tcl \
+$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/final_chan.tcl \
     $(CHAN_TIMING)
 	$(call chan_stage,final_chan.tcl,6_final)
 

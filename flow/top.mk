@@ -118,14 +118,19 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_top
 	$(call top_stage,eco_top.tcl,5_3_eco,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 	$(call top_stage,eco_apply_top.tcl,5_4_eco_apply,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 
+# Hold buffers in front of the inputs that the useful skew left short, routed incrementally
+$(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/eco_hold_route_top.tcl \
+    $(TOP_TIMING)
+	$(call top_stage,eco_hold_route_top.tcl,5_5_hold_route,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
+
 top-route: top-cts
-	$(FLOW_MAKE) $(TOP_RESULTS)/5_3_eco.odb
+	$(FLOW_MAKE) $(TOP_RESULTS)/5_5_hold.odb
 
 # Fill, netlist, parasitics, GDS through the flow's merge with the partition's GDS, and the
 # copies that sign-off reads. The merge reads the open abstract in place of the stand-in.
 TOP_FINAL := $(TOP_WORK)/final
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/final_top.tcl \
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/final_top.tcl \
     $(TOP_TIMING)
 	$(call top_stage,final_top.tcl,6_final,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 

@@ -117,12 +117,24 @@ export CHAN_HOLD_MEND_SETUP = 60
 export CHAN_ECO_HOLD_GUARD = 3
 export CHAN_ECO_HOLD_SETUP = 30
 
-# Useful-skew ECO on the routed clock tree (ps; flow/scripts/eco_chan.tcl): clock cells on a
+# Useful-skew ECO on the routed clock tree (ps; flow/scripts/eco_skew.tcl): clock cells on a
 # setup miss's capture path take slower thresholds while every register below them keeps
 # CHAN_ECO_SKEW_HOLD of hold slack on its inputs and CHAN_ECO_SKEW_SETUP of setup slack on
-# the paths it launches. A gate branch holds up to about 40 registers, so cells with more
+# the paths it launches. At a 6 ps hold floor run 021's first ECO stopped with 27 misses
+# (worst -12.6 ps), every further swap taking a record register's scan input under it, and
+# at 2 and 5 ps with 10 misses (worst -10.5 ps); the ECO's own timing read the same slacks
+# as sign-off on run 020 (-12.89 and -1.32 ps), so floors of 1 ps are kept, and the hold
+# round after the skew slows the scan hops that the skew leaves short. A gate branch holds up to about 40 registers, so cells with more
 # than CHAN_ECO_SKEW_SINKS below them, the trunk's, are left alone.
 export CHAN_ECO_SKEW_PASSES = 6
-export CHAN_ECO_SKEW_HOLD = 6
-export CHAN_ECO_SKEW_SETUP = 5
+export CHAN_ECO_SKEW_HOLD = 1
+export CHAN_ECO_SKEW_SETUP = 1
 export CHAN_ECO_SKEW_SINKS = 64
+# Hold credit (ps) of inputs with CHAN_HOLD_MEND_SETUP of setup to spare, which the routed
+# hold ECO mends (flow/scripts/eco_hold_route_chan.tcl): at the 1 ps floor without it, run
+# 021's skew stopped with 7 misses (worst -5.9 ps), each further swap taking a record's scan
+# hop under the floor. A BUFx2 beside the pin adds about 10 ps at FF, and the routed ECO
+# takes up to CHAN_ECO_HOLD_ROUTE_PASSES buffers in a row, to CHAN_ECO_HOLD_ROUTE_GUARD.
+export CHAN_ECO_SKEW_HOLD_CREDIT = 12
+export CHAN_ECO_HOLD_ROUTE_PASSES = 3
+export CHAN_ECO_HOLD_ROUTE_GUARD = 3

@@ -185,7 +185,13 @@ export TOP_ECO_SETUP_GUARD = 20
 # take slower thresholds while every register and gate below keeps TOP_ECO_SKEW_HOLD of hold
 # slack and TOP_ECO_SKEW_SETUP of setup slack on what it launches. A region leaf drives up to
 # five gates of about 40 registers each; the trunk's cells, above TOP_ECO_SKEW_SINKS, stay.
+# At a 6 ps hold floor and no credit, run 021's first top ECO left 41 misses (worst -23.2 ps),
+# each further swap taking some register's hold a few tenths of a ps lower or under 0. The
+# routed hold ECO (flow/scripts/eco_hold_route_top.tcl) mends inputs with setup to spare.
 export TOP_ECO_SKEW_PASSES = 6
-export TOP_ECO_SKEW_HOLD = 6
+export TOP_ECO_SKEW_HOLD = 2
 export TOP_ECO_SKEW_SETUP = 5
 export TOP_ECO_SKEW_SINKS = 400
+export TOP_ECO_SKEW_HOLD_CREDIT = 12
+export TOP_ECO_HOLD_ROUTE_PASSES = 3
+export TOP_ECO_HOLD_ROUTE_GUARD = 3

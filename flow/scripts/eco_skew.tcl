@@ -1,7 +1,7 @@
 # Useful skew by clock-cell thresholds on a routed database, shared by both levels' ECOs
 #
 # For each endpoint that misses setup at the slow corner, the clock cells on its capture
-# clock path, the leaf first, take the next slower threshold (SL to L, L to R). A threshold
+# clock path, the highest within the sink limit first, take the next slower threshold (SL to L, L to R). A threshold
 # twin has the same outline, pins and obstructions, so every routed wire stays valid. A swap
 # stays only if the endpoint gains, no register or clock gate below the cell loses hold slack
 # under the hold floor on its data, scan and enable inputs, no path launched below it loses
@@ -98,8 +98,10 @@ proc skew_clock_path_cells { inst } {
   return $cells
 }
 
-# Worst hold slack on the sinks' signal inputs and worst setup slack on their outputs
-proc skew_sink_limits { sinks } {
+# Worst hold slack on the sinks' signal inputs and worst setup slack on their outputs. An
+# input whose own setup slack exceeds credit_setup counts hold_credit more hold slack, since a
+# hold buffer that a later stage puts in front of it costs nothing that matters.
+proc skew_sink_limits { sinks { hold_credit 0 } { credit_setup 1e9 } } {
   set hold 1e9
   set setup 1e9
   foreach sink $sinks {
@@ -111,6 +113,12 @@ proc skew_sink_limits { sinks } {
       }
       if { [$iterm isInputSignal] } {
         set slack [get_property $pin slack_min]
+        if { $slack != "INF" && $hold_credit > 0 } {
+          set setup_here [get_property $pin slack_max]
+          if { $setup_here != "INF" && $setup_here > $credit_setup } {
+            set slack [expr { $slack + $hold_credit }]
+          }
+        }
         if { $slack != "INF" && $slack < $hold } {
           set hold $slack
         }
@@ -125,8 +133,9 @@ proc skew_sink_limits { sinks } {
   return [list $hold $setup]
 }
 
-# Returns the names of the clock cells slowed
-proc useful_skew { passes hold_floor setup_floor sink_limit } {
+# Returns the names of the clock cells slowed. With hold_credit, the hold floor counts the
+# credit on inputs with more than credit_setup of setup slack (see skew_sink_limits).
+proc useful_skew { passes hold_floor setup_floor sink_limit { hold_credit 0 } { credit_setup 1e9 } } {
   set slowed {}
   set sink_cache [dict create]
   for { set pass 1 } { $pass <= $passes } { incr pass } {
@@ -147,15 +156,12 @@ proc useful_skew { passes hold_floor setup_floor sink_limit } {
         continue
       }
       set capture [[sta::sta_to_db_pin $pin] getInst]
+      # Candidates run from the root side down: the highest cell within the sink limit moves
+      # a whole gate's branch together, where a leaf would skew the scan hops inside it (run
+      # 021's leaf-first ECO stopped with 11 misses on the records' own scan hops)
+      set candidates {}
       foreach clock_cell [skew_clock_path_cells $capture] {
         set cell_name [$clock_cell getName]
-        if { [dict exists $tried_here $cell_name] } {
-          break
-        }
-        set twin [slower_twin [[$clock_cell getMaster] getName]]
-        if { $twin == "" } {
-          continue
-        }
         if { ![dict exists $sink_cache $cell_name] } {
           dict set sink_cache $cell_name [skew_clock_sinks $clock_cell]
         }
@@ -172,12 +178,24 @@ proc useful_skew { passes hold_floor setup_floor sink_limit } {
         if { $block } {
           break
         }
+        set candidates [linsert $candidates 0 $clock_cell]
+      }
+      foreach clock_cell $candidates {
+        set cell_name [$clock_cell getName]
+        if { [dict exists $tried_here $cell_name] } {
+          continue
+        }
+        set twin [slower_twin [[$clock_cell getMaster] getName]]
+        if { $twin == "" } {
+          continue
+        }
+        set sinks [dict get $sink_cache $cell_name]
         dict set tried_here $cell_name 1
-        lassign [skew_sink_limits $sinks] hold_before setup_before
+        lassign [skew_sink_limits $sinks $hold_credit $credit_setup] hold_before setup_before
         set master [[$clock_cell getMaster] getName]
         replace_cell [get_cells $cell_name] $twin
         set after [get_property $pin slack_max]
-        lassign [skew_sink_limits $sinks] hold_after setup_after
+        lassign [skew_sink_limits $sinks $hold_credit $credit_setup] hold_after setup_after
         if { $after > $before + 0.5 && $hold_after >= min($hold_before, $hold_floor)
              && $setup_after >= min($setup_before, $setup_floor) } {
           puts [format "skew ECO: %s %s to %s, %s %.1f to %.1f ps, hold below %.1f ps" $cell_name \
@@ -186,6 +204,8 @@ proc useful_skew { passes hold_floor setup_floor sink_limit } {
           incr kept
           break
         }
+        puts [format "skew ECO: %s kept as %s, %s %.1f to %.1f ps, hold below %.1f from %.1f ps, setup after %.1f from %.1f ps" \
+          $cell_name $master $name $before $after $hold_after $hold_before $setup_after $setup_before]
         replace_cell [get_cells $cell_name] $master
       }
     }

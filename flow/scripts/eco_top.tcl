@@ -29,9 +29,8 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Parasitics as routed, extracted in a session of their own (eco_extract_top.tcl): in the
-# session that extracted them, the swaps read worst slacks of -1.5 to -2 ns (runs 017 to 020)
-# that a fresh session on the same SPEF does not give
+# Parasitics as routed, extracted in a session of their own (eco_extract_top.tcl); see
+# eco_chan.tcl for the worst slacks of -1.5 to -2 ns that these sessions print, cause not found
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
@@ -273,8 +272,10 @@ report_corner_slack
 # from a partition output (u_chan3/in_ready into the live-bin FIFO's entry gates), whose
 # cells were SLVT already; a later clock at the gate and its registers is what is left
 source [file join [file dirname [info script]] eco_skew.tcl]
+# Inputs with TOP_HOLD_MEND_SETUP of setup to spare may go TOP_ECO_SKEW_HOLD_CREDIT under
+# the hold floor, since eco_hold_route_top.tcl then buffers each input that still misses
 useful_skew $::env(TOP_ECO_SKEW_PASSES) $::env(TOP_ECO_SKEW_HOLD) $::env(TOP_ECO_SKEW_SETUP) \
-  $::env(TOP_ECO_SKEW_SINKS)
+  $::env(TOP_ECO_SKEW_SINKS) $::env(TOP_ECO_SKEW_HOLD_CREDIT) $::env(TOP_HOLD_MEND_SETUP)
 report_corner_slack
 
 # Data paths (drives_clock is eco_skew.tcl's)

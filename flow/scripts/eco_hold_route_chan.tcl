@@ -1,0 +1,100 @@
+# dmap_chan hold ECO with routing: a buffer in front of each input that misses hold at the
+# fast corner after the threshold and skew swaps, where that input has setup to spare, then
+# an incremental global route and a detailed route of the changed nets only
+#
+# The useful-skew swaps (eco_skew.tcl) delay the record lines' clocks, and the scan hops into
+# those registers lose the hold slack that the capture moves by; threshold swaps alone left
+# them at the skew's floor (run 021). A hold buffer beside the pin moves the hop's arrival
+# without touching the functional path. Only the new cells are placed: every other instance
+# is locked during the legalization. The nets whose pins changed lose their wires and are
+# routed again with the new ones.
+source [file join [file dirname [info script]] chan_load.tcl]
+source [file join [file dirname [info script]] timing_chan.tcl]
+load_corners 5_3_eco.odb
+read_built_constraints
+# The swaps kept every wire, so the routed parasitics still hold
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+}
+report_corner_slack
+
+set chan_block [ord::get_db_block]
+set statuses [dict create]
+foreach inst [$chan_block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set inserted 0
+set touched [dict create]
+for { set pass 1 } { $pass <= $::env(CHAN_ECO_HOLD_ROUTE_PASSES) } { incr pass } {
+  # A slack query updates timing, which frees the paths, so the endpoints are taken first
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $::env(CHAN_ECO_HOLD_ROUTE_GUARD)] {
+    lappend failing [get_property $path endpoint]
+  }
+  set pins {}
+  foreach pin $failing {
+    if { [sta::sta_to_db_pin $pin] != "NULL"
+         && [get_property $pin slack_max] > $::env(CHAN_HOLD_MEND_SETUP) } {
+      lappend pins $pin
+    }
+  }
+  puts "hold route pass $pass: [llength $failing] endpoints under $::env(CHAN_ECO_HOLD_ROUTE_GUARD) ps, [llength $pins] with setup to spare"
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set touched [[$iterm getNet] getName] 1
+    insert_buffer -buffer_cell $::env(CHAN_HOLD_BUFFER) -load_pins $pin \
+      -location [pin_location $pin] -buffer_name hold_eco -net_name hold_eco_net
+    incr inserted
+  }
+}
+puts "hold route: $inserted buffers"
+
+# Only the new buffers move
+foreach inst [$chan_block getInsts] {
+  if { [dict exists $statuses [$inst getName]] && [$inst isPlaced] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$chan_block getInsts] {
+  if { [dict exists $statuses [$inst getName]] } {
+    $inst setPlacementStatus [dict get $statuses [$inst getName]]
+  }
+}
+check_placement -verbose
+
+# The nets that lost a load keep a wire to the old pin, and are routed again
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$chan_block findNet $name]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "hold route: $destroyed wires taken up"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_route.rpt
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set round 0
+while { [check_antennas] > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  incr round
+}
+global_connect
+if { ![design_is_routed] } {
+  utl::error FLW 9205 "dmap_chan has unrouted nets after the hold ECO"
+}
+write_db $::env(RESULTS_DIR)/5_5_hold.odb
