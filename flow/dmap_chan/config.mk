@@ -138,3 +138,5 @@ export CHAN_ECO_SKEW_SINKS = 64
 export CHAN_ECO_SKEW_HOLD_CREDIT = 12
 export CHAN_ECO_HOLD_ROUTE_PASSES = 3
 export CHAN_ECO_HOLD_ROUTE_GUARD = 3
+# Cells within this reach (um) of a new hold buffer have their nets routed again
+export CHAN_ECO_HOLD_ROUTE_REACH = 1.0

@@ -50,6 +50,7 @@ for { set pass 1 } { $pass <= $::env(CHAN_ECO_HOLD_ROUTE_PASSES) } { incr pass }
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     dict set touched [[$iterm getNet] getName] 1
+    puts "hold route: buffer before [get_full_name $pin], hold [format %.1f [get_property $pin slack_min]] ps"
     insert_buffer -buffer_cell $::env(CHAN_HOLD_BUFFER) -load_pins $pin \
       -location [pin_location $pin] -buffer_name hold_eco -net_name hold_eco_net
     incr inserted
@@ -71,7 +72,37 @@ foreach inst [$chan_block getInsts] {
 }
 check_placement -verbose
 
-# The nets that lost a load keep a wire to the old pin, and are routed again
+# The nets that lost a load keep a wire to the old pin, and are routed again. So are the
+# nets of every cell within CHAN_ECO_HOLD_ROUTE_REACH of a new buffer: on run 021 the
+# detailed route stopped with DRT-1231 (u_out.entry_zero[4]/SI without an access point) on a
+# neighbour's pin that kept its old wire, as ORFS-based flows have met after ECO buffers.
+set reach [expr { round($::env(CHAN_ECO_HOLD_ROUTE_REACH) * [$chan_block getDbUnitsPerMicron]) }]
+set new_boxes {}
+foreach inst [$chan_block getInsts] {
+  if { ![dict exists $statuses [$inst getName]] } {
+    set box [$inst getBBox]
+    lappend new_boxes [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  }
+}
+set neighbours 0
+foreach inst [$chan_block getInsts] {
+  set box [$inst getBBox]
+  foreach new_box $new_boxes {
+    lassign $new_box left bottom right top
+    if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ([$net getSigType] == "SIGNAL" || [$net getSigType] == "CLOCK") } {
+          dict set touched [$net getName] 1
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+puts "hold route: [llength $new_boxes] new cells, $neighbours cells within reach"
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$chan_block findNet $name]
@@ -84,13 +115,45 @@ puts "hold route: $destroyed wires taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_route.rpt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The detailed route can stop with DRT-1231 (a pin without an access point) on a net that
+# kept its wire (run 021: u_out.entry_zero[4]/SI in the partition). The pins named in the log
+# lose their nets' wires and the route runs again, up to three times.
+proc route_hold_eco { block } {
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
+                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
+      return
+    }
+    if { ![string match *DRT-1231* $message] || $attempt == 4 } {
+      error $message
+    }
+    set log [open $::env(LOG_DIR)/5_5_hold_route.log]
+    set text [read $log]
+    close $log
+    set taken 0
+    foreach { line pin_name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr taken
+      }
+    }
+    puts "hold route: detailed route attempt $attempt stopped with DRT-1231, $taken wires taken up"
+    if { $taken == 0 } {
+      error $message
+    }
+  }
+}
+route_hold_eco $chan_block
 set round 0
 while { [check_antennas] > 0 && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  route_hold_eco $chan_block
   incr round
 }
 global_connect
