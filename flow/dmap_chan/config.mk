@@ -138,5 +138,9 @@ export CHAN_ECO_SKEW_SINKS = 64
 export CHAN_ECO_SKEW_HOLD_CREDIT = 12
 export CHAN_ECO_HOLD_ROUTE_PASSES = 3
 export CHAN_ECO_HOLD_ROUTE_GUARD = 3
-# Cells within this reach (um) of a new hold buffer have their nets routed again
-export CHAN_ECO_HOLD_ROUTE_REACH = 1.0
+# Cells within this reach (um) of a new hold buffer have their nets routed again. At 1 um
+# (440 cells, 844 nets) the detailed route's first iteration took 25 min on 10 threads and
+# still stopped with DRT-1231 on u_out.entry_zero[4]/SI, as it had without the reach, so the
+# reach is 0 and that pin's net is routed again from the start (eco_hold_route_chan.tcl).
+export CHAN_ECO_HOLD_ROUTE_REACH = 0
+export CHAN_ECO_HOLD_ROUTE_PINS = u_out.entry_zero\\[4\\]$$_DFFE_PN_/SI

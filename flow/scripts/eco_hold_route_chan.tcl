@@ -103,6 +103,20 @@ foreach inst [$chan_block getInsts] {
   }
 }
 puts "hold route: [llength $new_boxes] new cells, $neighbours cells within reach"
+# Pins that earlier attempts named in DRT-1231 have their nets routed again from the start,
+# since the retry below costs a whole detailed route
+foreach pin_name $::env(CHAN_ECO_HOLD_ROUTE_PINS) {
+  set slash [string last / $pin_name]
+  set inst [$chan_block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+  if { $inst == "NULL" } {
+    utl::error FLW 9206 "CHAN_ECO_HOLD_ROUTE_PINS names no instance in $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    utl::error FLW 9207 "CHAN_ECO_HOLD_ROUTE_PINS names no connected pin in $pin_name"
+  }
+  dict set touched [[$iterm getNet] getName] 1
+}
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$chan_block findNet $name]
