@@ -73,3 +73,12 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 020,2026-12-24,detailed route dmap_top,,,,,0,,,20bae5f,0 markers after 54 iterations (14528 1704 1008 81 25 ... 9 3 3 0) in 47 min on 12 threads; Rect Only markers on M4 of double-width trunk nets among the last
 020,2026-12-24,ECO dmap_top,-28.2,-445,-6.0,,,,,20bae5f,routed skew 102.6 ps pulled to 55.4 ps by 786 clock-cell swaps; 121 cells to SLVT and 406 slower for hold; figures from the final stage's extraction
 020,2026-12-24,sign-off dmap_top,-28.2,-375,-22.0,,38,7680,46967,20bae5f,whole run --record (about 60 min on 10 cores): 22 checks pass; open slack drc (24 M4.W.3 and 6 M5.W.3 on double-width trunk nets; 8 M5.AUX.3 at the partition clock pins) ir (tool: 2.75% on the solver's one node a copy; 0.600%/0.666% outside the copies) levels; failed goals (die 245287 um2 over the frozen outline) and two stale pending rows (crossings and clocks now pass); power 283.9 mW
+021,2026-12-24,detailed place dmap_top,33.5,,6.7,,,,,d24a6d8,frozen core 1202.472 x 200.880 um (53.15% at the 15% allowance); stand-in views; 10 threads
+021,2026-12-24,clock tree dmap_top,-30.2,-953,-6.1,,,,,d24a6d8,hold at FF; register skew 66.8 ps; 76 port hold buffers to 25 ps
+021,2026-12-24,global route dmap_top,-46.4,-1328,-9.7,0,,,,d24a6d8,trunk at double spacing only; skew 82.2 to 56.5 ps by the balance; worst path u_chan3/in_ready into a live-FIFO clock-gate enable
+021,2026-12-24,detailed route dmap_top,,,,,0,,,d24a6d8,0 markers after 4 optimization iterations in 25 min on 10 threads (run 020: 54 iterations in 47 min)
+021,2026-12-24,ECO dmap_top,-15.7,-113,1.4,,,,,70601e9,routed skew 110.8 ps pulled to 78.4 ps by 882 clock-cell swaps and to 51.3 ps at the end; 20 useful-skew swaps; 357 routed hold buffers; figures from the final stage's extraction
+021,2026-12-24,ECO dmap_chan (skew leaf first),-13.3,,1.6,,,,,d24a6d8,on run 020's routed partition; skew floors 6/5 ps; the hold round after the skew slowed capture flops; project extraction
+021,2026-12-24,ECO dmap_chan (skew root first),-10.5,,-1.0,,,,,66f8253,floors 2/5 ps; stopped by the records' scan hops
+021,2026-12-24,ECO dmap_chan (floors 1 ps),-5.9,,-1.0,,,,,66f8253,10 misses left, each further swap taking a record scan hop under the floor
+021,2026-12-24,ECO dmap_chan (hold credit),0.0,0,,,,,,70601e9,12 ps hold credit on inputs with 60 ps of setup: 0 setup endpoints under 0 ps; 15 scan inputs under 3 ps left for the routed hold ECO

@@ -1,0 +1,153 @@
+Useful skew, routed hold buffers and the top's fixes: run 021
+==============================================================
+
+Run 021 starts from run 020's routed partition (``5_2_route.odb``, flow at
+20bae5f) and rebuilds the top from its floorplan. It takes in the fixes that
+run 020's record listed, each at the cause traced below. The flow is that of
+the commit that holds this record; the intermediate attempts are listed with
+what each showed.
+
+Partition: capture clocks 55 ps early on the record lines
+---------------------------------------------------------
+
+Run 020's sign-off missed setup by 12.9 ps on 48 paths from
+``u_stats.read_mantissa[*]`` into the record lines' ``data_out`` registers,
+every cell on them SLVT already, because the routed tree clocks the record
+lines' gates 55 ps ahead of ``u_stats``'s. The fix delays the capture clock on
+the routed database, where the misses are known, instead of rebalancing the
+tree on placement estimates: ``flow/scripts/eco_skew.tcl``, shared by both
+levels' ECOs, gives the clock cells above a missing endpoint the next slower
+threshold (SL to L, L to R), which keeps every wire, and keeps a swap only if
+the endpoint gains, no register or clock gate below the cell falls under the
+hold floor, and no path launched there under the setup floor. Four attempts
+on the same routed database (project extraction, SS):
+
+=====================================  ==========  ==========  ===============
+ECO form                               setup WNS   hold (FF)   stopped by
+=====================================  ==========  ==========  ===============
+run 020 (threshold swaps only)         -12.9 ps    -1.3 ps     no cell left
+skew, leaf cells first, floors 6/5 ps  -13.3 ps    +1.6 ps     hold round after
+                                                               the skew slowed
+                                                               capture flops
+skew, root side first, floors 2/5 ps   -10.5 ps    -1.0 ps     scan hops into
+                                                               the records
+skew, floors 1/1 ps                    -5.9 ps     -1.0 ps     scan hops into
+                                                               the records
+skew with 12 ps hold credit, then      see below   see below
+routed hold buffers
+=====================================  ==========  ==========  ===============
+
+Each stop was read from the ECO log's rejected swaps (``skew ECO: ... kept
+as``): the record registers' scan inputs hold 1 to 2 ps of hold slack at FF, and
+every further swap took one of them under the floor, while the paths that the
+records launch kept over 100 ps of setup. A threshold swap cannot lengthen a
+scan hop that has no cell on it, so the last form gives inputs with 60 ps of
+setup to spare (``CHAN_HOLD_MEND_SETUP``) a 12 ps credit against the hold floor,
+and a new stage, ``flow/scripts/eco_hold_route_chan.tcl``, puts a BUFx2 in front
+of each input that still misses hold, legalizes only the new cells (every other
+instance locked), takes up the wires of the nets that lost a load, and routes
+them with an incremental global route and a detailed route.
+
+The hold round of the ECO also learnt to count a cell's own data inputs in its
+setup margin: in the second attempt it slowed record ``data_out`` flops that
+launch scan hops while their own D pins missed setup, which took the worst
+slack from -10.5 back to -13.3 ps.
+
+Top
+---
+
+- Frozen outline: ``floorplan_top.tcl`` takes the core of the RTL freeze table,
+  1202.472 x 200.880 um, as a fixed input (``TOP_CORE_SIZE``) and reports the
+  utilization that the run's netlist gives there: 53.15% with the 15% growth
+  allowance (limit 55%). The die is 1204.632 x 203.040 um.
+- Clock trunk rule: double spacing only on M4 to M7. The deck forbids every
+  even multiple of the minimum width on those layers (run 020: 24 M4.W.3 and 6
+  M5.W.3 markers on the double-width rule). Detailed route took 25 min on 10
+  threads with 0 markers (run 020: 47 min on 12 threads, 54 iterations).
+- Port hold margin: sign-off's timer counts the partitions' and rings' clock
+  pins into the mean arrival that ``at_mean_arrival`` picks its reference
+  register by, and an OpenROAD session leaves hard blocks out. On run 020 at FF
+  sign-off's reference was ``g_channel[0].u_ports.u_llr_skid.out_data[51]`` at
+  405.6 ps, the flow's ``g_channel[3].u_dist.ring_write_word[0]`` at 420.7 ps
+  (probe in a fast-only session on run 020's final top), so every input port's
+  hold read 15 ps worse at sign-off (``eq3_valid``: -22.0 against -7.0 ps). The
+  flow now mends paths from the input ports to ``TOP_PORT_HOLD_MARGIN`` = 25 ps.
+- Useful skew and routed hold buffers at the top too
+  (``eco_hold_route_top.tcl``), for the clock-gate enables fed late from
+  ``u_chan3/in_ready``.
+
+Top stages
+----------
+
+The top was rebuilt from its floorplan (``TOP_ROUTED_VIEWS=build/dmap_top/stand_in``
+up to ``3_place.odb``, 10 threads), while the partition's ECO attempts ran. The
+stages from ``3_views.odb`` to detailed route read the partition views of the
+second partition attempt (root-side skew, floors 2/5 ps); a first top ECO on
+them read -23.2 ps. The top's ECO, routed hold ECO and final stage then ran
+again with the floors and credit above. At SS unless marked, project
+extraction from detailed route on:
+
+=============================  ==============================  ==============================
+figure                         run 020                         run 021
+=============================  ==============================  ==============================
+core                           1204.31 x 201.15 um (derived)   1202.472 x 200.880 um (frozen),
+                                                               53.15% at the 15% allowance
+placed setup / hold            +25.5 / +6.8 ps                 +33.5 / +6.7 ps
+tree, setup / hold at FF       -30.2 / -6.1 ps                 -30.2 / -6.1 ps (76 port hold
+                                                               buffers to 25 ps)
+global route, skew before /    97.1 / 70.5 ps                  82.2 / 56.5 ps
+after balance
+global route, setup / hold FF  -29.0 / +1.9 ps                 -46.4 / -9.7 ps
+detailed route                 0 markers, 54 iterations,       0 markers, 4 optimization
+                               47 min on 12 threads            iterations, 25 min on 10
+                                                               threads
+routed register skew           102.6 ps                        110.8 ps
+after the clock ECO            55.4 ps (786 swaps)             78.4 ps (882 swaps)
+useful-skew swaps              none                            20 clock cells
+routed hold buffers            none                            357 (213 to 3 ps, 144 on port
+                                                               paths to 25 ps)
+final setup / hold at FF       -28.2 / -6.0 ps                 -15.7 / +1.4 ps, skew 51.3 ps
+=============================  ==============================  ==============================
+
+Global route estimated 56.5 ps of skew after the balance and the routed tree
+read 110.8 ps, so the trunk at double spacing does not hold the routed skew
+near the estimate either; the clock ECO's threshold swaps still carry that
+(882 clock cells). The last setup misses are the same class as run 020's:
+``u_chan2/in_ready`` and ``u_chan3/in_ready`` through the distributor into the
+live-bin FIFO's entry clock-gate enables. The useful skew moved those gates'
+branches by up to 8 ps a swap and stopped where the next swap took a register
+under the hold floor with no setup to spare for a buffer.
+
+Reference register and the order of reading
+---------------------------------------------
+
+The port budgets count from the register that ``at_mean_arrival`` finds
+nearest the mean clock arrival when the SDC is read. The flow's sessions read
+the SDC before the routed parasitics, and the reference then changes with the
+parasitics that are loaded later. In a fresh session on the partition's ECO
+database (after run 021's swaps), reading the SPEF first and the SDC after it
+picks ``u_history.last_bin[4][4]`` (mean 378.5 ps at SS) and reads the worst
+setup slack at 0.0 ps, ``rst_n`` into ``u_history`` at +1.9 ps; reading the SDC
+first, as the routed hold ECO's session does, picks a record register that the
+skew swaps then delay to 447.3 ps, and the same ``rst_n`` paths read -36.1 ps
+(probes on ``5_3_eco.odb`` with ``5_3_eco.spef``, run by hand and not kept).
+On run 020's routed database before the swaps the SPEF-first reading picked
+``u_history.samples[2][2]`` (mean 377.6 ps) and read ``rst_n`` at +44.5 ps: the
+swaps moved the means by under 1 ps, yet the register that is nearest the mean
+over both corners together changed to one whose arrival at SS is 42 ps later,
+and every input budget moved with it. The skew pass does not see this, since
+it reads its slacks against the reference chosen before any swap. The ECO and the routed hold ECO should read the SDC
+again once the SPEF is loaded and after the swaps; this is not done in run 021
+and is listed as a weakness.
+
+ECO sessions' worst slack
+-------------------------
+
+Runs 017 to 020 printed worst slacks of -1.5 to -2 ns in their ECO sessions
+(``worst_slack -max``) while ``report_checks`` in the same session read the real
+figure. Run 021 moved the extraction into a session of its own
+(``eco_extract_chan.tcl``, ``eco_extract_top.tcl``); the large figure still
+appears, now also right after the top's skew swaps, so extraction in the same
+session is not its cause, and the cause is not found. The swap passes choose
+their cells from reported paths and pin slacks, which agree with sign-off
+(run 020: -12.89 ps setup and -1.32 ps hold in both).

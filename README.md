@@ -13,12 +13,17 @@ register port, and replays decoded bins so that each bin is demapped five times.
 The design is **not signed off**. This checkout holds the RTL, the testbench,
 the reference and protocol models, the constraints, both levels' flows, the
 project's own checks and the hand-off targets. Run 020 rebuilt both levels from
-an empty build folder (`runs/020-clean-rebuild.rst`). Its partition passes 27
-of its 28 sign-off checks and misses setup by 12.9 ps and hold by 1.3 ps
-(run 017, the same flow on another machine, passed all 28). Its top, routed
-with 0 markers on that partition, misses setup by 28.2 ps and hold by 22.0 ps,
-and the solver that sign-off uses for the top's static IR cannot give the drop
-at the partitions' supply pins. Every check that is not met stands in
+an empty build folder (`runs/020-clean-rebuild.rst`): its partition passed 27
+of its 28 sign-off checks and missed setup by 12.9 ps and hold by 1.3 ps, and
+its top missed setup by 28.2 ps and hold by 22.0 ps. Run 021
+(`runs/021-closure.rst`) adds a useful-skew ECO and a routed hold-buffer ECO at
+both levels, takes the frozen outline as the top's core, routes the clock trunk
+at double spacing only and mends the top's port paths to the margin that
+sign-off's reference register needs. On its final top a sign-off run, stopped
+after its timing checks, read setup -15.7 ps at SS and hold met at every corner;
+the partition's and the top's whole sign-off runs of run 021 are not recorded
+yet. The solver that sign-off uses for the top's static IR cannot give the
+drop at the partitions' supply pins. Every check that is not met stands in
 `signoff/pending` with its figure and cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
@@ -35,22 +40,23 @@ Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
 `runs/signoff.csv` (both levels written by run 020's `--record` runs). Run 020
 was built from the flow and RTL at 20bae5f; its figures were committed in
 90662d6 (partition), e0a774c and ecf6d0c (top and own checks), and excerpts of
-its reports are in `runs/020-excerpts.txt`. Rows naming older runs carry the
+its reports are in `runs/020-excerpts.txt`. Run 021's flow is that of c9c41ee,
+and the rows that name it carry figures committed with `runs/021-closure.rst`. Rows naming older runs carry the
 commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup -12.9 ps at SS (48 endpoints, TNS -0.22 ns), met at TT and FF; `dmap_top`: setup -28.2 ps at SS (38 endpoints, TNS -0.38 ns), `u_chan3/in_ready` into live-FIFO clock-gate enables; flat timing across both levels (`make flat-timing`): setup -37.3 ps at SS | 020 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` -1.3 ps at FF (2 endpoints), +3.2 ps at SS; `dmap_top` -22.0 ps at FF (49 endpoints) and -11.5 ps at TT, input ports into `g_channel[3].u_ports` registers; flat timing: hold -10.9 ps at SS and -40.9 ps at FF, partition outputs into the top's port registers | 020 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup -12.9 ps at SS at sign-off (run 020, 48 endpoints); run 021's ECO met every setup endpoint in the project's extraction before its routed hold ECO, not yet signed off; `dmap_top`: setup -15.7 ps at SS (18 endpoints, TNS -0.11 ns, run 021, a sign-off run stopped after its timing checks; run 020: -28.2 ps), `u_chan2/in_ready` into live-FIFO clock-gate enables; flat timing across both levels (`make flat-timing`): setup -37.3 ps at SS (run 020) | 020, 021 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` -1.3 ps at FF at sign-off (run 020, 2 endpoints); `dmap_top` met at SS, TT and FF in both modes (run 021, the same stopped sign-off run; run 020: -22.0 ps at FF on input ports); flat timing: hold -10.9 ps at SS and -40.9 ps at FF (run 020) | 020, 021 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
 | placed top timing | WNS >= -45 ps | +25.5 ps, TNS 0, hold +6.8 ps on stand-in views, met | 020 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
 | SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 6.5% of the final `dmap_top` netlist (`make slvt-share`) | 020 |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
-| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | core 1204.31 x 201.15 um (5.987:1), cell density 6.69% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.56 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` fails) | 020 |
-| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off; top registers 102.6 ps as routed and 55.4 ps after the clock ECO (project extraction, SS); the clocks checks of both levels pass; clk flops of both levels spread over 76.9 ps at SS and 82.9 ps at FF in flat timing | 020 |
+| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` on run 021's placed top fails) | 021 |
+| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 110.8 ps as routed, 78.4 ps after the clock ECO and 51.3 ps at the end (run 021, project extraction, SS); clk flops of both levels spread over 76.9 ps at SS and 82.9 ps at FF in flat timing (run 020) | 020, 021 |
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan`: 0.486% VDD, 0.553% VSS (maps `runs/ir_dmap_chan_*_after.png`; run 013: 1.41% and 1.19%); `dmap_top` outside the copies: 0.600% VDD, 0.666% VSS (run 016: 2.24% and 2.65%); sign-off's own top figure, 2.75%, sits on the one node at which its solver draws each copy's current, and the drop at the partition pins and at clock cells cannot be read from it (`signoff/pending`, 'tool:') | 020 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
@@ -94,9 +100,9 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of ecf6d0c with an empty HOME passed in 17 min 52 s
-on this machine while the top's sign-off ran beside it, within about the 20
-minutes that CI aims at. Other targets:
+`.ci/run` from a clean clone of c9c41ee with an empty HOME passed in 19 min 2 s
+on this machine while both levels' routing ran beside it (ecf6d0c: 17 min 52 s),
+within about the 20 minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
@@ -119,7 +125,12 @@ minutes that CI aims at. Other targets:
 
 `make chan-route` includes the partition's timing ECO (threshold swaps on the
 routed database, `flow/scripts/eco_chan.tcl`), and `make top-route` the top's
-clock and timing ECO (`flow/scripts/eco_top.tcl`). In run 020, `make
+clock and timing ECO (`flow/scripts/eco_top.tcl`). Since run 021 both take a
+useful-skew pass (`flow/scripts/eco_skew.tcl`: slower thresholds on the clock
+cells above a setup miss's capture) and end in a routed hold ECO
+(`flow/scripts/eco_hold_route_chan.tcl`, `eco_hold_route_top.tcl`: hold buffers
+with an incremental global and detailed route), and their parasitics are
+extracted in a session of their own. In run 020, `make
 top-views`, `make handoff`, `make handoff-check` (every view of both levels read
 back by OpenSTA, OpenROAD and KLayout) and `make handoff-check-bad` (seven
 damaged copies, each failing for its own reason) ran to the end on the final
