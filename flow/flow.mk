@@ -97,13 +97,20 @@ $(CHAN_RESULTS)/5_5_hold.odb: $(CHAN_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/eco_ho
     $(CHAN_TIMING)
 	$(call chan_stage,eco_hold_route_chan.tcl,5_5_hold_route)
 
+# Setup touch-up by threshold swaps after the hold ECO, on its own extraction
+$(CHAN_RESULTS)/5_6_touchup.odb: $(CHAN_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/eco_touchup_chan.tcl \
+    $(FLOW_SCRIPTS)/eco_extract_chan.tcl $(CHAN_TIMING)
+	$(call chan_stage,eco_extract_chan.tcl,5_6_touchup_extract,ECO_EXTRACT_DB=5_5_hold.odb \
+	  ECO_EXTRACT_SPEF=5_6_touchup.spef)
+	$(call chan_stage,eco_touchup_chan.tcl,5_6_touchup)
+
 chan-route: chan-cts
-	$(FLOW_MAKE) $(CHAN_RESULTS)/5_5_hold.odb
+	$(FLOW_MAKE) $(CHAN_RESULTS)/5_6_touchup.odb
 
 # Fill, netlist, parasitics, GDS through the flow's merge, and the copies that sign-off reads
 CHAN_FINAL := $(CHAN_WORK)/final
 
-$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/final_chan.tcl \
+$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_6_touchup.odb $(FLOW_SCRIPTS)/final_chan.tcl \
     $(CHAN_TIMING)
 	$(call chan_stage,final_chan.tcl,6_final)
 

@@ -144,3 +144,8 @@ export CHAN_ECO_HOLD_ROUTE_GUARD = 3
 # reach is 0 and that pin's net is routed again from the start (eco_hold_route_chan.tcl).
 export CHAN_ECO_HOLD_ROUTE_REACH = 0
 export CHAN_ECO_HOLD_ROUTE_PINS = u_out.entry_zero\\[4\\]$$_DFFE_PN_/SI
+
+# Setup touch-up after the routed hold ECO (ps; flow/scripts/eco_touchup_chan.tcl): cells on
+# paths under the guard at SS go to SLVT where their output keeps the hold margin
+export CHAN_ECO_TOUCHUP_GUARD = 3
+export CHAN_ECO_TOUCHUP_HOLD = 5

@@ -28,10 +28,10 @@ drop at the partitions' supply pins. Every check that is not met stands in
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 020 after routing and its ECO: the four
+The picture is `dmap_top` of run 021 after routing and its ECOs: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 020 is in
+south strips and in the lanes. The partition of run 021 is in
 `runs/dmap_chan_routed.png`.
 
 ## Targets and results
