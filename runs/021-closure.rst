@@ -23,7 +23,7 @@ hold floor, and no path launched there under the setup floor. Four attempts
 on the same routed database (project extraction, SS):
 
 =====================================  ==========  ==========  ===============
-ECO form                               setup WNS   hold (FF)   stopped by
+ECO form                               setup WNS   hold min    stopped by
 =====================================  ==========  ==========  ===============
 run 020 (threshold swaps only)         -12.9 ps    -1.3 ps     no cell left
 skew, leaf cells first, floors 6/5 ps  -13.3 ps    +1.6 ps     hold round after
@@ -33,8 +33,17 @@ skew, root side first, floors 2/5 ps   -10.5 ps    -1.0 ps     scan hops into
                                                                the records
 skew, floors 1/1 ps                    -5.9 ps     -1.0 ps     scan hops into
                                                                the records
-skew with 12 ps hold credit, then      see below   see below
-routed hold buffers
+skew with 12 ps hold credit            0.0 ps      -7.1 ps     15 scan inputs
+                                                               left for the
+                                                               routed hold ECO
+then 15 routed hold buffers            -0.40 ps    +2.8 ps     sign-off read
+                                                               -0.4 ps on two
+                                                               endpoints (the
+                                                               flow's figure
+                                                               with the SDC
+                                                               read after the
+                                                               SPEF)
+then 52 SLVT swaps (touch-up)          +1.58 ps    +1.59 ps    final
 =====================================  ==========  ==========  ===============
 
 Each stop was read from the ECO log's rejected swaps (``skew ECO: ... kept
@@ -47,6 +56,23 @@ and a new stage, ``flow/scripts/eco_hold_route_chan.tcl``, puts a BUFx2 in front
 of each input that still misses hold, legalizes only the new cells (every other
 instance locked), takes up the wires of the nets that lost a load, and routes
 them with an incremental global route and a detailed route.
+
+The routed hold ECO put 15 BUFx2 before record scan inputs (hold -7.1 to
++2.3 ps). Its detailed route stopped twice with DRT-1231 on
+``u_out.entry_zero[4]/SI``, a pin whose net kept its wire, in the second
+optimization iteration (once with the nets of 440 cells within 1 um of the new
+buffers taken up as well), and once for want of memory while the top's
+processes ran beside it. With that pin's net routed again from the start it
+reached 0 markers (267 248 248 27 5 2 2 0) in 45 min on 10 threads. The
+partition's sign-off on that database (stopped after its timing checks to
+make room for the touch-up; slack, lvs, macros, electrical, parasitics,
+corners, crossings and the rest that had run passed) read setup -0.4 ps at SS
+on two endpoints, ``u_llr.gain_negative[2]`` into ``u_llr.i_gain_q[21]/D``, a
+path with seven RVT and LVT cells, and hold met. The project's extraction,
+with the SDC read after the SPEF, read the same -0.40 ps. A touch-up stage
+(``flow/scripts/eco_touchup_chan.tcl``, 5_6) swaps the cells of paths under
+3 ps to SLVT where their output keeps 5 ps of hold: 52 swaps, after which it
+reads +1.58 ps of setup at SS and +1.59 ps of hold at FF.
 
 The hold round of the ECO also learnt to count a cell's own data inputs in its
 setup margin: in the second attempt it slowed record ``data_out`` flops that
