@@ -144,6 +144,38 @@ live-bin FIFO's entry clock-gate enables. The useful skew moved those gates'
 branches by up to 8 ps a swap and stopped where the next swap took a register
 under the hold floor with no setup to spare for a buffer.
 
+Sign-off
+--------
+
+Partition: ``signoff run signoff/dmap_chan.toml --record`` on the touched-up
+partition (flow of 4505675, -j 6) gave **SIGNOFF PASS**, 28 checks. Setup
++1.6 ps at SS, hold +1.6 ps at FF, met in both modes at SS, TT and FF; static IR
+0.49% VDD and 0.55% VSS against the 0.6% share; power 57.0 mW; cell area
+8,123 um2; SLVT 19.1% of 64,910 cells (``make slvt-share``). The run before it
+on the same database (-j 5) passed every other check and failed slack only on
+the pending row ``dmap_chan:slack``, under which nothing failed any more; the
+row was removed and the whole run made again.
+
+Top: a whole run on the top merged again with the partition's final GDS
+(``do-gds``, since the touch-up changed the partition's GDS) and read through
+its final views: setup -15.8 ps at SS (19 endpoints, TNS -0.117 ns), the
+live-FIFO entry-gate enables from ``u_chan2/in_ready``; hold met at every corner
+and mode; ir passes, 0.59% VDD and 0.46% VSS, and sign-off noted that nothing
+fails under the pending row ``dmap_top:ir`` any more, so that row is removed;
+lock, size, structure, design, equiv, crossings, placement, grid, parasitics,
+electrical, corners, coverage, bench, gatesim, rtl, constrained, clocks,
+exceptions, sdc, lvs, mutants and routing pass. Its drc, goals, levels and
+power checks had not ended when this record was committed. Two earlier top
+sign-off runs were stopped by hand: one started by a superseded waiting script
+before the partition's final views existed (it read the same -15.7 ps), and
+one killed with the partition's sign-off because both scripts shared a process
+group.
+
+The top's voltage files still hold one M1 node over each partition copy, so
+``make ir-clock-cells`` fails as before ('tool:' row ``ir_clock_cells``). Flat
+timing, the flat scan shift simulation and the hand-off views were not run on
+run 021's databases.
+
 Reference register and the order of reading
 ---------------------------------------------
 

@@ -82,3 +82,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 021,2026-12-24,ECO dmap_chan (skew root first),-10.5,,-1.0,,,,,66f8253,floors 2/5 ps; stopped by the records' scan hops
 021,2026-12-24,ECO dmap_chan (floors 1 ps),-5.9,,-1.0,,,,,66f8253,10 misses left, each further swap taking a record scan hop under the floor
 021,2026-12-24,ECO dmap_chan (hold credit),0.0,0,,,,,,70601e9,12 ps hold credit on inputs with 60 ps of setup: 0 setup endpoints under 0 ps; 15 scan inputs under 3 ps left for the routed hold ECO
+021,2026-12-25,routed hold ECO dmap_chan,-0.4,,,,0,,,c9c41ee,15 BUFx2 before record scan inputs; detailed route 0 markers (267 248 248 27 5 2 2 0) in 45 min on 10 threads after two DRT-1231 stops on u_out.entry_zero[4]/SI; sign-off (stopped after its timing checks) read -0.4 ps on two endpoints
+021,2026-12-25,touch-up dmap_chan,1.6,0,1.6,,,,,4505675,52 cells to SLVT on paths under 3 ps; project extraction with the SDC read after the SPEF
+021,2026-12-25,sign-off dmap_chan,1.6,0,1.6,,0,8123,,4505675,whole run --record: every check but slack passed, and slack failed only on the stale pending row dmap_chan:slack; the row was removed and a second whole run made

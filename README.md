@@ -10,21 +10,21 @@ twelve 6-bit max-log LLRs. The top holds the channel distributors, a 2,560-bin
 replay ring per channel in a 256x256 SRAM, the LLR and decision ports and the
 register port, and replays decoded bins so that each bin is demapped five times.
 
-The design is **not signed off**. This checkout holds the RTL, the testbench,
-the reference and protocol models, the constraints, both levels' flows, the
-project's own checks and the hand-off targets. Run 020 rebuilt both levels from
-an empty build folder (`runs/020-clean-rebuild.rst`): its partition passed 27
-of its 28 sign-off checks and missed setup by 12.9 ps and hold by 1.3 ps, and
-its top missed setup by 28.2 ps and hold by 22.0 ps. Run 021
-(`runs/021-closure.rst`) adds a useful-skew ECO and a routed hold-buffer ECO at
-both levels, takes the frozen outline as the top's core, routes the clock trunk
-at double spacing only and mends the top's port paths to the margin that
-sign-off's reference register needs. On its final top a sign-off run, stopped
-after its timing checks, read setup -15.7 ps at SS and hold met at every corner;
-the partition's and the top's whole sign-off runs of run 021 are not recorded
-yet. The solver that sign-off uses for the top's static IR cannot give the
-drop at the partitions' supply pins. Every check that is not met stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off** as a whole. `dmap_chan` gives **SIGNOFF
+PASS** (28 checks, run 021, a whole `signoff run --record` on the flow of
+4505675). `dmap_top` misses setup by 15.8 ps at SS on 19 clock-gate enables fed
+from the partitions' `in_ready` (run 021). This checkout holds the RTL, the
+testbench, the reference and protocol models, the constraints, both levels'
+flows, the project's own checks and the hand-off targets. Run 021
+(`runs/021-closure.rst`) adds a useful-skew ECO, a routed hold-buffer ECO and a
+setup touch-up to the routed databases, takes the frozen outline as the top's
+core, routes the clock trunk at double spacing only and mends the top's port
+paths to the margin that sign-off's reference register needs; run 020
+(`runs/020-clean-rebuild.rst`) had missed setup by 12.9 and 28.2 ps and hold by
+1.3 and 22.0 ps. The top's own sign-off of run 021 was still running when these
+figures were committed; its recorded checks are in `signoff/pending` and
+`runs/021-closure.rst`. Every check that is not met stands in `signoff/pending`
+with its figure and cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
@@ -47,8 +47,8 @@ resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup -12.9 ps at SS at sign-off (run 020, 48 endpoints); run 021's ECO met every setup endpoint in the project's extraction before its routed hold ECO, not yet signed off; `dmap_top`: setup -15.7 ps at SS (18 endpoints, TNS -0.11 ns, run 021, a sign-off run stopped after its timing checks; run 020: -28.2 ps), `u_chan2/in_ready` into live-FIFO clock-gate enables; flat timing across both levels (`make flat-timing`): setup -37.3 ps at SS (run 020) | 020, 021 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` -1.3 ps at FF at sign-off (run 020, 2 endpoints); `dmap_top` met at SS, TT and FF in both modes (run 021, the same stopped sign-off run; run 020: -22.0 ps at FF on input ports); flat timing: hold -10.9 ps at SS and -40.9 ps at FF (run 020) | 020, 021 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 021 sign-off; run 020: -12.9 ps); `dmap_top`: setup -15.8 ps at SS (19 endpoints, TNS -0.12 ns, run 021 sign-off; run 020: -28.2 ps), `u_chan2/in_ready` into live-FIFO clock-gate enables; flat timing across both levels (`make flat-timing`): setup -37.3 ps at SS (run 020, not run on run 021) | 021 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 021 sign-off; run 020: -1.3 ps); `dmap_top` met at SS, TT and FF in both modes (run 021 sign-off; run 020: -22.0 ps at FF on input ports); flat timing: hold -10.9 ps at SS and -40.9 ps at FF (run 020, not run on run 021) | 021 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
 | placed top timing | WNS >= -45 ps | +25.5 ps, TNS 0, hold +6.8 ps on stand-in views, met | 020 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
@@ -57,14 +57,14 @@ resting on the SRAM models, which have typical views only, are estimates.
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` on run 021's placed top fails) | 021 |
 | skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 110.8 ps as routed, 78.4 ps after the clock ECO and 51.3 ps at the end (run 021, project extraction, SS); clk flops of both levels spread over 76.9 ps at SS and 82.9 ps at FF in flat timing (run 020) | 020, 021 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan`: 0.486% VDD, 0.553% VSS (maps `runs/ir_dmap_chan_*_after.png`; run 013: 1.41% and 1.19%); `dmap_top` outside the copies: 0.600% VDD, 0.666% VSS (run 016: 2.24% and 2.65%); sign-off's own top figure, 2.75%, sits on the one node at which its solver draws each copy's current, and the drop at the partition pins and at clock cells cannot be read from it (`signoff/pending`, 'tool:') | 020 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | sign-off's ir check passes at both levels (run 021): `dmap_chan` 0.49% VDD, 0.55% VSS; `dmap_top` 0.59% VDD, 0.46% VSS on its solver's nodes, which still hold one node over each partition copy, so the drop at the partition pins and at clock cells cannot be read (`make ir-clock-cells` fails, `signoff/pending`, 'tool:') | 021 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 16 of 16 bench items at the top, 15 of 15 at the partition | 020 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`) | 020 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: SIGNOFF FAIL on slack only, 27 checks pass (run 017 passed all 28 at fd7faaf); `dmap_top`: SIGNOFF FAIL, 22 checks pass; slack, drc, ir ('tool:'), goals (die 0.29% over the frozen outline) and levels open | 020 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021); `dmap_top`: slack open (run 021), its whole run's other checks in `runs/021-closure.rst` | 021 |
 
 ## Layout of the repository
 
