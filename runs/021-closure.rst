@@ -105,8 +105,11 @@ Top
 Top stages
 ----------
 
-The top was rebuilt from its floorplan (``TOP_ROUTED_VIEWS=build/dmap_top/stand_in``
-up to ``3_place.odb``, 10 threads), while the partition's ECO attempts ran. The
+The top's floorplan and placement were made again with the frozen core
+(``TOP_ROUTED_VIEWS=build/dmap_top/stand_in`` up to ``3_place.odb``, 10 threads),
+but the stages from the clock tree on, made with ``-o`` on ``3_place.odb``, read
+run 020's ``3_views.odb`` (see Sign-off below), so the figures from the tree on
+rest on run 020's placement and die. The
 stages from ``3_views.odb`` to detailed route read the partition views of the
 second partition attempt (root-side skew, floors 2/5 ps); a first top ECO on
 them read -23.2 ps. The top's ECO, routed hold ECO and final stage then ran
@@ -118,7 +121,8 @@ figure                         run 020                         run 021
 =============================  ==============================  ==============================
 core                           1204.31 x 201.15 um (derived)   1202.472 x 200.880 um (frozen),
                                                                53.15% at the 15% allowance
-placed setup / hold            +25.5 / +6.8 ps                 +33.5 / +6.7 ps
+placed setup / hold            +25.5 / +6.8 ps                 +33.5 / +6.7 ps (not used
+                                                               by the later stages)
 tree, setup / hold at FF       -30.2 / -6.1 ps                 -30.2 / -6.1 ps (76 port hold
                                                                buffers to 25 ps)
 global route, skew before /    97.1 / 70.5 ps                  82.2 / 56.5 ps
@@ -164,9 +168,25 @@ and mode; ir passes, 0.59% VDD and 0.46% VSS, and sign-off noted that nothing
 fails under the pending row ``dmap_top:ir`` any more, so that row is removed;
 lock, size, structure, design, equiv, crossings, placement, grid, parasitics,
 electrical, corners, coverage, bench, gatesim, rtl, constrained, clocks,
-exceptions, sdc, lvs, mutants and routing pass. Its drc, goals, levels and
-power checks had not ended when this record was committed. Two earlier top
-sign-off runs were stopped by hand: one started by a superseded waiting script
+exceptions, sdc, lvs, mutants, routing, power and macros pass; SIGNOFF OPEN,
+25 checks pass, open drc, slack, levels and goals:
+
+- drc: the 24 M4.W.3 and 6 M5.W.3 markers of run 020's double-width trunk rule
+  are gone; the 8 M5.AUX.3 markers at the partitions' clock pins remain.
+- goals: die 245,290 um2 against at most 244,840. Run 021's top stages from
+  the clock tree on were made with make's ``-o`` on ``3_place.odb`` (to keep the
+  stand-in placement), which also kept make from rebuilding ``3_views.odb``, so
+  they read run 020's ``3_views.odb`` with the derived die of 1206.468 x
+  203.310 um. Run 021's own floorplan and placement (die 1204.632 x 203.040
+  um) were not used downstream, and the top's figures from the clock tree on
+  rest on run 020's placement; the top table above is read that way.
+- levels: 'dmap_chan: no run of its own has judged this GDS'. The run began
+  before the partition's passing run, which is taken as the cause; not yet
+  shown by a later top run.
+- power reads 55.8 mW against run 020's 283.9 mW; the cause of the difference
+  is not traced.
+
+Two earlier top sign-off runs were stopped by hand: one started by a superseded waiting script
 before the partition's final views existed (it read the same -15.7 ps), and
 one killed with the partition's sign-off because both scripts shared a process
 group.

@@ -21,9 +21,10 @@ setup touch-up to the routed databases, takes the frozen outline as the top's
 core, routes the clock trunk at double spacing only and mends the top's port
 paths to the margin that sign-off's reference register needs; run 020
 (`runs/020-clean-rebuild.rst`) had missed setup by 12.9 and 28.2 ps and hold by
-1.3 and 22.0 ps. The top's own sign-off of run 021 was still running when these
-figures were committed; its recorded checks are in `signoff/pending` and
-`runs/021-closure.rst`. Every check that is not met stands in `signoff/pending`
+1.3 and 22.0 ps. The top's sign-off of run 021 is SIGNOFF OPEN with 25 checks
+passing and drc (8 M5.AUX.3 markers at the partition clock pins), slack, levels
+and goals (its stages from the clock tree on read run 020's placement with the
+old die, not the frozen one) open. Every check that is not met stands in `signoff/pending`
 with its figure and cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
@@ -55,7 +56,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
 | SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 6.5% of the final `dmap_top` netlist (`make slvt-share`) | 020 |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
-| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` on run 021's placed top fails) | 021 |
+| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | run 021's floorplan takes the frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, but its routed top still has run 020's die of 1206.468 x 203.310 um (see the sign-off row); cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` on run 021's placed top fails) | 021 |
 | skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 110.8 ps as routed, 78.4 ps after the clock ECO and 51.3 ps at the end (run 021, project extraction, SS); clk flops of both levels spread over 76.9 ps at SS and 82.9 ps at FF in flat timing (run 020) | 020, 021 |
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | sign-off's ir check passes at both levels (run 021): `dmap_chan` 0.49% VDD, 0.55% VSS; `dmap_top` 0.59% VDD, 0.46% VSS on its solver's nodes, which still hold one node over each partition copy, so the drop at the partition pins and at clock cells cannot be read (`make ir-clock-cells` fails, `signoff/pending`, 'tool:') | 021 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
@@ -64,7 +65,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`) | 020 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021); `dmap_top`: slack open (run 021), its whole run's other checks in `runs/021-closure.rst` | 021 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021); `dmap_top`: SIGNOFF OPEN, 25 checks pass, drc, slack, levels and goals open (run 021) | 021 |
 
 ## Layout of the repository
 
