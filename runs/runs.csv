@@ -73,8 +73,8 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 020,2026-12-24,detailed route dmap_top,,,,,0,,,20bae5f,0 markers after 54 iterations (14528 1704 1008 81 25 ... 9 3 3 0) in 47 min on 12 threads; Rect Only markers on M4 of double-width trunk nets among the last
 020,2026-12-24,ECO dmap_top,-28.2,-445,-6.0,,,,,20bae5f,routed skew 102.6 ps pulled to 55.4 ps by 786 clock-cell swaps; 121 cells to SLVT and 406 slower for hold; figures from the final stage's extraction
 020,2026-12-24,sign-off dmap_top,-28.2,-375,-22.0,,38,7680,46967,20bae5f,whole run --record (about 60 min on 10 cores): 22 checks pass; open slack drc (24 M4.W.3 and 6 M5.W.3 on double-width trunk nets; 8 M5.AUX.3 at the partition clock pins) ir (tool: 2.75% on the solver's one node a copy; 0.600%/0.666% outside the copies) levels; failed goals (die 245287 um2 over the frozen outline) and two stale pending rows (crossings and clocks now pass); power 283.9 mW
-021,2026-12-24,detailed place dmap_top,33.5,,6.7,,,,,d24a6d8,frozen core 1202.472 x 200.880 um (53.15% at the 15% allowance); stand-in views; 10 threads
-021,2026-12-24,clock tree dmap_top,-30.2,-953,-6.1,,,,,d24a6d8,hold at FF; register skew 66.8 ps; 76 port hold buffers to 25 ps
+021,2026-12-24,detailed place dmap_top,33.5,,6.7,,,,,d24a6d8,frozen core 1202.472 x 200.880 um (53.15% at the 15% allowance); stand-in views; 10 threads; not used by the later stages, which read run 020's 3_views.odb
+021,2026-12-24,clock tree dmap_top,-30.2,-953,-6.1,,,,,d24a6d8,on run 020's 3_views.odb (derived die); hold at FF; register skew 66.8 ps; 76 port hold buffers to 25 ps
 021,2026-12-24,global route dmap_top,-46.4,-1328,-9.7,0,,,,d24a6d8,trunk at double spacing only; skew 82.2 to 56.5 ps by the balance; worst path u_chan3/in_ready into a live-FIFO clock-gate enable
 021,2026-12-24,detailed route dmap_top,,,,,0,,,d24a6d8,0 markers after 4 optimization iterations in 25 min on 10 threads (run 020: 54 iterations in 47 min)
 021,2026-12-24,ECO dmap_top,-15.7,-113,1.4,,,,,70601e9,routed skew 110.8 ps pulled to 78.4 ps by 882 clock-cell swaps and to 51.3 ps at the end; 20 useful-skew swaps; 357 routed hold buffers; figures from the final stage's extraction
@@ -85,3 +85,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 021,2026-12-25,routed hold ECO dmap_chan,-0.4,,,,0,,,c9c41ee,15 BUFx2 before record scan inputs; detailed route 0 markers (267 248 248 27 5 2 2 0) in 45 min on 10 threads after two DRT-1231 stops on u_out.entry_zero[4]/SI; sign-off (stopped after its timing checks) read -0.4 ps on two endpoints
 021,2026-12-25,touch-up dmap_chan,1.6,0,1.6,,,,,4505675,52 cells to SLVT on paths under 3 ps; project extraction with the SDC read after the SPEF
 021,2026-12-25,sign-off dmap_chan,1.6,0,1.6,,0,8123,,4505675,whole run --record: every check but slack passed, and slack failed only on the stale pending row dmap_chan:slack; the row was removed and a second whole run made
+021,2026-12-25,sign-off dmap_top,-15.8,-117,3.0,,8,7713,,4505675,whole run --record: SIGNOFF OPEN with 25 checks passing; open drc (8 M5.AUX.3 at the partition clock pins; no W.3 markers) slack (19 in_ready clock-gate enables) levels goals (die 245290 um2 from run 020's placement); ir passes 0.59%/0.46%; power 55.8 mW
