@@ -41,8 +41,9 @@ Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
 `runs/signoff.csv` (both levels written by run 020's `--record` runs). Run 020
 was built from the flow and RTL at 20bae5f; its figures were committed in
 90662d6 (partition), e0a774c and ecf6d0c (top and own checks), and excerpts of
-its reports are in `runs/020-excerpts.txt`. Run 021's flow is that of c9c41ee,
-and the rows that name it carry figures committed with `runs/021-closure.rst`. Rows naming older runs carry the
+its reports are in `runs/020-excerpts.txt`. Run 021's flow is that of 4505675,
+its figures were committed in 9d02464, da9ca1b and e623b3e, and excerpts of its
+reports are in `runs/021-excerpts.txt`. Rows naming older runs carry the
 commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
 
