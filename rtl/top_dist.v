@@ -113,6 +113,12 @@ module top_dist (
   wire         live_drop = live_offer && live_full && !live_pop;
   wire [41:0]  live_bin = live_empty ? eq_data : live_head;
 
+  // An arriving bin is written into the entry at the write index whether it is pushed or
+  // goes straight to the issue register, since that entry is free unless the FIFO is full.
+  // The entry gates then wait on in_ready only when the FIFO is full. A bypassing bin
+  // leaves a copy in a free entry, which is never read.
+  wire         live_store = live_arrival && (!live_full || issue_free);
+
   top_fifo #(
     .WIDTH      (42),
     .DEPTH      (16),
@@ -122,6 +128,7 @@ module top_dist (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .push        (live_push),
+    .store       (live_store),
     .push_data   (eq_data),
     .pop         (live_pop),
     .head_data   (live_head),
@@ -227,6 +234,7 @@ module top_dist (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .push        (dec_valid && !dec_full),
+    .store       (dec_valid && !dec_full),
     .push_data   ({dec_data, dec_tag}),
     .pop         (dec_pop),
     .head_data   (dec_head),
@@ -289,6 +297,7 @@ module top_dist (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .push        (read_valid_c),
+    .store       (read_valid_c),
     .push_data   ({job_stale, decision_c, job_bin}),
     .pop         (job_pop),
     .head_data   (job_head),
@@ -298,6 +307,11 @@ module top_dist (
   );
 
   // Pending re-demaps
+  // A refine that would join the pending queue is written into its free entry before the
+  // issue decision, so that the entry gates do not wait on in_ready; the push itself, which
+  // restarts the entry's advance count, still waits for the issue.
+  wire        pending_store = !live_waiting && !pending_due && !job_empty && !job_skip && !pending_full;
+
   top_pending #(
     .WIDTH (75)
   ) u_pending (
@@ -306,6 +320,7 @@ module top_dist (
     .test_enable (test_enable),
     .advance     (in_ready),
     .push        (take_job && !job_skip),
+    .store       (pending_store),
     .push_data   (job_head[74:0]),
     .pop         (take_redemap),
     .head_data   (pending_head),
@@ -326,8 +341,10 @@ module top_dist (
     .gated_clk   (issue_clk)
   );
 
+  // The register is clocked only on an issue, when issue_free holds, so the choice
+  // between the sources is made without it and the data paths do not wait on in_ready.
   always @(posedge issue_clk) begin
-    if (take_live) begin
+    if (live_waiting) begin
       in_pass <= 3'd1;
       in_skip <= 1'b0;
       in_sof <= live_bin[41];
@@ -335,7 +352,7 @@ module top_dist (
       in_q <= live_bin[23:12];
       in_dec <= 12'd0;
       in_tag <= {2'b00, epoch, word, bin_index, live_bin[40:24]};
-    end else if (take_redemap) begin
+    end else if (pending_due) begin
       in_pass <= pending_tag[37] ? 3'd5 : 3'd3;
       in_skip <= 1'b0;
       in_sof <= 1'b0;

@@ -1,4 +1,7 @@
-// First-in first-out buffer with clock-gated entries
+// First-in first-out buffer with clock-gated entries. The entry at the write index takes
+// push_data whenever store is high; push moves the write index. store holds whenever push
+// does, and may also hold while the entry at the write index is free, so that a caller
+// can open the entry's gate before it has decided the push.
 module top_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 4,
@@ -8,6 +11,7 @@ module top_fifo #(
   input  wire                rst_n,
   input  wire                test_enable,
   input  wire                push,
+  input  wire                store,
   input  wire [WIDTH-1:0]    push_data,
   input  wire                pop,
   output wire [WIDTH-1:0]    head_data,
@@ -47,7 +51,7 @@ module top_fifo #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && write_index == k),
+        .enable      (store && write_index == k),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );

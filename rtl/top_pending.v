@@ -1,4 +1,7 @@
-// Pending re-demaps, each due after three partition advances
+// Pending re-demaps, each due after three partition advances. As in top_fifo, the entry
+// at the write index takes push_data whenever store is high, and push moves the write
+// index and restarts the entry's advance count; store holds whenever push does, and may
+// also hold while the entry at the write index is free.
 module top_pending #(
   parameter WIDTH = 8
 ) (
@@ -7,6 +10,7 @@ module top_pending #(
   input  wire             test_enable,
   input  wire             advance,
   input  wire             push,
+  input  wire             store,
   input  wire [WIDTH-1:0] push_data,
   input  wire             pop,
   output wire [WIDTH-1:0] head_data,
@@ -49,12 +53,13 @@ module top_pending #(
     for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
       wire            entry_clk;
       wire            load = push && write_index == k;
+      wire            take = store && write_index == k;
       reg [WIDTH-1:0] data;
       reg [1:0]       elapsed;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (take),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );
