@@ -126,11 +126,18 @@ $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/eco_hold
 top-route: top-cts
 	$(FLOW_MAKE) $(TOP_RESULTS)/5_5_hold.odb
 
+# The top's M5 on each partition clock pin drawn at the pin's width, so that wire and pin
+# merge into one rectangle (flow/scripts/clock_pins_top.py)
+$(TOP_RESULTS)/5_6_clock_pins.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/clock_pins_top.py
+	set -o pipefail; openroad -python -exit -no_init -no_splash $(FLOW_SCRIPTS)/clock_pins_top.py \
+	  $(TOP_RESULTS)/5_5_hold.odb $@ $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
+	  2>&1 | tee $(TOP_WORK)/logs/asap7/dmap_top/base/5_6_clock_pins.log
+
 # Fill, netlist, parasitics, GDS through the flow's merge with the partition's GDS, and the
 # copies that sign-off reads. The merge reads the open abstract in place of the stand-in.
 TOP_FINAL := $(TOP_WORK)/final
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/final_top.tcl \
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_clock_pins.odb $(FLOW_SCRIPTS)/final_top.tcl \
     $(TOP_TIMING)
 	$(call top_stage,final_top.tcl,6_final,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 
