@@ -133,11 +133,19 @@ $(TOP_RESULTS)/5_6_clock_pins.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/c
 	  $(TOP_RESULTS)/5_5_hold.odb $@ $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
 	  2>&1 | tee $(TOP_WORK)/logs/asap7/dmap_top/base/5_6_clock_pins.log
 
+# Setup touch-up: SLVT swaps on paths under 3 ps, on parasitics extracted in a session of
+# their own (flow/scripts/eco_touchup_top.tcl)
+$(TOP_RESULTS)/5_7_touchup.odb: $(TOP_RESULTS)/5_6_clock_pins.odb $(FLOW_SCRIPTS)/eco_touchup_top.tcl \
+    $(FLOW_SCRIPTS)/extract_top.tcl $(FLOW_SCRIPTS)/eco_skew.tcl $(TOP_TIMING)
+	$(call top_stage,extract_top.tcl,5_7_touchup_extract,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \
+	  ECO_EXTRACT_DB=5_6_clock_pins.odb ECO_EXTRACT_SPEF=5_7_touchup.spef)
+	$(call top_stage,eco_touchup_top.tcl,5_7_touchup,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
+
 # Fill, netlist, parasitics, GDS through the flow's merge with the partition's GDS, and the
 # copies that sign-off reads. The merge reads the open abstract in place of the stand-in.
 TOP_FINAL := $(TOP_WORK)/final
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_clock_pins.odb $(FLOW_SCRIPTS)/final_top.tcl \
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_touchup.odb $(FLOW_SCRIPTS)/final_top.tcl \
     $(TOP_TIMING)
 	$(call top_stage,final_top.tcl,6_final,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 
