@@ -126,11 +126,20 @@ $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/eco_hold
 top-route: top-cts
 	$(FLOW_MAKE) $(TOP_RESULTS)/5_5_hold.odb
 
+# Slew buffers on the routed database and the markers that the hold ECO's detailed route
+# left, routed again (flow/scripts/eco_route_repair_top.tcl); the stage fails while any
+# marker is left
+$(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/eco_route_repair_top.tcl \
+    $(FLOW_SCRIPTS)/extract_top.tcl $(TOP_TIMING)
+	$(call top_stage,extract_top.tcl,5_5_repair_extract,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \
+	  ECO_EXTRACT_DB=5_5_hold.odb ECO_EXTRACT_SPEF=5_5_repair.spef)
+	$(call top_stage,eco_route_repair_top.tcl,5_5_route_repair,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
+
 # The top's M5 on each partition clock pin drawn at the pin's width, so that wire and pin
 # merge into one rectangle (flow/scripts/clock_pins_top.py)
-$(TOP_RESULTS)/5_6_clock_pins.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/clock_pins_top.py
+$(TOP_RESULTS)/5_6_clock_pins.odb: $(TOP_RESULTS)/5_5_repair.odb $(FLOW_SCRIPTS)/clock_pins_top.py
 	set -o pipefail; openroad -python -exit -no_init -no_splash $(FLOW_SCRIPTS)/clock_pins_top.py \
-	  $(TOP_RESULTS)/5_5_hold.odb $@ $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
+	  $(TOP_RESULTS)/5_5_repair.odb $@ $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
 	  2>&1 | tee $(TOP_WORK)/logs/asap7/dmap_top/base/5_6_clock_pins.log
 
 # Setup touch-up: SLVT swaps on paths under 3 ps, on parasitics extracted in a session of

@@ -25,6 +25,97 @@ proc slvt_form { master_name } {
   return ""
 }
 
+# Launch clocks of the lockup latches
+# Run 022's misses are launched by lockup latches (scan_lockup_3_u_chan2 into
+# u_chan2/scan_in[3]) at the falling edge, through branches whose last balance buffers the
+# clock ECO had slowed to RVT. A clock buffer in the last three levels above such a latch
+# takes its SLVT form, nearest the latch first, if the miss gains, every register or latch
+# below it keeps 3 ps of setup on its data inputs (it now captures earlier) and every load of
+# their outputs keeps the hold floor (they now launch earlier); otherwise it is put back.
+proc clock_sinks { inst } {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [regexp {^BUF} [[$load getMaster] getName]] } {
+      set sinks [concat $sinks [clock_sinks $load]]
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+proc branch_clean { sinks setup_guard hold_floor } {
+  foreach sink $sinks {
+    set cell [get_cells [string map {[ \\[ ] \\]} [$sink getName]]]
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if { [get_property $pin is_clock] } {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if { $slack != "INF" && $slack < $setup_guard } {
+        return 0
+      }
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set slack [get_property $load slack_min]
+        if { $slack != "INF" && $slack < $hold_floor } {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# The misses are listed first, since a swap updates the timing and frees the paths
+set misses {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 \
+                -endpoint_path_count 1 -slack_max 0] {
+  lappend misses [list [get_property $path endpoint] [get_property $path startpoint]]
+}
+set latch_swaps 0
+foreach miss $misses {
+  lassign $miss endpoint startpoint
+  set start [sta::sta_to_db_inst [get_cells -of_objects $startpoint]]
+  puts "touch-up: miss at [get_full_name $endpoint] from [get_full_name $startpoint]"
+  if { $start == "NULL" || ![string match DLL* [[$start getMaster] getName]] } {
+    continue
+  }
+  set driver [[[$start findITerm CLK] getNet] getFirstOutput]
+  for { set level 0 } { $level < 3 && $driver != "NULL"
+                        && [get_property $endpoint slack_max] < $guard } { incr level } {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { ![regexp {^BUF} $master] } {
+      puts "touch-up: [$cell getName] ($master) above [$start getName] is no buffer"
+      break
+    }
+    set twin [slvt_form $master]
+    if { $twin != "" } {
+      set sinks [clock_sinks $cell]
+      set before [get_property $endpoint slack_max]
+      replace_cell [get_cells [$cell getName]] $twin
+      set after [get_property $endpoint slack_max]
+      set clean [branch_clean $sinks $guard $hold_floor]
+      puts [format "touch-up: trying %s %s to %s above %s (%d cells below): %.1f to %.1f ps, %s" \
+        [$cell getName] $master $twin [$start getName] [llength $sinks] $before $after \
+        [expr { $clean ? "margins kept" : "a margin lost" }]]
+      if { $after > $before && $clean } {
+        incr latch_swaps
+      } else {
+        replace_cell [get_cells [$cell getName]] $master
+      }
+    }
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+  }
+}
+puts "touch-up: $latch_swaps clock buffers above lockup latches to SLVT"
+
 set swapped 0
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   set cells [dict create]
