@@ -1,6 +1,11 @@
 # dmap_top setup touch-up on the routed database after the hold ECO and the clock pins:
-# cells on paths that miss setup at the slow corner by less than 3 ps take their SLVT form
+# cells on paths that miss setup at the slow corner by less than 8 ps take their SLVT form
 # where their output keeps 5 ps of hold slack. A threshold swap keeps every wire.
+#
+# The guard is 8 ps because sign-off counts the port budgets from its own reference
+# register, which counts the hard blocks' clock pins into the mean: at a guard of 3 ps run
+# 022 left dec0_tag[11] into g_channel[0].u_ports.stage[23]/D at +5.3 ps here and -0.52 ps
+# at sign-off.
 #
 # Run 022's top ECO left -1.5 ps at SS on u_chan2/scan_in[3], behind the top's own scan
 # lockup latch, with hold at +8.0 ps (SS) and +0.1 ps (FF). The SDC is read after the
@@ -9,7 +14,7 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] timing_top.tcl]
 source [file join [file dirname [info script]] eco_skew.tcl]
-set guard 3.0
+set guard 8.0
 set hold_floor 5.0
 load_corners 5_6_clock_pins.odb
 foreach corner $::env(CORNERS) {
