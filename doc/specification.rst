@@ -566,6 +566,17 @@ no refine, only its re-demap with ``in_skip = 1``, and takes a refine's place in
 the order above. A skip word can therefore leave ahead of re-demaps that are
 still waiting for their gap.
 
+The partition's ``in_ready`` leaves it late in the cycle (814 ps after its clock
+pin at SS in run 021), so no clock-gate enable in the distributor waits on it
+where it need not (1506cf0, after run 021's sign-off missed setup by 15.8 ps on
+those enables): an arriving bin is written into the live FIFO's entry at the
+write index whether it is pushed or goes straight to the partition, since that
+entry is free unless the FIFO is full; a refine that would join the pending
+queue is written into its free entry before the issue decision, while the
+push that starts its three-advance count still waits for it; and the issue
+register, clocked only on an issue, chooses its source without ``in_ready``.
+The copies left in free entries are never read, so the outputs are unchanged.
+
 Ring
 ----
 

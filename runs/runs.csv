@@ -86,3 +86,16 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 021,2026-12-25,touch-up dmap_chan,1.6,0,1.6,,,,,4505675,52 cells to SLVT on paths under 3 ps; project extraction with the SDC read after the SPEF
 021,2026-12-25,sign-off dmap_chan,1.6,0,1.6,,0,8123,,4505675,whole run --record: every check but slack passed, and slack failed only on the stale pending row dmap_chan:slack; the row was removed and a second whole run made
 021,2026-12-25,sign-off dmap_top,-15.8,-117,3.0,,8,7713,,4505675,whole run --record: SIGNOFF OPEN with 25 checks passing; open drc (8 M5.AUX.3 at the partition clock pins; no W.3 markers) slack (19 in_ready clock-gate enables) levels goals (die 245290 um2 from run 020's placement); ir passes 0.59%/0.46%; power 55.8 mW
+022,2026-12-25,global route dmap_top (RTL of 3e63757),-42.7,-1055,-10.3,0,,,,d2eb7b8,insurance copy on run 021's frozen-die placement with the old RTL; worst path in_ready into a live-FIFO entry gate; skew 54.8 to 88.1 ps by the balance; stopped in detailed route
+022,2026-12-25,detailed place dmap_top,11.9,,6.8,,,,,1506cf0,RTL of 1506cf0 (in_ready out of the entry-gate cones); frozen die 1204.632 x 203.040 um; stand-in views; 6 threads
+022,2026-12-25,clock tree dmap_top,-34.0,-158,-9.4,,,,,d2eb7b8,hold at FF; 250 port hold buffers to 25 ps; register skew 62.0 ps after the tree's balance
+022,2026-12-25,global route dmap_top,-26.9,-146,-21.5,0,,,,d2eb7b8,worst path in_ready into the distributor's epoch counter; skew 71.8 ps before the balance and 109.0 ps after the second route; 8 M5 tracks blocked beside the partition clock pins
+022,2026-12-25,detailed route dmap_top,,,,,0,,,d2eb7b8,0 markers after 4 optimization iterations in 29 min on 6 threads
+022,2026-12-25,ECO dmap_top,-1.5,-2,0.1,,,,,d2eb7b8,routed skew 102.2 ps; 89.5 ps after the clock ECO; 14 useful-skew swaps; 86.2 ps after the ECO; worst u_chan2/scan_in[3] from a lockup latch
+022,2026-12-25,routed hold ECO dmap_top,,,,,18,,,d2eb7b8,318 hold buffers; one DRT-1231 retry; detailed route ended with 18 markers (15 M2 shorts) which the stage did not check
+022,2026-12-25,route repair dmap_top,,,,,0,,,6c1eeb6,one BUFx4 halfway on g_channel[3].u_ports.out_data[16] (333 ps of slew at SS); 32 wires of the buffered net and the marker nets taken up; 0 markers after one detailed route on 12 threads
+022,2026-12-25,touch-up dmap_top (guard 3 ps),5.3,,0.9,,,,,6c1eeb6,clock_balance6290 and 6288 to SLVT above the lockup latches (-1.5 to +19.3 and -0.5 to +20.4 ps); 10 data cells to SLVT; final stage +5.3 ps at SS
+022,2026-12-25,sign-off dmap_top (guard 3 ps),-0.5,,,,,,,6c1eeb6,whole run stopped after routing: setup -0.52 ps at SS on dec0_tag[11] into g_channel[0].u_ports.stage[23] (flow +5.3 ps: sign-off's port reference); ir 2.77%/2.86% at the copies' single nodes; every other check run by then passed
+022,2026-12-25,touch-up dmap_top (guard 8 ps),5.4,,0.9,,,,,9bfd79b,41 cells to SLVT; final stage +5.4 ps at SS and +0.9 ps of hold at FF; no pin over the slew limit; register skew 86.1 ps
+022,2026-12-25,release run dmap_chan,1.6,0,1.6,,0,8123,,87f9d2e,signoff run --release on run 021's partition: SIGNOFF PASS (29 checks); build/signoff/dmap_chan.release
+022,2026-12-25,sign-off dmap_top,1.8,0,1.6,,0,7584,46351,9bfd79b,whole run --record: SIGNOFF OPEN with 28 checks passing and ir open (tool: the copies' power at one node each: 2.77% VDD / 2.86% VSS); drc 0; goals die 244588 um2; levels from the partition's release run; power 283.9 mW
