@@ -12,24 +12,28 @@ register port, and replays decoded bins so that each bin is demapped five times.
 
 The design is **not signed off** as a whole. `dmap_chan` gives **SIGNOFF
 PASS** (28 checks, run 021, a whole `signoff run --record` on the flow of
-4505675). `dmap_top` misses setup by 15.8 ps at SS on 19 clock-gate enables fed
-from the partitions' `in_ready` (run 021). This checkout holds the RTL, the
+4505675; a `signoff run --release` of the same partition passed 29 checks in
+run 022). `dmap_top` of run 022 gives SIGNOFF OPEN with 28 checks passing: setup
++1.8 ps at SS, hold +1.6 ps at FF, drc clean, the frozen die; only ir is open,
+on a 'tool:' row (sign-off's solver gives each partition copy's whole current to
+one node at its centre, and reads 2.77% there against 1.8%). This checkout holds the RTL, the
 testbench, the reference and protocol models, the constraints, both levels'
-flows, the project's own checks and the hand-off targets. Run 021
-(`runs/021-closure.rst`) adds a useful-skew ECO, a routed hold-buffer ECO and a
-setup touch-up to the routed databases, takes the frozen outline as the top's
-core, routes the clock trunk at double spacing only and mends the top's port
-paths to the margin that sign-off's reference register needs; run 020
-(`runs/020-clean-rebuild.rst`) had missed setup by 12.9 and 28.2 ps and hold by
-1.3 and 22.0 ps. The top's sign-off of run 021 is SIGNOFF OPEN with 25 checks
-passing and drc (8 M5.AUX.3 markers at the partition clock pins), slack, levels
-and goals (its stages from the clock tree on read run 020's placement with the
-old die, not the frozen one) open. Every check that is not met stands in `signoff/pending`
-with its figure and cause.
+flows, the project's own checks and the hand-off targets.
+
+Run 022 (`runs/022-top-closure.rst`) rebuilt the top from synthesis: a
+report-backed RTL change (1506cf0) takes the partitions' `in_ready` out of the
+distributor's clock-gate enables, the top's M5 on each partition clock pin is
+drawn at the pin's 48 nm width (the cause of the M5.AUX.3 markers of runs 020
+and 021), a route-repair stage clears the markers that the routed hold ECO
+left and buffers long nets over the slew guard, and the touch-up also speeds
+the launch clocks of lockup latches. Run 021 (`runs/021-closure.rst`) had
+added the useful-skew ECO, the routed hold-buffer ECO and the partition's
+touch-up, and the frozen outline. Every check that is not met stands in
+`signoff/pending` with its figure and cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 021 after routing and its ECOs: the four
+The picture is `dmap_top` of run 022 after routing and its ECOs: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
 south strips and in the lanes. The partition of run 021 is in
@@ -38,35 +42,51 @@ south strips and in the lanes. The partition of run 021 is in
 ## Targets and results
 
 Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
-`runs/signoff.csv` (both levels written by run 020's `--record` runs). Run 020
-was built from the flow and RTL at 20bae5f; its figures were committed in
-90662d6 (partition), e0a774c and ecf6d0c (top and own checks), and excerpts of
-its reports are in `runs/020-excerpts.txt`. Run 021's flow is that of 4505675,
-its figures were committed in 9d02464, da9ca1b and e623b3e, and excerpts of its
-reports are in `runs/021-excerpts.txt`. Rows naming older runs carry the
-commit of that run in `runs/runs.csv`. Figures
-resting on the SRAM models, which have typical views only, are estimates.
+`runs/signoff.csv` (the partition's written by run 021's `--record` run, the
+top's by run 022's). Run 021's partition was built on the flow of 4505675; its
+figures were committed in 9d02464, da9ca1b and e623b3e, with report excerpts in
+`runs/021-excerpts.txt`. Run 022's top was built on the RTL of 1506cf0 and the
+flow of 9bfd79b; its figures were committed in 12549d4, with report
+excerpts in `runs/022-excerpts.txt`. Rows naming older runs carry the commit of
+that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
+typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 021 sign-off; run 020: -12.9 ps); `dmap_top`: setup -15.8 ps at SS (19 endpoints, TNS -0.12 ns, run 021 sign-off; run 020: -28.2 ps), `u_chan2/in_ready` into live-FIFO clock-gate enables; flat timing across both levels (`make flat-timing`): setup -37.3 ps at SS (run 020, not run on run 021) | 021 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 021 sign-off; run 020: -1.3 ps); `dmap_top` met at SS, TT and FF in both modes (run 021 sign-off; run 020: -22.0 ps at FF on input ports); flat timing: hold -10.9 ps at SS and -40.9 ps at FF (run 020, not run on run 021) | 021 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 021 sign-off); `dmap_top`: setup +1.8 ps at SS, met at every corner and mode (run 022 sign-off; run 021: -15.8 ps on 19 `in_ready` clock-gate enables); flat timing across both levels (`make flat-timing`, own check): setup -28.6 ps at SS (run 022, `signoff/pending`) | 022 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 021 sign-off); `dmap_top` +1.6 ps at FF, met at SS, TT and FF in both modes (run 022 sign-off); flat timing: hold -76.4 ps at SS and -83.5 ps at FF, partition outputs into channel 0's LLR skid (run 022, `signoff/pending`) | 022 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
-| placed top timing | WNS >= -45 ps | +25.5 ps, TNS 0, hold +6.8 ps on stand-in views, met | 020 |
+| placed top timing | WNS >= -45 ps | +11.9 ps, hold +6.8 ps on stand-in views, met (run 022; run 020: +25.5 ps) | 022 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
-| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 6.5% of the final `dmap_top` netlist (`make slvt-share`) | 020 |
+| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist (run 021), 4.3% of the final `dmap_top` netlist (run 022) (`make slvt-share`) | 021, 022 |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
-| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | run 021's floorplan takes the frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um, but its routed top still has run 020's die of 1206.468 x 203.310 um (see the sign-off row); cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.7% cell fill, a plain channel over 12 um (`make top-outline` on run 021's placed top fails) | 021 |
-| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 110.8 ps as routed, 78.4 ps after the clock ECO and 51.3 ps at the end (run 021, project extraction, SS); clk flops of both levels spread over 76.9 ps at SS and 82.9 ps at FF in flat timing (run 020) | 020, 021 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | sign-off's ir check passes at both levels (run 021): `dmap_chan` 0.49% VDD, 0.55% VSS; `dmap_top` 0.59% VDD, 0.46% VSS on its solver's nodes, which still hold one node over each partition copy, so the drop at the partition pins and at clock cells cannot be read (`make ir-clock-cells` fails, `signoff/pending`, 'tool:') | 021 |
+| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2 (run 022; run 021's routed top still had run 020's die); cell density 5.68% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.6% cell fill, a plain channel over 12 um (`make top-outline` fails, `signoff/pending`) | 022 |
+| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 102.2 ps as routed, 89.5 ps after the clock ECO and 86.1 ps at the end (run 022, project extraction, SS; sign-off's own `clock_skew_ns` figure 130.0 ps, port skew 20.6 ps against 44.5); clk flops of both levels spread over 82.0 ps at FF in flat timing (run 022) | 020, 022 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off); `dmap_top`: sign-off's solver gives each partition copy's whole 57 mW to one node at its centre and reads 2.77% VDD and 2.86% VSS there, while the top's own nodes outside the copies read 0.59% and 0.70% (run 022; 'tool:' rows `dmap_top:ir` and `ir_clock_cells` in `signoff/pending`; run 021's pass at 0.59% came from a run that counted no partition power) | 021, 022 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 16 of 16 bench items at the top, 15 of 15 at the partition | 020 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
-| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`) | 020 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021); `dmap_top`: SIGNOFF OPEN, 25 checks pass, drc, slack, levels and goals open (run 021) | 021 |
+| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`; its broken-link case fails as it should) | 022 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021), and 29 checks with `--release` (run 022); `dmap_top`: SIGNOFF OPEN, 28 checks pass, ir open on a 'tool:' row (run 022) | 021, 022 |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design is the RTL of 1506cf0 and the
+flow of 9bfd79b; its figures are those of run 021 (partition) and run 022 (top),
+committed in 12549d4. **It is not signed off.** `dmap_chan` passes sign-off
+(SIGNOFF PASS, 28 checks, and 29 checks with `signoff run --release`).
+`dmap_top` is SIGNOFF OPEN with ir open on a 'tool:' row, so `signoff run
+--release`, which allows nothing open, was not run on it. Also open, each in
+`signoff/pending` with its figure: flat timing across the hierarchy (hold -83.5
+ps at FF), the clock-cell IR sum that the solver's output cannot give, and the
+plain-channel check of one lane. `make signoff` was not run in one piece from a
+clean checkout, and the figures above come from the runs named in them, not
+from such a run. The hand-off views of both levels are built by `make handoff`
+from the final databases (run 022's top, run 021's partition, the views the top
+was built with).
 
 ## Layout of the repository
 
@@ -127,24 +147,28 @@ within about the 20 minutes that CI aims at. Other targets:
 
 `make chan-route` includes the partition's timing ECO (threshold swaps on the
 routed database, `flow/scripts/eco_chan.tcl`), and `make top-route` the top's
-clock and timing ECO (`flow/scripts/eco_top.tcl`). Since run 021 both take a
-useful-skew pass (`flow/scripts/eco_skew.tcl`: slower thresholds on the clock
-cells above a setup miss's capture) and end in a routed hold ECO
+clock and timing ECO (`flow/scripts/eco_top.tcl`). Both take a useful-skew pass
+(`flow/scripts/eco_skew.tcl`: slower thresholds on the clock cells above a
+setup miss's capture) and end in a routed hold ECO
 (`flow/scripts/eco_hold_route_chan.tcl`, `eco_hold_route_top.tcl`: hold buffers
-with an incremental global and detailed route), and their parasitics are
-extracted in a session of their own. In run 020, `make
-top-views`, `make handoff`, `make handoff-check` (every view of both levels read
-back by OpenSTA, OpenROAD and KLayout) and `make handoff-check-bad` (seven
-damaged copies, each failing for its own reason) ran to the end on the final
-databases. `make signoff` has not been run as one target from a clean checkout;
-in run 020 its parts ran one by one from an empty build folder: `make
-chan-views`, the top's file targets up to `build/dmap_top/final/dmap_top.gds`,
-both whole `signoff run --record` runs, and the own checks. The top's stages up
-to placement ran beside the partition's routing with
-`TOP_ROUTED_VIEWS=build/dmap_top/stand_in`, since the top's synthesis reads the
-partition's views, which `make signoff` builds first.
+with an incremental global and detailed route), with parasitics extracted in a
+session of their own. Since run 022 the top's final stage follows three more
+stages on the routed database: `eco_route_repair_top.tcl` (slew buffers and
+the nets of any router marker routed again; it fails while a marker is left),
+`clock_pins_top.py` (the top's M5 on each partition clock pin at the pin's 48 nm
+width) and `eco_touchup_top.tcl` (SLVT swaps on paths under 8 ps, the launch
+clocks of lockup latches first). In run 022, `make top-views`, `make
+handoff-folders`, `make handoff-check` (every view of both levels read back by
+OpenSTA, OpenROAD and KLayout) and `make handoff-check-bad` (seven damaged
+copies, each failing for its own reason) ran to the end on the final
+databases. `make signoff` has not been run as one target from a clean
+checkout; in run 022 the top's file targets ran from synthesis to
+`build/dmap_top/final/dmap_top.gds` on run 021's partition views and GDS, and
+the partition's targets were not run again (its `config.mk` gained only the
+touch-up's settings after its floorplan was made, so make would redo it from
+the floorplan).
 
-`make ir-clock-cells` fails on run 020: the top's voltage files hold no node on
+`make ir-clock-cells` fails on run 022: the top's voltage files hold no node on
 the partitions' supply pins (`signoff/pending`, rows `dmap_top:ir` and
 `ir_clock_cells`).
 
