@@ -122,9 +122,8 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 9d02464 with an empty HOME passed in 16 min 57 s
-on this machine while the top's sign-off ran beside it (c9c41ee: 19 min 2 s),
-within about the 20 minutes that CI aims at. Other targets:
+`.ci/run` from a clean clone of 94fa548 (release 1.0) with an empty HOME passed in
+18 min 7 s on this machine, within about the 20 minutes that CI aims at. Other targets:
 
 | target | what it does |
 |---|---|
