@@ -1,12 +1,12 @@
 run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
-001,2026-12-22,synth dmap_chan,,,,,,9354,80093,,first synthesis; 5109 flops; 5186 buffers; SLVT 19.1%
-001,2026-12-22,synth dmap_top,,,,,,4982,35054,,dmap_chan as black box; 10287 flops; 2245 buffers; SLVT 9.7%
-002,2026-12-22,global place dmap_chan,-554.4,-721485,,0.0996,,12409,100390,,timing driven; core 218.97 x 146.07 um; 13 min 25 s
-002,2026-12-22,detailed place dmap_chan,-556.6,-724785,11.1,,,11494,100390,,ideal clocks; SLVT 10.9%; 1902 failing endpoints in 44 RTL stages
-003a,2026-12-22,global place dmap_chan,-508.3,-634164,,,,,,,ci-flow from empty build; 73685 cells after synthesis; 26 min with top synthesis in series
-003b,2026-12-22,synth dmap_chan,,,,,,6479,56409,,4363 flops; 4169 buffers; SLVT 19.9%
-003b,2026-12-22,global place dmap_chan,-471.6,-587940,,0.0986,,8617,,,core 195.97 x 130.68 um; 10 min 25 s
-003b,2026-12-22,detailed place dmap_chan,-475.7,-591948,7.0,,,7899,68330,,ideal clocks; SLVT 11.5%; 1646 failing endpoints in 52 RTL stages; flow and floorplan checks pass
+001,2026-12-22,synth dmap_chan,,,,,,9354,80093,cbc602f,"first synthesis; 5109 flops; 5186 buffers; SLVT 19.1% (RTL, flow and figures as committed in cbc602f)"
+001,2026-12-22,synth dmap_top,,,,,,4982,35054,cbc602f,"dmap_chan as black box; 10287 flops; 2245 buffers; SLVT 9.7% (RTL, flow and figures as committed in cbc602f)"
+002,2026-12-22,global place dmap_chan,-554.4,-721485,,0.0996,,12409,100390,cbc602f,"timing driven; core 218.97 x 146.07 um; 13 min 25 s (RTL, flow and figures as committed in cbc602f)"
+002,2026-12-22,detailed place dmap_chan,-556.6,-724785,11.1,,,11494,100390,cbc602f,"ideal clocks; SLVT 10.9%; 1902 failing endpoints in 44 RTL stages (RTL, flow and figures as committed in cbc602f)"
+003a,2026-12-22,global place dmap_chan,-508.3,-634164,,,,,,cbc602f,"ci-flow from empty build; 73685 cells after synthesis; 26 min with top synthesis in series (RTL, flow and figures as committed in cbc602f)"
+003b,2026-12-22,synth dmap_chan,,,,,,6479,56409,cbc602f,"4363 flops; 4169 buffers; SLVT 19.9% (RTL, flow and figures as committed in cbc602f)"
+003b,2026-12-22,global place dmap_chan,-471.6,-587940,,0.0986,,8617,,cbc602f,"core 195.97 x 130.68 um; 10 min 25 s (RTL, flow and figures as committed in cbc602f)"
+003b,2026-12-22,detailed place dmap_chan,-475.7,-591948,7.0,,,7899,68330,cbc602f,"ideal clocks; SLVT 11.5%; 1646 failing endpoints in 52 RTL stages; flow and floorplan checks pass (RTL, flow and figures as committed in cbc602f)"
 004,2026-12-22,synth dmap_chan,,,,,,6042,51241,d3c69d8,one tap; 4639 flops; 51 clock gates; from an empty build by make ci-flow
 004,2026-12-22,global place dmap_chan,-366.5,-394163,,,,8075,,d3c69d8,core 192.46 x 128.52 um; ci-flow 24 min 22 s on 4 threads; flow and floorplan checks and both early sign-off runs pass
 004,2026-12-22,detailed place dmap_chan,-362.9,-390423,10.9,,,7417,62466,d3c69d8,ideal clocks; SLVT 11.8%; 1491 failing endpoints in 60 groups; worst is the W record update
