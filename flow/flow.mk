@@ -137,11 +137,20 @@ $(CHAN_VIEWS)/dmap_chan_%.lib: $(CHAN_RESULTS)/6_final.odb $(CHAN_VIEWS_SDC) \
 	$(call chan_stage,views_corner.tcl,6_views_$*,VIEW_NAME=$* VIEW_CORNER=$(chan_view_corner_$*) \
 	  VIEW_DIR=$(CHAN_VIEWS) VIEW_SDC=$(CURDIR)/$(CHAN_VIEWS_SDC) VIEW_EXTRA_LIBS=)
 
+# Each Liberty view's earliest-arrival twin, which the top reads for its hold checks
+# (views_min.tcl says why)
+# The first view is a prerequisite of the twin's pattern rule, and stays once the twin is made
+.PRECIOUS: $(CHAN_VIEWS)/dmap_chan_%.lib
+$(CHAN_VIEWS)/dmap_chan_%_min.lib: $(CHAN_VIEWS)/dmap_chan_%.lib $(FLOW_SCRIPTS)/views_min.tcl
+	$(call chan_stage,views_min.tcl,6_views_$*_min,VIEW_NAME=$* VIEW_CORNER=$(chan_view_corner_$*) \
+	  VIEW_DIR=$(CHAN_VIEWS) VIEW_SDC=$(CURDIR)/$(CHAN_VIEWS_SDC))
+
 $(CHAN_VIEWS)/dmap_chan.lef: $(CHAN_RESULTS)/6_final.odb $(FLOW_SCRIPTS)/abstract.tcl
 	$(call chan_stage,abstract.tcl,6_abstract,VIEW_DIR=$(CHAN_VIEWS))
 
 chan-views: chan-final
-	$(FLOW_MAKE) $(CHAN_VIEWS)/dmap_chan.lef $(addprefix $(CHAN_VIEWS)/dmap_chan_,SS.lib TT.lib FF.lib)
+	$(FLOW_MAKE) $(CHAN_VIEWS)/dmap_chan.lef \
+	  $(addprefix $(CHAN_VIEWS)/dmap_chan_,SS.lib TT.lib FF.lib SS_min.lib TT_min.lib FF_min.lib)
 
 # Sign-off of the partition, whole
 chan-signoff: chan-views

@@ -83,7 +83,7 @@ top-outline-case:
 # they move on, 3_views.odb is deleted by hand and the stages run again from there.
 TOP_ROUTED_VIEWS ?= $(CHAN_VIEWS)
 TOP_VIEWS_INPUTS := $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
-  $(addprefix $(TOP_ROUTED_VIEWS)/dmap_chan_,SS.lib FF.lib)
+  $(addprefix $(TOP_ROUTED_VIEWS)/dmap_chan_,SS.lib FF.lib SS_min.lib FF_min.lib)
 
 $(TOP_RESULTS)/3_views.odb: $(TOP_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/views_top.tcl
 	ls $(TOP_VIEWS_INPUTS)

@@ -5,7 +5,15 @@ proc load_corners { database } {
   define_corners {*}$::env(CORNERS)
   foreach corner $::env(CORNERS) {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty -corner $corner $library
+      # A partition view serves the late paths, and its earliest-arrival twin the early ones
+      # (views_min.tcl): with the view alone, hold out of the partitions was timed from their
+      # latest launch, up to 160 ps late on run 022
+      if { [regexp {^(.*/dmap_chan_[A-Z]+)\.lib$} $library match stem] } {
+        read_liberty -corner $corner -max $library
+        read_liberty -corner $corner -min ${stem}_min.lib
+      } else {
+        read_liberty -corner $corner $library
+      }
     }
   }
 
