@@ -193,5 +193,13 @@ export TOP_ECO_SKEW_HOLD = 2
 export TOP_ECO_SKEW_SETUP = 5
 export TOP_ECO_SKEW_SINKS = 400
 export TOP_ECO_SKEW_HOLD_CREDIT = 12
-export TOP_ECO_HOLD_ROUTE_PASSES = 3
-export TOP_ECO_HOLD_ROUTE_GUARD = 3
+# The routed hold ECO (flow/scripts/eco_hold_route_top.tcl) times the partitions' early
+# arcs from their earliest-arrival views. Its guard of 5 ps covers the 2.0 ps by which flat
+# timing read the worst skid input (g_channel[0] skid_data[27]) below the views at FF on run
+# 022 (-83.5 against -81.5 ps). Inputs short by over 15 ps with 150 ps of setup take the
+# kit's hold buffer HB4xp67, so the 83.5 ps miss takes three cells in as many passes.
+export TOP_ECO_HOLD_ROUTE_PASSES = 5
+export TOP_ECO_HOLD_ROUTE_GUARD = 5
+export TOP_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export TOP_HOLD_DELAY_SHORTFALL = 15
+export TOP_HOLD_DELAY_SETUP = 150

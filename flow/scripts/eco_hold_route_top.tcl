@@ -1,6 +1,13 @@
-# dmap_top hold ECO with routing: a buffer in front of each input that misses hold at the
-# fast corner after the clock, skew and threshold swaps, where that input has setup to spare,
+# dmap_top hold ECO with routing: a buffer in front of each input that misses hold at either
+# corner after the clock, skew and threshold swaps, where that input has setup to spare,
 # then an incremental global route and a detailed route of the changed nets only
+#
+# Since run 023 the partitions' early arcs come from their earliest-arrival views
+# (views_min.tcl), and the slow corner counts too: flat timing of run 022 missed hold into the
+# LLR skid registers by up to 83.5 ps at FF and 76.4 ps at SS. An input short by more than
+# TOP_HOLD_DELAY_SHORTFALL ps, with more than TOP_HOLD_DELAY_SETUP ps of setup, takes the
+# kit's hold buffer TOP_HOLD_DELAY_CELL (about 34 ps at FF against 13 for BUFx2), so that
+# such a miss takes three cells rather than seven.
 #
 # The top's form of eco_hold_route_chan.tcl (the two differ in their loading, the buffer and
 # margins by level, and the port margin here). Paths from the input ports are mended to
@@ -25,39 +32,53 @@ foreach inst [$top_block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# The kit's hold buffers are barred by the platform's *xp* pattern
+unset_dont_use [get_lib_cells */$::env(TOP_HOLD_DELAY_CELL)]
 set inserted 0
 set touched [dict create]
 foreach { margin from } [list $::env(TOP_ECO_HOLD_ROUTE_GUARD) {} \
                            $::env(TOP_PORT_HOLD_MARGIN) [all_inputs -no_clocks]] {
   for { set pass 1 } { $pass <= $::env(TOP_ECO_HOLD_ROUTE_PASSES) } { incr pass } {
     # A slack query updates timing, which frees the paths, so the endpoints are taken first
-    set options [list -path_delay min -scenes fast -group_path_count 2000 -endpoint_path_count 1 \
+    set options [list -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                    -slack_max $margin]
     if { [llength $from] > 0 } {
       lappend options -from $from
     }
     set failing {}
     foreach path [find_timing_paths {*}$options] {
-      lappend failing [get_property $path endpoint]
+      lappend failing [list [get_property $path endpoint] [get_property $path slack]]
     }
     set pins {}
-    foreach pin $failing {
-      if { [sta::sta_to_db_pin $pin] != "NULL"
-           && [get_property $pin slack_max] > $::env(TOP_HOLD_MEND_SETUP) } {
-        lappend pins $pin
+    foreach item $failing {
+      lassign $item pin slack
+      if { [sta::sta_to_db_pin $pin] == "NULL" } {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if { $setup > $::env(TOP_HOLD_MEND_SETUP) } {
+        lappend pins [list $pin $slack $setup]
       }
     }
     puts "hold route to $margin ps, pass $pass: [llength $failing] endpoints, [llength $pins] with setup to spare"
     if { [llength $pins] == 0 } {
       break
     }
-    foreach pin $pins {
+    set delay_cells 0
+    foreach item $pins {
+      lassign $item pin slack setup
+      set cell $::env(TOP_HOLD_BUFFER)
+      if { $slack < -$::env(TOP_HOLD_DELAY_SHORTFALL) && $setup > $::env(TOP_HOLD_DELAY_SETUP) } {
+        set cell $::env(TOP_HOLD_DELAY_CELL)
+        incr delay_cells
+      }
       set iterm [sta::sta_to_db_pin $pin]
       dict set touched [[$iterm getNet] getName] 1
-      insert_buffer -buffer_cell $::env(TOP_HOLD_BUFFER) -load_pins $pin \
+      insert_buffer -buffer_cell $cell -load_pins $pin \
         -location [pin_location $pin] -buffer_name hold_eco -net_name hold_eco_net
       incr inserted
     }
+    puts "hold route pass $pass: $delay_cells of them $::env(TOP_HOLD_DELAY_CELL)"
   }
 }
 puts "hold route: $inserted buffers"
