@@ -1045,6 +1045,53 @@ budget leaves, and a path into a partition 40 ps less. After routing, 208 of the
 top's 229 setup misses of run 013 started at partition outputs, while the paths
 into the partitions had 87 ps to spare.
 
+Partition timing views
+----------------------
+
+The top is timed through Liberty views of the routed partition, one corner to a
+session (``flow/scripts/views_corner.tcl``, ``write_timing_model``), from
+constraints with only the clock (``constraints/dmap_chan.views.sdc``): no
+driving cell, whose delay the model would count into every arc, and no
+uncertainty or derate, which the top's constraints add.
+
+A Liberty arc has one delay, and ``write_timing_model`` gives each output the
+latest path from ``clk``. Through that view alone the top timed hold out of a
+partition from its latest launch. At FF, ``out_data[27]`` reads 431 ps from
+``clk`` in ``dmap_chan_FF.lib``, while the earliest path inside the partition
+(``u_out.entry_zero[27]``) reaches the pin at 260 ps. On run 022 the top's
+hold into ``g_channel[0].u_ports.u_llr_skid.skid_data[27]`` read +76.9 ps at
+sign-off and -83.5 ps in flat timing.
+
+Each view therefore has an earliest-arrival twin, ``dmap_chan_CORNER_min.lib``
+(``flow/scripts/views_min.tcl``). It is the same view, with each
+clock-to-output table holding the earliest arrival at the pin, measured at each
+load of the table's index in a session with that corner alone. The top's stages
+from the clock tree on read the view with ``read_liberty -max`` and its twin
+with ``-min`` (``load_corners`` in ``flow/scripts/timing_top.tcl``). With the
+twin, the top read -81.5 ps on the same path of run 022, against -83.5 ps flat.
+The twins go into the hand-off folder beside the views.
+
+Two differences remain between the views and the flat netlists:
+
+- Sign-off reads one Liberty view a corner, the late one, for setup and hold.
+  Its hold across partition outputs is therefore optimistic; flat timing
+  (``make flat-timing``) signs those paths.
+- The input constraints (setup and hold arcs of the partition's inputs) are
+  written without the 5% derates, and the top's derates apply to delay arcs,
+  not to checks. The partition's inner clock tree and paths behind an input are
+  thus not derated at the top. On run 022, ``u_chan1/scan_in[2]`` read +5.4 ps of
+  setup at SS at sign-off and -28.6 ps flat (functional mode, where the scan
+  inputs are timed at 889 ps).
+
+Flat timing (``scripts/flat_timing.py``) reads both levels' final netlists and
+sign-off's parasitics of each copy, in each mode at SS and FF. In the
+functional mode it leaves out the paths that end at scan flops' ``SI`` pins,
+once it has checked that every scan flop's ``SE`` simulates to 0 under that
+mode's case analysis: ``SDFHx1`` then takes ``D``, and the shift mode times the
+same paths at its own 10 ns clock. The check stops if any ``SE`` is not held at
+0 (``make flat-timing-bad``). It also holds the spread of the ``clk`` registers of
+both levels to the 100 ps of skew through the hierarchy, at each corner.
+
 
 Clocking
 ========

@@ -13,7 +13,7 @@ SLVT_INPUTS ?= $(SIGNOFF_OUT)/dmap_chan/layout/final.v $(SIGNOFF_OUT)/dmap_top/l
 
 .PHONY: checks checks-placed checks-bad four-state-sim four-state-sim-bad scan-shift-sim \
   scan-shift-sim-placed scan-shift-sim-trial scan-shift-sim-bad slvt-share slvt-share-placed \
-  slvt-share-bad flat-timing flat-timing-trial ir-clock-cells ir-clock-cells-trial ir-clock-cells-bad
+  slvt-share-bad flat-timing flat-timing-trial flat-timing-bad ir-clock-cells ir-clock-cells-trial ir-clock-cells-bad
 
 # On the final databases, as make signoff runs them
 checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-clock-cells
@@ -22,7 +22,8 @@ checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-
 checks-placed: four-state-sim scan-shift-sim-placed slvt-share-placed flat-timing-trial ir-clock-cells-trial
 
 # Each check on its bad input, where it must fail
-checks-bad: four-state-sim-bad scan-shift-sim-bad scan-shift-flat-bad slvt-share-bad ir-clock-cells-bad
+checks-bad: four-state-sim-bad scan-shift-sim-bad scan-shift-flat-bad slvt-share-bad ir-clock-cells-bad \
+  flat-timing-bad
 
 # Four-state reset simulation
 four-state-sim:
@@ -81,6 +82,14 @@ slvt-share-bad: $(SCAN_CHAN_PLACED)
 flat-timing:
 	python3 scripts/flat_timing.py --level dmap_top=$(SIGNOFF_OUT)/dmap_top \
 	  --level dmap_chan=$(SIGNOFF_OUT)/dmap_chan --out $(CHECKS_WORK)/flat_timing/final
+
+# Bad case: functional constraints that leave scan_en free, so the scan inputs may not be
+# left out and the check must stop on the flops' SE pins
+flat-timing-bad:
+	! python3 scripts/flat_timing.py --level dmap_top=$(SIGNOFF_OUT)/dmap_top \
+	  --level dmap_chan=$(SIGNOFF_OUT)/dmap_chan --corners SS --modes func \
+	  --sdc-sed tests/cases/flat_scan_enable_free.sed --out $(CHECKS_WORK)/flat_timing/scan_enable_free
+	grep "^FLAT scan enable not held at 0" $(CHECKS_WORK)/flat_timing/scan_enable_free/func_SS.log
 
 # The placed partition alone, without parasitics or clock tree
 flat-timing-trial: $(SCAN_CHAN_PLACED)

@@ -26,9 +26,9 @@ def need(path, what):
     return path
 
 
-def session(top, netlists, parasitics, sdc, corner, tree, log):
+def session(top, netlists, parasitics, sdc, corner, tree, log, mode):
     liberty = [f"{LIBRARY}/{name.format(vt=vt, corner=corner)}" for vt in ("RVT", "LVT", "SLVT") for name in CELL_LIBERTY]
-    environment = dict(os.environ, FLAT_TOP=top, FLAT_SKEW_CLOCK="clk", FLAT_NETLISTS=" ".join(netlists), FLAT_SDC=sdc,
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_TOP=top, FLAT_SKEW_CLOCK="clk", FLAT_NETLISTS=" ".join(netlists), FLAT_SDC=sdc,
                        FLAT_PARASITICS=" ".join(parasitics), FLAT_TREE=str(int(tree)),
                        FLAT_LIBERTY=" ".join(liberty + MACRO_LIBERTY))
     with open(log, "w") as stream:
@@ -46,6 +46,10 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--no-parasitics", action="store_true",
                         help="time a placed netlist without parasitics or clock tree, for a trial only")
+    parser.add_argument("--spread-limit", type=float, default=100.0,
+                        help="skew through the hierarchy, ps: the requirements' 100 ps")
+    parser.add_argument("--sdc-sed", metavar="SED",
+                        help="edit each mode's constraints with this sed script first, for a bad case")
     parser.add_argument("--out", default="build/checks/flat_timing")
     arguments = parser.parse_args()
     os.chdir(ROOT)
@@ -75,12 +79,21 @@ def main():
                     parasitics += [item for copy in copies[name] for item in (spef, copy.lstrip("\\"))]
             for mode in arguments.modes:
                 sdc = need(f"constraints/{top}.{mode}.sdc", f"{mode} constraints of {top}")
+                if arguments.sdc_sed:
+                    edited = f"{arguments.out}/{top}.{mode}.sdc"
+                    with open(edited, "w") as stream:
+                        subprocess.run(["sed", "-f", need(arguments.sdc_sed, "sed script"), sdc], stdout=stream,
+                                       check=True)
+                    if open(edited).read() == open(sdc).read():
+                        fail(f"{arguments.sdc_sed} changed nothing in {sdc}")
+                    sdc = os.path.abspath(edited)
                 log = f"{arguments.out}/{mode}_{corner}.log"
                 jobs[(mode, corner)] = pool.submit(session, top, netlists, parasitics, sdc, corner,
-                                                   not arguments.no_parasitics, log)
+                                                   not arguments.no_parasitics, log, mode)
 
     # table and verdict
     worst = None
+    spreads = []
     for (mode, corner), job in jobs.items():
         result = job.result()
         if result is None:
@@ -89,8 +102,14 @@ def main():
         print(f"{mode:5} {corner}: setup WNS {setup_wns:8.1f} ps TNS {setup_tns:10.1f} ps, "
               f"hold WNS {hold_wns:8.1f} ps TNS {hold_tns:10.1f} ps")
         if mode == arguments.modes[0]:
-            for line in re.findall(r"^FLAT clock .*$", open(f"{arguments.out}/{mode}_{corner}.log").read(), re.M):
+            text = open(f"{arguments.out}/{mode}_{corner}.log").read()
+            for line in re.findall(r"^FLAT clock .*$", text, re.M):
                 print(f"      {corner}: {line[len('FLAT '):]}")
+            if not arguments.no_parasitics:
+                found = re.search(r"^FLAT clock spread through the hierarchy (\S+) ps$", text, re.M)
+                if not found:
+                    fail(f"the {mode} {corner} session gave no clock spread")
+                spreads.append((float(found.group(1)), corner))
         for check, slack in (("setup", setup_wns), ("hold", hold_wns)):
             if worst is None or slack < worst[0]:
                 worst = (slack, f"{check} {mode} {corner}")
@@ -98,6 +117,11 @@ def main():
     copy_count = sum(len(names) for names in copies.values())
     design = f"{top} with {copy_count} partition copies" if copy_count else f"{top} alone"
     figure = f"{design}{scope}, worst slack {worst[0]:.1f} ps ({worst[1]})"
+    if spreads:
+        spread, corner = max(spreads)
+        figure += f", clock spread through the hierarchy {spread:.1f} ps at {corner} (limit {arguments.spread_limit:g})"
+        if spread > arguments.spread_limit:
+            fail(figure)
     if worst[0] < 0:
         fail(figure)
     print(f"flat_timing PASS: {figure}")

@@ -26,6 +26,41 @@ if { $::env(FLAT_TREE) } {
   set_propagated_clock [all_clocks]
 }
 
+# Scan inputs in a mode that holds scan_en at 0
+# In the functional mode every scan flop's SE pin must simulate to 0 under the mode's case
+# analysis. SDFHx1 then takes D (its next state is SE ? SI : D), so a path that ends at SI is
+# false in that mode and is left out; the shift mode times the same paths at its own clock.
+# A flop whose SE is not held at 0 stops the check. Until run 023 the functional mode timed
+# them at 889 ps: the lockup latches' half-cycle paths into the partitions' scan inputs read
+# -28.6 ps at SS.
+if { $::env(FLAT_MODE) == "func" } {
+  set scan_inputs {}
+  set free {}
+  foreach cell [all_registers -cells] {
+    if { ![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      set name [get_property $pin lib_pin_name]
+      if { $name == "SI" } {
+        lappend scan_inputs $pin
+      } elseif { $name == "SE" && [sta::pin_sim_logic_value $pin] != "0" } {
+        lappend free [get_full_name $cell]
+      }
+    }
+  }
+  if { [llength $free] > 0 } {
+    puts "FLAT scan enable not held at 0 on [llength $free] scan flops, first [lindex $free 0]"
+    exit 1
+  }
+  if { [llength $scan_inputs] == 0 } {
+    puts "FLAT no scan flop found"
+    exit 1
+  }
+  set_false_path -to $scan_inputs
+  puts "FLAT functional mode: [llength $scan_inputs] scan inputs left out, each flop's SE held at 0"
+}
+
 # Clock arrivals at the main clock's flops through the hierarchy (late, this corner): the
 # top's own and each partition copy's, macros and latches aside
 if { $::env(FLAT_TREE) } {
