@@ -198,6 +198,15 @@ export TOP_ECO_SKEW_HOLD_CREDIT = 12
 # timing read the worst skid input (g_channel[0] skid_data[27]) below the views at FF on run
 # 022 (-83.5 against -81.5 ps). Inputs short by over 15 ps with 150 ps of setup take the
 # kit's hold buffer HB4xp67, so the 83.5 ps miss takes three cells in as many passes.
+# Touch-up of late registers through the hierarchy (flow/scripts/eco_touchup_top.tcl): the
+# requirements' 100 ps of skew through the hierarchy, less a guard for the partition's
+# earliest register, which the session takes from its view rather than from its netlist
+export TOP_HIERARCHY_SPREAD = 100
+export TOP_SPREAD_GUARD = 8
+# 1.05 / 0.95: on run 022 at SS this put u_chan3's earliest register at 665.8 ps against 682.2
+# ps in flat timing, so that the limit errs early
+export TOP_CHAN_INSERTION_SCALE = 1.105
+export TOP_SPREAD_LEVELS = 8
 export TOP_ECO_HOLD_ROUTE_PASSES = 5
 export TOP_ECO_HOLD_ROUTE_GUARD = 5
 export TOP_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_R

@@ -55,13 +55,15 @@ proc clock_sinks { inst } {
 
 proc branch_clean { sinks setup_guard hold_floor } {
   foreach sink $sinks {
-    set cell [get_cells [string map {[ \\[ ] \\]} [$sink getName]]]
+    # An odb name keeps its escapes, which serve as the pattern
+    set cell [get_cells [$sink getName]]
     foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
       if { [get_property $pin is_clock] } {
         continue
       }
       set slack [get_property $pin slack_max]
       if { $slack != "INF" && $slack < $setup_guard } {
+        set ::branch_lost [format "setup %.1f ps at %s" $slack [get_full_name $pin]]
         return 0
       }
     }
@@ -69,6 +71,7 @@ proc branch_clean { sinks setup_guard hold_floor } {
       foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
         set slack [get_property $load slack_min]
         if { $slack != "INF" && $slack < $hold_floor } {
+          set ::branch_lost [format "hold %.1f ps at %s" $slack [get_full_name $load]]
           return 0
         }
       }
@@ -120,6 +123,115 @@ foreach miss $misses {
   }
 }
 puts "touch-up: $latch_swaps clock buffers above lockup latches to SLVT"
+
+# Late registers through the hierarchy
+# The requirements hold the clk registers of both levels within 100 ps. Run 022 spread over
+# 117.6 ps at SS in flat timing: nine of channel 0's LLR skid registers were reached at
+# 799.8 ps, behind a slew buffer (clock_slew5900) under the skid's clock gate, against 682.2
+# ps for u_chan3's earliest register. The earliest partition register is taken as its clock
+# pin's late arrival plus the view's min_clock_tree_path, an early latency without derate,
+# times TOP_CHAN_INSERTION_SCALE (the late over the early derate); each top register later than that
+# plus TOP_HIERARCHY_SPREAD less TOP_SPREAD_GUARD has the clock cells above it, nearest first,
+# buffers and clock gates up to TOP_SPREAD_LEVELS deep, take their SLVT form where it gains,
+# every register below keeps the setup guard on its data inputs and every load of their
+# outputs keeps the hold floor; otherwise the cell is put back.
+proc clock_leaves { inst } {
+  set master [[$inst getMaster] getName]
+  set output [expr { [regexp {^ICG} $master] ? "GCLK" : "Y" }]
+  set leaves {}
+  set iterm [$inst findITerm $output]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    return $leaves
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if { [$load getIoType] != "INPUT" } {
+      continue
+    }
+    set cell [$load getInst]
+    if { [regexp {^(BUF|ICG)} [[$cell getMaster] getName]] } {
+      set leaves [concat $leaves [clock_leaves $cell]]
+    } else {
+      lappend leaves $cell
+    }
+  }
+  return $leaves
+}
+
+proc clock_input { inst } {
+  return [expr { [regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A" }]
+}
+
+lassign [chan_insertion slow] chan_earliest chan_latest
+set hierarchy_earliest 1e9
+foreach pin [get_pins -hierarchical */clk] {
+  if { [[master_of $pin] getName] == "dmap_chan" } {
+    set hierarchy_earliest [expr { min($hierarchy_earliest, [get_property $pin arrival_max_rise]
+                                       + $chan_earliest * $::env(TOP_CHAN_INSERTION_SCALE)) }]
+  }
+}
+set spread_limit [expr { $hierarchy_earliest + $::env(TOP_HIERARCHY_SPREAD) - $::env(TOP_SPREAD_GUARD) }]
+proc late_registers { limit } {
+  set late {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { $inst == "NULL" || [[$inst getMaster] isBlock] || [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" && $arrival > $limit } {
+      lappend late [list $arrival [$inst getName] [get_full_name $pin]]
+    }
+  }
+  return [lsort -real -index 0 -decreasing $late]
+}
+set late [late_registers $spread_limit]
+puts [format "touch-up: earliest partition register %.1f ps, limit %.1f ps, %d top registers later" \
+  $hierarchy_earliest $spread_limit [llength $late]]
+if { [llength $late] > 0 } {
+  puts [format "touch-up: latest %s at %.1f ps" [lindex $late 0 1] [lindex $late 0 0]]
+}
+set spread_swaps 0
+set tried [dict create]
+foreach entry $late {
+  lassign $entry arrival name clock_pin_name
+  set clock_pin [get_pins [string map {[ \\[ ] \\]} $clock_pin_name]]
+  if { [get_property $clock_pin arrival_max_rise] <= $spread_limit } {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  for { set level 0 } { $level < $::env(TOP_SPREAD_LEVELS) && $driver != "NULL"
+                        && [get_property $clock_pin arrival_max_rise] > $spread_limit } { incr level } {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { ![regexp {^(BUF|ICG)} $master] } {
+      break
+    }
+    set twin [slvt_form $master]
+    if { $twin != "" && ![dict exists $tried [$cell getName]] } {
+      dict set tried [$cell getName] 1
+      set leaves [clock_leaves $cell]
+      set before [get_property $clock_pin arrival_max_rise]
+      replace_cell [get_cells [$cell getName]] $twin
+      set after [get_property $clock_pin arrival_max_rise]
+      set clean [branch_clean $leaves $guard $hold_floor]
+      puts [format "touch-up: trying %s %s to %s above %s (%d cells below): %.1f to %.1f ps, %s" \
+        [$cell getName] $master $twin $name [llength $leaves] $before $after \
+        [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
+      if { $after < $before && $clean } {
+        incr spread_swaps
+      } else {
+        replace_cell [get_cells [$cell getName]] $master
+      }
+    }
+    set driver [[[$cell findITerm [clock_input $cell]] getNet] getFirstOutput]
+  }
+}
+set late [late_registers $spread_limit]
+puts "touch-up: $spread_swaps clock cells to SLVT for the spread, [llength $late] top registers still later than the limit"
+if { [llength $late] > 0 } {
+  puts [format "touch-up: latest %s at %.1f ps" [lindex $late 0 1] [lindex $late 0 0]]
+}
 
 set swapped 0
 for { set pass 1 } { $pass <= 4 } { incr pass } {
