@@ -26,7 +26,11 @@ handoff_blocks_dmap_top = $(HANDOFF_CHECK_DIR)/dmap_chan
 handoff_metals_dmap_chan := M1 M2 M3 M4 M5 M6
 handoff_metals_dmap_top := M1 M2 M3 M4 M5 M6 M7 M8 M9
 handoff_files = $(addprefix $(1)/$(2),.gds .lef _SS.lib _TT.lib _FF.lib .v _SS.spef _TT.spef _FF.spef \
-  .func.sdc .shift.sdc) $(1)/README
+  .func.sdc .shift.sdc $(addsuffix .lib,$(handoff_twins_$(2)))) $(1)/README
+
+# The partition's earliest-arrival twins of its Liberty views (flow/scripts/views_min.tcl)
+handoff_twins_dmap_chan := _SS_min _TT_min _FF_min
+handoff_twins_dmap_top :=
 
 # Constraints of a mode written from the routed database, with the slow corner's libraries from
 # the level's flow configuration: $(call handoff_sdc,LEVEL,MODE,FOLDER)
@@ -60,7 +64,8 @@ handoff-check:
 	  done;) \
 	test $$status -eq 0 || exit 1; \
 	$(foreach level,$(HANDOFF_LEVELS), \
-	  $(call handoff_view,$(HANDOFF_CHECK_DIR)/$(level),$(level),$(HANDOFF_VIEWS)) || status=1; \
+	  $(call handoff_view,$(HANDOFF_CHECK_DIR)/$(level),$(level),$(HANDOFF_VIEWS) \
+	    $(patsubst _%,%,$(handoff_twins_$(level)))) || status=1; \
 	  $(call handoff_gds,$(HANDOFF_CHECK_DIR)/$(level),$(level)) || status=1;) \
 	exit $$status
 

@@ -32,8 +32,8 @@ proc stop_on_failures {} {
   }
 }
 
-if { $view ni {func shift SS TT FF abstract} } {
-  fail "unknown view, expected func, shift, SS, TT, FF or abstract"
+if { $view ni {func shift SS TT FF SS_min TT_min FF_min abstract} } {
+  fail "unknown view, expected func, shift, SS, TT, FF, their _min twins or abstract"
   exit 1
 }
 
@@ -49,7 +49,7 @@ foreach block $blocks {
 
 # Timing models
 # A Liberty view is read alone, so the cells and macros have abstracts only
-if { $view in {SS TT FF} } {
+if { [regexp {^(SS|TT|FF)(_min)?$} $view] } {
   suppress_message ORD 2011
   set liberty [view_file $folder ${level}_$view.lib]
   read_view read_liberty $liberty
@@ -158,7 +158,7 @@ if { $view in {func shift} } {
 }
 
 # Liberty view: the level's cell, its pins against the netlist's ports, and its clock arcs
-if { $view in {SS TT FF} } {
+if { [regexp {^(SS|TT|FF)(_min)?$} $view] } {
   set library ${level}_$view
   if { [get_libs -quiet $library] eq "" } {
     fail "[file tail $liberty] holds no library $library"
