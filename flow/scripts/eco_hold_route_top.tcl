@@ -110,31 +110,24 @@ puts "hold route: $destroyed wires taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_route.rpt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# The detailed route can stop with DRT-1231 (a pin without an access point), on nets that the
-# ECO did not touch. Run 021 (u_out.entry_zero[4]/SI in the partition) and run 022 routed
-# after the named pins' nets lost their wires. On run 023 (1,135 buffers) three such retries
-# each stopped again, ten minutes in, at another pin (pack_bin_b[3]/SE, eq_data[21]/SE,
-# skid_data[19]/SI). After the first stop, every net other than the supplies therefore loses
-# its wire, the global route's guides stay, and the route runs whole, with pin access for
-# every instance ('signoff help closing': 20 minutes, slack within 7 ps).
+# The detailed route runs whole. An incremental route can stop with DRT-1231 (a pin without
+# an access point) on nets that the ECO did not touch; runs 021 and 022 routed after the
+# named pins' nets lost their wires, but on run 023 (1,135 buffers) three such retries each
+# stopped again, ten minutes in, at another pin (pack_bin_b[3]/SE, eq_data[21]/SE,
+# skid_data[19]/SI). Every net other than the supplies therefore loses its wire, the global
+# route's guides stay, and the route has pin access for every instance ('signoff help
+# closing': 20 minutes, slack within 7 ps).
 proc route_hold_eco { block } {
-  for { set attempt 1 } { $attempt <= 2 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
-                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
-      return
+  set taken 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni { POWER GROUND } && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
-    if { ![string match *DRT-1231* $message] || $attempt == 2 } {
-      error $message
-    }
-    set taken 0
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getSigType] ni { POWER GROUND } && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-      }
-    }
-    puts "hold route: detailed route attempt $attempt stopped with DRT-1231, $taken wires taken up, routing whole"
   }
+  puts "hold route: $taken wires taken up, routing whole"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 route_hold_eco $top_block
 set round 0
