@@ -1,5 +1,6 @@
-# dmap_top: data slew over the guard and the markers that the routed hold ECO's detailed
-# route left, repaired on the routed database
+# dmap_top: data slew over the guard, hold under the hold ECO's guards on the extracted wires,
+# and the markers that the routed hold ECO's detailed route left, repaired on the routed
+# database
 #
 # Run 022's routed hold ECO (318 buffers) ended its detailed route with 18 markers: 15 M2
 # shorts between a new hold buffer's net and a net that kept its wire, 2 M3 spacing and one
@@ -43,38 +44,27 @@ proc marker_nets { report } {
   return [list $count [dict keys $names]]
 }
 
-# A detailed route, run again when it stops with DRT-1231 (a pin without an access point),
-# after the nets of the pins named in the log lose their wires (as in eco_hold_route_top.tcl)
+# A detailed route. If it stops with DRT-1231 (a pin without an access point), every net
+# other than the supplies loses its wire and the route runs whole from the guides, as the
+# hold ECO's does (eco_hold_route_top.tcl: on run 023, retries that took up only the named
+# pins' nets stopped again three times).
 proc route_repair { block report } {
-  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $report \
-                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
-      return
-    }
-    if { ![string match *DRT-1231* $message] || $attempt == 4 } {
-      error $message
-    }
-    set log [open $::env(LOG_DIR)/5_5_route_repair.log]
-    set text [read $log]
-    close $log
-    set taken 0
-    foreach { line pin_name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-      if { $inst == "NULL" } {
-        continue
-      }
-      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr taken
-      }
-    }
-    puts "route repair: detailed route attempt $attempt stopped with DRT-1231, $taken wires taken up"
-    if { $taken == 0 } {
-      error $message
+  if { ![catch { detailed_route -output_drc $report \
+                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
+    return
+  }
+  if { ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set taken 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni { POWER GROUND } && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
   }
+  puts "route repair: detailed route stopped with DRT-1231, $taken wires taken up, routing whole"
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 
 # Pins over the slew guard at SS
@@ -131,6 +121,45 @@ dict for { name net } $slew_nets {
     -buffer_name slew_eco -net_name slew_eco_net
   puts [format "route repair: %s, %d loads, %s at %.2f %.2f" $name $count $slew_buffer $x $y]
 }
+# Hold on the extracted wires
+# The hold ECO places its buffers on the parasitics of the database before its own route, and
+# that route runs whole, so some wires come out shorter than before: run 023's final stage
+# read g_channel[3].u_ports.u_llr_skid.skid_data[26] at +0.5 ps of hold at FF, and flat
+# timing -0.9 ps, after the hold ECO had taken it to its 5 ps guard. Each input under the
+# hold ECO's guards here (TOP_ECO_HOLD_ROUTE_GUARD, and TOP_PORT_HOLD_MARGIN from the input
+# ports), at either corner and with setup to spare, gets a buffer in front of it.
+set hold_nets {}
+foreach { margin from } [list $::env(TOP_ECO_HOLD_ROUTE_GUARD) {} \
+                           $::env(TOP_PORT_HOLD_MARGIN) [all_inputs -no_clocks]] {
+  set options [list -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  if { [llength $from] > 0 } {
+    lappend options -from $from
+  }
+  # A slack query updates timing, which frees the paths, so the endpoints are taken first
+  set short {}
+  foreach path [find_timing_paths {*}$options] {
+    lappend short [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach item $short {
+    lassign $item pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup <= $::env(TOP_HOLD_MEND_SETUP) } {
+      puts [format "route repair: hold %.1f ps at %s, left: %.1f ps of setup" $slack [get_full_name $pin] $setup]
+      continue
+    }
+    lappend hold_nets [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $::env(TOP_HOLD_BUFFER) -load_pins $pin -location [pin_location $pin] \
+      -buffer_name hold_repair -net_name hold_repair_net
+    puts [format "route repair: hold %.1f ps at %s (guard %s ps), a %s in front" $slack [get_full_name $pin] \
+      $margin $::env(TOP_HOLD_BUFFER)]
+  }
+}
+puts "route repair: [llength $hold_nets] hold buffers"
+
 foreach inst [$block getInsts] {
   if { [dict exists $statuses [$inst getName]] && [$inst isPlaced] } {
     $inst setPlacementStatus LOCKED
@@ -148,7 +177,7 @@ check_placement -verbose
 lassign [marker_nets $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt] count names
 puts "route repair: $count markers of the hold ECO's route on [llength $names] nets"
 set taken 0
-foreach name [concat [dict keys $slew_nets] $names] {
+foreach name [concat [dict keys $slew_nets] $names $hold_nets] {
   set net [$block findNet $name]
   if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
