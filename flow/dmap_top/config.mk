@@ -210,5 +210,9 @@ export TOP_SPREAD_LEVELS = 8
 export TOP_ECO_HOLD_ROUTE_PASSES = 5
 export TOP_ECO_HOLD_ROUTE_GUARD = 5
 export TOP_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_R
+# The route repair's hold guard (flow/scripts/eco_route_repair_top.tcl): its route runs whole.
+# On run 023 the hold ECO mended every input to 5 ps on the wires before its own whole route,
+# and the final stage then read skid_data[21] of channel 0 at +0.2 ps at FF
+export TOP_ROUTE_REPAIR_HOLD_GUARD = 8
 export TOP_HOLD_DELAY_SHORTFALL = 15
 export TOP_HOLD_DELAY_SETUP = 150

@@ -44,17 +44,21 @@ proc marker_nets { report } {
   return [list $count [dict keys $names]]
 }
 
-# A detailed route. If it stops with DRT-1231 (a pin without an access point), every net
-# other than the supplies loses its wire and the route runs whole from the guides, as the
-# hold ECO's does (eco_hold_route_top.tcl: on run 023, retries that took up only the named
-# pins' nets stopped again three times).
-proc route_repair { block report } {
-  if { ![catch { detailed_route -output_drc $report \
-                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
-    return
-  }
-  if { ![string match *DRT-1231* $message] } {
-    error $message
+# A detailed route, whole or incremental. Every net other than the supplies loses its wire for
+# a whole route, which runs from the guides with pin access for every instance. An incremental
+# route that stops with DRT-1231 (a pin without an access point) runs again whole: on run 023
+# the hold ECO's retries that took up only the named pins' nets stopped again three times, and
+# this stage's incremental route stopped at g_channel[3] skid_data[19]/SI after 20 minutes.
+proc route_repair { block report whole } {
+  if { !$whole } {
+    if { ![catch { detailed_route -output_drc $report \
+                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
+      return
+    }
+    if { ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    puts "route repair: detailed route stopped with DRT-1231"
   }
   set taken 0
   foreach net [$block getNets] {
@@ -63,7 +67,7 @@ proc route_repair { block report } {
       incr taken
     }
   }
-  puts "route repair: detailed route stopped with DRT-1231, $taken wires taken up, routing whole"
+  puts "route repair: $taken wires taken up, routing whole"
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 
@@ -125,11 +129,12 @@ dict for { name net } $slew_nets {
 # The hold ECO places its buffers on the parasitics of the database before its own route, and
 # that route runs whole, so some wires come out shorter than before: run 023's final stage
 # read g_channel[3].u_ports.u_llr_skid.skid_data[26] at +0.5 ps of hold at FF, and flat
-# timing -0.9 ps, after the hold ECO had taken it to its 5 ps guard. Each input under the
-# hold ECO's guards here (TOP_ECO_HOLD_ROUTE_GUARD, and TOP_PORT_HOLD_MARGIN from the input
-# ports), at either corner and with setup to spare, gets a buffer in front of it.
+# timing -0.9 ps, after the hold ECO had taken it to its 5 ps guard. Each input under
+# TOP_ROUTE_REPAIR_HOLD_GUARD here (and under TOP_PORT_HOLD_MARGIN from the input ports), at
+# either corner and with setup to spare, gets a buffer in front of it. The guard is wider
+# than the hold ECO's, since this stage's own route runs whole and moves the wires again.
 set hold_nets {}
-foreach { margin from } [list $::env(TOP_ECO_HOLD_ROUTE_GUARD) {} \
+foreach { margin from } [list $::env(TOP_ROUTE_REPAIR_HOLD_GUARD) {} \
                            $::env(TOP_PORT_HOLD_MARGIN) [all_inputs -no_clocks]] {
   set options [list -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
   if { [llength $from] > 0 } {
@@ -188,7 +193,7 @@ puts "route repair: $taken wires taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set report $::env(REPORTS_DIR)/5_5_route_repair_drc.rpt
-route_repair $block $report
+route_repair $block $report 1
 
 for { set round 1 } { $round <= 3 } { incr round } {
   lassign [marker_nets $report] count names
@@ -209,7 +214,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     utl::error FLW 9211 "the markers name no net with a wire to take up"
   }
   set report $::env(REPORTS_DIR)/5_5_route_repair_drc.rpt
-  route_repair $block $report
+  route_repair $block $report 0
 }
 lassign [marker_nets $report] count names
 if { $count > 0 } {
