@@ -133,8 +133,10 @@ puts "touch-up: $latch_swaps clock buffers above lockup latches to SLVT"
 # times TOP_CHAN_INSERTION_SCALE (the late over the early derate); each top register later than that
 # plus TOP_HIERARCHY_SPREAD less TOP_SPREAD_GUARD has the clock cells above it, nearest first,
 # buffers and clock gates up to TOP_SPREAD_LEVELS deep, take their SLVT form where it gains,
-# every register below keeps the setup guard on its data inputs and every load of their
-# outputs keeps the hold floor; otherwise the cell is put back.
+# every register and clock gate below keeps the setup guard on its data inputs and every load
+# of their outputs keeps the hold floor; otherwise the cell is put back. Run 023b counted the
+# registers alone: clock_balance6018, above channel 0's skid gate, went to SLVT and sign-off
+# then read llr0_ready into that gate's ENA at -0.77 ps of setup at SS.
 proc clock_leaves { inst } {
   set master [[$inst getMaster] getName]
   set output [expr { [regexp {^ICG} $master] ? "GCLK" : "Y" }]
@@ -148,7 +150,12 @@ proc clock_leaves { inst } {
       continue
     }
     set cell [$load getInst]
-    if { [regexp {^(BUF|ICG)} [[$cell getMaster] getName]] } {
+    set load_master [[$cell getMaster] getName]
+    if { [regexp {^ICG} $load_master] } {
+      # A gate below captures its enable on this clock, so it keeps the setup guard too
+      lappend leaves $cell
+    }
+    if { [regexp {^(BUF|ICG)} $load_master] } {
       set leaves [concat $leaves [clock_leaves $cell]]
     } else {
       lappend leaves $cell
