@@ -282,6 +282,19 @@ The Liberty views of both levels are written at each of the three corners,
 without uncertainty, derates or driving cells. The chip's own constraints add
 those.
 
+A Liberty arc carries one delay, and each view's clock-to-output arcs are the
+latest paths. The partition's views therefore have earliest-arrival twins,
+``dmap_chan_SS_min.lib``, ``_TT_min`` and ``_FF_min``, whose clock-to-output
+tables hold the earliest arrival at each output. A tool that times hold through
+the partition views reads each view with ``read_liberty -max`` and its twin with
+``-min``, as the top's own flow does. Through the view alone, hold out of a
+partition reads up to 211.5 ps (FF) and 295.6 ps (SS) too optimistic (run 023).
+The views' input constraints are written without derates, and a chip's derates
+apply to delay arcs, not to checks, so the partition's inner clock tree behind
+an input is not derated there: on run 022 a scan input read 34 ps better through
+the view than flat. Flat timing of the netlists with each level's SPEF is the
+reference; the top's own views have no twins yet.
+
 
 What rests on typical-only SRAM views
 =====================================
@@ -322,7 +335,8 @@ View                Content
 ==================  ========================================================
 GDS                 ``dmap_top`` with the four partitions, and ``dmap_chan``
 LEF                 Abstracts of ``dmap_top`` and ``dmap_chan``
-Liberty             Timing views of both levels at SS, TT and FF
+Liberty             Timing views of both levels at SS, TT and FF, and the
+                    partition's earliest-arrival twins
 Netlist             Verilog netlists of both levels, with scan stitched
 SPEF                Extracted parasitics of both levels. The kit has one
                     extraction rule set, so one SPEF serves every corner

@@ -1171,6 +1171,18 @@ partition and 40 ps in the top. With the partition's 47.7 ps (run 013) and the
 top's 34.9 ps (run 016) this gives 40 + (47.7 + 34.9) / 2 = 81.3 ps. Flat timing
 of run 016 measured 82.3 ps at SS and 61.2 ps at FF.
 
+Run 022 spread over 117.6 ps at SS (82.0 ps at FF): the tree stage's slew
+buffers, which serve clusters of clock pins over the slew bound, had left nine
+LLR skid registers of channel 0 at 799.8 ps behind one of them
+(``clock_slew5900``, 75.9 ps with its input wire), under the skid's clock gate.
+The top's touch-up (``flow/scripts/eco_touchup_top.tcl``) therefore takes each
+top register later than the earliest partition register plus 100 ps, less an
+8 ps guard, and gives the clock cells above it their SLVT forms, nearest first,
+where the arrival gains and the registers below keep their setup guard and
+their loads the hold floor. The earliest partition register is the clock pin's
+arrival plus the view's ``min_clock_tree_path`` times 1.05/0.95, which erred
+16 ps early on run 022. Flat timing judges the spread at each corner.
+
 
 Power
 =====
