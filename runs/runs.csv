@@ -99,3 +99,19 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 022,2026-12-25,touch-up dmap_top (guard 8 ps),5.4,,0.9,,,,,9bfd79b,41 cells to SLVT; final stage +5.4 ps at SS and +0.9 ps of hold at FF; no pin over the slew limit; register skew 86.1 ps
 022,2026-12-25,release run dmap_chan,1.6,0,1.6,,0,8123,,87f9d2e,signoff run --release on run 021's partition: SIGNOFF PASS (29 checks); build/signoff/dmap_chan.release
 022,2026-12-25,sign-off dmap_top,1.8,0,1.6,,0,7584,46351,9bfd79b,whole run --record: SIGNOFF OPEN with 28 checks passing and ir open (tool: the copies' power at one node each: 2.77% VDD / 2.86% VSS); drc 0; goals die 244588 um2; levels from the partition's release run; power 283.9 mW
+023,2026-12-25,views dmap_chan (earliest-arrival twins),,,,,,,,85acd55,"flow/scripts/views_min.tcl on run 021's partition: 246 clock-to-output tables a corner, earliest up to 211.5 ps (FF) and 295.6 ps (SS) before the view's latest arc; run 022's final top timed with the FF twin read skid_data[27] of channel 0 at -81.5 ps of hold (flat -83.5 ps, view alone +76.9 ps)"
+023,2026-12-25,flat timing run 022 (check of 38ea7c4),1.7,0,-76.4,,,,,38ea7c4,"functional mode without the SI paths (every SE held at 0): setup +1.7 ps at SS (was -28.6 ps with them); hold -76.4 ps SS / -83.5 ps FF unchanged; clock spread 117.6 ps at SS and 82.0 ps at FF against 100 (fails); make flat-timing-bad fails on 35517 free SE pins as it must"
+023,2026-12-25,hold route dmap_top,,,,,0,,,5ea5504,"from run 022's 5_3_eco.odb with the partition twins: 1135 buffers (37 HB4xp67) to 5 ps at both corners and 25 ps from input ports; route whole from the guides after three DRT-1231 stops of the incremental route; 0 markers, 19 min 51 s at 12 threads"
+023,2026-12-25,touch-up dmap_top,,,,,,,,5ea5504,"7 clock cells to SLVT for the spread (latest top register 792.0 to 773.7 ps at SS; the skid gate and its balance buffers refused for SI hold of 4.4 to 4.7 ps); 55 cells to SLVT on paths under 8 ps; 2 balance buffers above lockup latches"
+023,2026-12-25,final dmap_top,6.8,0,0.2,,,,,5ea5504,"project extraction: top registers 698.8 to 773.7 ps at SS (skew 74.9 ps); hold +0.2 ps at FF on skid_data[21] of channel 0 after the whole route"
+023,2026-12-25,sign-off dmap_top,6.8,0,3.2,,0,7645,,5ea5504,"whole run --record: SIGNOFF OPEN with 28 checks passing and ir open (tool:, same 2.77%/2.86% at the copies' single nodes); drc 0; goals; levels; power 283.94 mW"
+023,2026-12-25,flat timing dmap_top,1.7,0,-0.9,,,,,5ea5504,"func SS setup +1.7 ps hold +12.8 ps; func FF hold -0.9 ps (TNS -1.8 ps, u_chan3 out_data[26] into g_channel[3] skid_data[26]); shift SS hold +17.3 ps, FF +5.1 ps; clock spread 91.8 ps at SS and 70.1 ps at FF (was 117.6 and 82.0)"
+023,2026-12-25,ir retry dmap_top (signoff 1.6d),,,,,,,,bd36b31,"signoff run --only levels,ir on run 022's final top (build/signoff/top_ir_retry, 1445 s): 19.4 mV (2.77%) VDD and 20.0 mV (2.86%) VSS at u_chan3's single node, as before; the tool: row stands"
+023b,2026-12-25,route repair dmap_top,,,,,0,,,916797b,"from run 023's 5_5_hold.odb: 2018 BUFx2 to 8 ps of hold on the extracted wires (25 ps from input ports), 135 endpoint entries left for want of 60 ps of setup; 1 slew buffer; routed whole (the incremental route of 4ff1e59 had stopped with DRT-1231 after 20 min); 18 min 8 s, 0 markers"
+023b,2026-12-25,final dmap_top,1.3,0,1.3,,,,,916797b,"touch-up: 6 clock cells for the spread (latest top register 791.4 to 763.5 ps at SS), 62 cells to SLVT; top registers 709.9 to 763.5 ps (skew 53.6 ps)"
+023b,2026-12-25,flat timing dmap_top,0.2,0,1.7,,,,,916797b,"PASS: func SS setup +0.2 ps hold +13.4 ps; func FF hold +1.7 ps; shift hold +20.1 / +4.7 ps; clock spread 86.9 ps at SS and 66.8 ps at FF"
+023b,2026-12-25,sign-off dmap_top (stopped),-0.8,,,,,,,916797b,"slack failed: setup -0.77 ps at SS on llr0_ready into g_channel[0].u_ports.u_llr_skid.u_skid_gate.u_icg/ENA, whose clock clock_balance6018 the spread step had made SLVT; stopped after slack"
+023c,2026-12-25,touch-up and final dmap_top,1.3,0,1.3,,,,,3b7992e,"from run 023b's 5_6_clock_pins.odb: the spread step refuses clock_balance6018 (the gate's ENA would keep 0.7 ps); latest top register 768.0 ps; top registers 711.0 to 768.0 ps (skew 57.1 ps); 62 cells to SLVT"
+023c,2026-12-25,sign-off dmap_top,1.3,0,1.7,,0,7792,,3b7992e,"whole run --record: SIGNOFF OPEN with 28 checks passing and ir open (tool:, 2.77%/2.86% at the copies' single nodes); setup +1.27 ps at SS (u_chan2/scan_in[2]); hold +1.75 ps at FF (dec0_data[2]); drc 0; goals; levels; power 283.99 mW; clock_skew 129.7 ps; port skew 17.3 ps"
+023c,2026-12-25,flat timing dmap_top,0.2,0,1.7,,,,,3b7992e,"PASS: func SS setup +0.2 ps (u_chan0/index_s1[6] into g_channel[0].u_dist.epoch[7]) hold +13.4 ps; func FF hold +1.7 ps; shift hold +20.1 / +4.7 ps; clock spread 86.9 ps at SS and 68.1 ps at FF"
+023c,2026-12-25,own checks dmap_top,,,,,,,,3b7992e,"slvt-share PASS (top 4.1% of 49186 cells, partition 19.1%); scan-shift-flat PASS (8 of 8 chains, 35517 flops, Verilator build 1079 s); ir-clock-cells FAIL (no node on the partitions' VDD pins, tool: row)"

@@ -13,27 +13,32 @@ register port, and replays decoded bins so that each bin is demapped five times.
 The design is **not signed off** as a whole. `dmap_chan` gives **SIGNOFF
 PASS** (28 checks, run 021, a whole `signoff run --record` on the flow of
 4505675; a `signoff run --release` of the same partition passed 29 checks in
-run 022). `dmap_top` of run 022 gives SIGNOFF OPEN with 28 checks passing: setup
-+1.8 ps at SS, hold +1.6 ps at FF, drc clean, the frozen die; only ir is open,
+run 022). `dmap_top` of run 023c gives SIGNOFF OPEN with 28 checks passing: setup
++1.3 ps at SS, hold +1.7 ps at FF, drc clean, the frozen die; only ir is open,
 on a 'tool:' row (sign-off's solver gives each partition copy's whole current to
-one node at its centre, and reads 2.77% there against 1.8%). This checkout holds the RTL, the
-testbench, the reference and protocol models, the constraints, both levels'
-flows, the project's own checks and the hand-off targets.
+one node at its centre, and reads 2.77% there against 1.8%). Flat timing of both
+levels' final netlists (`make flat-timing`, the project's own check) passes: worst slack +0.2 ps (setup, functional mode, SS), hold +1.7 ps at FF, and the clk registers of both levels spread over 86.9 ps at SS against 100.
+This checkout holds the RTL, the testbench, the reference and protocol models,
+the constraints, both levels' flows, the project's own checks and the hand-off
+targets.
 
-Run 022 (`runs/022-top-closure.rst`) rebuilt the top from synthesis: a
-report-backed RTL change (1506cf0) takes the partitions' `in_ready` out of the
-distributor's clock-gate enables, the top's M5 on each partition clock pin is
-drawn at the pin's 48 nm width (the cause of the M5.AUX.3 markers of runs 020
-and 021), a route-repair stage clears the markers that the routed hold ECO
-left and buffers long nets over the slew guard, and the touch-up also speeds
-the launch clocks of lockup latches. Run 021 (`runs/021-closure.rst`) had
-added the useful-skew ECO, the routed hold-buffer ECO and the partition's
-touch-up, and the frozen outline. Every check that is not met stands in
+Run 023 (`runs/023-view-min-arcs.rst`) found why run 022 passed sign-off's hold
+while flat timing missed it by 83.5 ps: `write_timing_model` gives each
+partition output one arc, the latest path, so the top timed hold out of the
+partitions from their latest launch. Each partition view now has an
+earliest-arrival twin (`flow/scripts/views_min.tcl`), which the top's stages
+read with `read_liberty -min`; the routed hold ECO counts both corners, and the
+route repair mends hold on the extracted wires. The top's touch-up pulls late
+registers toward the requirements' 100 ps of skew through the hierarchy, and
+flat timing now judges that spread. Run 022 (`runs/022-top-closure.rst`) had
+taken the partitions' `in_ready` out of the distributor's clock-gate enables
+(1506cf0), drawn the top's M5 on each partition clock pin at the pin's 48 nm
+width and added the route repair. Every check that is not met stands in
 `signoff/pending` with its figure and cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 022 after routing and its ECOs: the four
+The picture is `dmap_top` of run 023c after routing and its ECOs: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
 south strips and in the lanes. The partition of run 021 is in
@@ -43,34 +48,37 @@ south strips and in the lanes. The partition of run 021 is in
 
 Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
 `runs/signoff.csv` (the partition's written by run 021's `--record` run, the
-top's by run 022's). Run 021's partition was built on the flow of 4505675; its
+top's by run 023c's). Run 021's partition was built on the flow of 4505675; its
 figures were committed in 9d02464, da9ca1b and e623b3e, with report excerpts in
-`runs/021-excerpts.txt`. Run 022's top was built on the RTL of 1506cf0 and the
-flow of 9bfd79b; its figures were committed in 12549d4, with report
-excerpts in `runs/022-excerpts.txt`. Rows naming older runs carry the commit of
-that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
+`runs/021-excerpts.txt`. Run 023c's top was built on the RTL of 1506cf0 and the
+flow of 3b7992e, from run 022's database after the routed ECO, whose stages ran
+on the flow of 9bfd79b without the views' twins (runs 023, 023b and 023c are
+one chain, `runs/023-view-min-arcs.rst`); a rebuild from synthesis on 3b7992e
+would read the twins from the clock tree on, and has not been run; its figures were
+committed with its report excerpts in `runs/023-excerpts.txt`. Rows
+naming older runs carry the commit of that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
 typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 021 sign-off); `dmap_top`: setup +1.8 ps at SS, met at every corner and mode (run 022 sign-off; run 021: -15.8 ps on 19 `in_ready` clock-gate enables); flat timing across both levels (`make flat-timing`, own check): setup -28.6 ps at SS (run 022, `signoff/pending`) | 022 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 021 sign-off); `dmap_top` +1.6 ps at FF, met at SS, TT and FF in both modes (run 022 sign-off); flat timing: hold -76.4 ps at SS and -83.5 ps at FF, partition outputs into channel 0's LLR skid (run 022, `signoff/pending`) | 022 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 021 sign-off); `dmap_top`: setup +1.3 ps at SS (`u_chan2/scan_in[2]`), met at every corner and mode (run 023c sign-off; run 023b: -0.77 ps on `llr0_ready` into channel 0's skid gate, see `runs/023-view-min-arcs.rst`); flat timing across both levels (`make flat-timing`, own check): setup +0.2 ps at SS (run 023c; run 022: -28.6 ps, all on scan inputs, which the functional mode now leaves out with every `SE` held at 0) | 023c |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 021 sign-off); `dmap_top` +1.7 ps at FF, met at SS, TT and FF in both modes (run 023c sign-off, through the partition views, whose single arcs are the latest paths); flat timing: hold +13.4 ps at SS and +1.7 ps at FF in the functional mode, +20.1 and +4.7 ps in shift (run 023c; run 022: -83.5 ps at FF and -76.4 ps at SS, partition outputs into the LLR skids, hidden from sign-off by the views' late arcs) | 023c |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
 | placed top timing | WNS >= -45 ps | +11.9 ps, hold +6.8 ps on stand-in views, met (run 022; run 020: +25.5 ps) | 022 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
-| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist (run 021), 4.3% of the final `dmap_top` netlist (run 022) (`make slvt-share`) | 021, 022 |
+| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist (run 021), 4.1% of the final `dmap_top` netlist (run 023c) (`make slvt-share`) | 021, 023c |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2 (run 022; run 021's routed top still had run 020's die); cell density 5.68% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.6% cell fill, a plain channel over 12 um (`make top-outline` fails, `signoff/pending`) | 022 |
-| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 102.2 ps as routed, 89.5 ps after the clock ECO and 86.1 ps at the end (run 022, project extraction, SS; sign-off's own `clock_skew_ns` figure 130.0 ps, port skew 20.6 ps against 44.5); clk flops of both levels spread over 82.0 ps at FF in flat timing (run 022) | 020, 022 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off); `dmap_top`: sign-off's solver gives each partition copy's whole 57 mW to one node at its centre and reads 2.77% VDD and 2.86% VSS there, while the top's own nodes outside the copies read 0.59% and 0.70% (run 022; 'tool:' rows `dmap_top:ir` and `ir_clock_cells` in `signoff/pending`; run 021's pass at 0.59% came from a run that counted no partition power) | 021, 022 |
+| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 711.0 to 768.0 ps (57.1 ps) at the end of run 023c (project extraction, SS; sign-off's own `clock_skew_ns` figure 129.7 ps, port skew 17.3 ps on `clk` against 44.5); clk flops of both levels spread over 86.9 ps at SS and 68.1 ps at FF in flat timing (run 023c; run 022: 117.6 ps at SS, 82.0 ps at FF) | 020, 023c |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off); `dmap_top`: sign-off's solver gives each partition copy's whole 57 mW to one node at its centre and reads 2.77% VDD and 2.86% VSS there, while the top's own nodes outside the copies read 0.59% and 0.70% (run 022; the same 2.77% and 2.86% at the copies' nodes in runs 023 and 023c, and with signoff 1.6d on run 022 alone; 'tool:' rows `dmap_top:ir` and `ir_clock_cells` in `signoff/pending`; run 021's pass at 0.59% came from a run that counted no partition power) | 021, 022, 023c |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 16 of 16 bench items at the top, 15 of 15 at the partition | 020 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`; its broken-link case fails as it should) | 022 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021), and 29 checks with `--release` (run 022); `dmap_top`: SIGNOFF OPEN, 28 checks pass, ir open on a 'tool:' row (run 022) | 021, 022 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021), and 29 checks with `--release` (run 022); `dmap_top`: SIGNOFF OPEN, 28 checks pass, ir open on a 'tool:' row (run 023c) | 021, 023c |
 
 ## Release 1.0
 
@@ -87,6 +95,12 @@ clean checkout, and the figures above come from the runs named in them, not
 from such a run. The hand-off views of both levels are built by `make handoff`
 from the final databases (run 022's top, run 021's partition, the views the top
 was built with).
+
+Since 1.0, runs 023 to 023c (`runs/023-view-min-arcs.rst`) found that the flat
+hold miss of 1.0 was hidden from sign-off by the partition views' single late
+arcs, and closed it with the views' earliest-arrival twins, the hold ECO at both
+corners and the route repair's hold step; flat timing now passes. These are not
+tagged as a release.
 
 ## Layout of the repository
 
@@ -150,13 +164,21 @@ clock and timing ECO (`flow/scripts/eco_top.tcl`). Both take a useful-skew pass
 (`flow/scripts/eco_skew.tcl`: slower thresholds on the clock cells above a
 setup miss's capture) and end in a routed hold ECO
 (`flow/scripts/eco_hold_route_chan.tcl`, `eco_hold_route_top.tcl`: hold buffers
-with an incremental global and detailed route), with parasitics extracted in a
-session of their own. Since run 022 the top's final stage follows three more
-stages on the routed database: `eco_route_repair_top.tcl` (slew buffers and
-the nets of any router marker routed again; it fails while a marker is left),
-`clock_pins_top.py` (the top's M5 on each partition clock pin at the pin's 48 nm
-width) and `eco_touchup_top.tcl` (SLVT swaps on paths under 8 ps, the launch
-clocks of lockup latches first). In run 022, `make top-views`, `make
+placed with an incremental global route; the top's detailed route then runs
+whole from the guides, since its incremental route stopped on DRT-1231 in run
+023), with parasitics extracted in a session of their own. From the clock tree
+on, the top reads each partition view with `read_liberty -max` and its
+earliest-arrival twin (`flow/scripts/views_min.tcl`) with `-min`. Since run 022
+the top's final stage follows three more stages on the routed database:
+`eco_route_repair_top.tcl` (slew buffers, since run 023b hold buffers to 8 ps on
+the extracted wires, and a whole route; it fails while a router marker is
+left), `clock_pins_top.py` (the top's M5 on each partition clock pin at the
+pin's 48 nm width) and `eco_touchup_top.tcl` (the launch clocks of lockup
+latches, since run 023 SLVT clock cells above registers that are late for the
+100 ps of skew through the hierarchy, then SLVT swaps on paths under 8 ps). The
+partition's hand-off folder, with the twins, passed `make handoff-check` again
+with run 023 (the partition is run 021's); the top's folder was last built and
+read back in run 022 and was not rebuilt on run 023c. In run 022, `make top-views`, `make
 handoff-folders`, `make handoff-check` (every view of both levels read back by
 OpenSTA, OpenROAD and KLayout) and `make handoff-check-bad` (seven damaged
 copies, each failing for its own reason) ran to the end on the final
@@ -167,7 +189,7 @@ the partition's targets were not run again (its `config.mk` gained only the
 touch-up's settings after its floorplan was made, so make would redo it from
 the floorplan).
 
-`make ir-clock-cells` fails on run 022: the top's voltage files hold no node on
+`make ir-clock-cells` fails on runs 022 and 023c: the top's voltage files hold no node on
 the partitions' supply pins (`signoff/pending`, rows `dmap_top:ir` and
 `ir_clock_cells`).
 
