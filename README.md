@@ -55,7 +55,7 @@ flow of 3b7992e, from run 022's database after the routed ECO, whose stages ran
 on the flow of 9bfd79b without the views' twins (runs 023, 023b and 023c are
 one chain, `runs/023-view-min-arcs.rst`); a rebuild from synthesis on 3b7992e
 would read the twins from the clock tree on, and has not been run; its figures were
-committed with its report excerpts in `runs/023-excerpts.txt`. Rows
+committed in 19e0258, with report excerpts in `runs/023-excerpts.txt`. Rows
 naming older runs carry the commit of that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
 typical views only, are estimates.
 
@@ -136,8 +136,10 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 94fa548 (release 1.0) with an empty HOME passed in
-18 min 7 s on this machine, within about the 20 minutes that CI aims at. Other targets:
+`.ci/run` from a clean clone of 916797b with an empty HOME passed in 18 min 25 s
+on this machine (release 1.0, 94fa548: 18 min 7 s), within about the 20 minutes
+that CI aims at; the later commits change a flow script that CI does not run
+and documents. Other targets:
 
 | target | what it does |
 |---|---|
