@@ -144,7 +144,7 @@ figure                                 run 022           run 023           run 0
 sign-off setup, SS (views)             +1.8 ps           +6.8 ps           -0.77 ps          +1.27 ps
 sign-off hold, FF (views, late arcs)   +1.6 ps           +3.2 ps           not reached       +1.75 ps
 sign-off verdict                       OPEN (ir)         OPEN (ir)         stopped           OPEN (ir)
-flow final, setup SS / hold FF         +5.4 / +0.9 ps   +6.8 / +0.2 ps    +1.3 / +1.3 ps    +1.3 / +1.3 ps
+flow final, setup SS / hold FF         +5.4 / +0.9 ps    +6.8 / +0.2 ps    +1.3 / +1.3 ps    +1.3 / +1.3 ps
 flat func setup, SS                    +1.7 ps (a)       +1.7 ps           +0.2 ps           +0.2 ps
 flat func hold, SS / FF                -76.4 / -83.5 ps  +12.8 / -0.9 ps   +13.4 / +1.7 ps   +13.4 / +1.7 ps
 flat shift hold, SS / FF               +15.0 / +3.1 ps   +17.3 / +5.1 ps   +20.1 / +4.7 ps   +20.1 / +4.7 ps
@@ -165,7 +165,9 @@ The ir row, tried again
 ``signoff run signoff/dmap_top.toml --only levels,ir`` with signoff 1.6d on run
 022's final top (``build/signoff/top_ir_retry``, 1,445 s) gave the same figures
 as before: 19.4 mV (2.77%) on VDD and 20.0 mV (2.86%) on VSS, each at
-``u_chan3``'s single node at its centre (1098.2, 100.6) um. The 'tool:' row stands.
+``u_chan3``'s single node at its centre (1098.2, 100.6) um. The whole sign-off
+runs of runs 023 and 023c read the same, and ``make ir-clock-cells`` on run 023c
+still finds no node on the partitions' VDD pins. The 'tool:' rows stand.
 
 What is open
 ------------
