@@ -322,8 +322,9 @@ Hand-off views
 
 ``make handoff`` builds these views from the final databases of both levels,
 in ``build/handoff/dmap_top`` and ``build/handoff/dmap_chan``. It last ran on
-run 020, whose levels are not signed off, and ``make handoff-check`` read every
-view of both levels back without a failure. The open items stand in
+run 023c (the top) and run 021 (the partition), whose top is not signed off, and
+``make handoff-check`` read every view of both levels back without a failure,
+the partition's earliest-arrival twins included. The open items stand in
 ``signoff/pending``. The hand-off constraints are written by OpenSTA from the
 routed database with the slow corner alone loaded, so the register that each
 port delay counts from is the one nearest the mean arrival at SS; the flow's

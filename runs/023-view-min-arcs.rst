@@ -180,9 +180,10 @@ What is open
   read ``u_chan1/scan_in[2]`` 34 ps better than flat timing on run 022. Flat
   timing signs those paths, and its worst functional setup is +0.2 ps at SS
   (``u_chan0/index_s1[6]`` into ``g_channel[0].u_dist.epoch[7]``), a thin margin.
-- The top's own Liberty views have no earliest-arrival twins, and the top's
-  hand-off folder was not rebuilt on run 023c (its views were last read back
-  in run 022).
+- The top's own Liberty views have no earliest-arrival twins. On run 023c the
+  top's views were written again and ``make handoff-folders``, ``make
+  handoff-check`` (both levels, the partition's twins included) and ``make
+  handoff-check-bad`` passed.
 - The route repair's guards placed 2,018 ``BUFx2``. It left 135 endpoint entries
   for want of 60 ps of setup: 7 under the 8 ps guard (the worst at +3.5 ps,
   ``g_channel[0].u_dist.g_lane[4].lane[9]/SI``) and 128 from input ports between

@@ -115,3 +115,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 023c,2026-12-25,sign-off dmap_top,1.3,0,1.7,,0,7792,,3b7992e,"whole run --record: SIGNOFF OPEN with 28 checks passing and ir open (tool:, 2.77%/2.86% at the copies' single nodes); setup +1.27 ps at SS (u_chan2/scan_in[2]); hold +1.75 ps at FF (dec0_data[2]); drc 0; goals; levels; power 283.99 mW; clock_skew 129.7 ps; port skew 17.3 ps"
 023c,2026-12-25,flat timing dmap_top,0.2,0,1.7,,,,,3b7992e,"PASS: func SS setup +0.2 ps (u_chan0/index_s1[6] into g_channel[0].u_dist.epoch[7]) hold +13.4 ps; func FF hold +1.7 ps; shift hold +20.1 / +4.7 ps; clock spread 86.9 ps at SS and 68.1 ps at FF"
 023c,2026-12-25,own checks dmap_top,,,,,,,,3b7992e,"slvt-share PASS (top 4.1% of 49186 cells, partition 19.1%); scan-shift-flat PASS (8 of 8 chains, 35517 flops, Verilator build 1079 s); ir-clock-cells FAIL (no node on the partitions' VDD pins, tool: row)"
+023c,2026-12-25,hand-off dmap_top and dmap_chan,,,,,,,,3b7992e,"top views written again on run 023c's final database; make handoff-folders, make handoff-check (every view of both levels, the partition's three twins included) and make handoff-check-bad passed"

@@ -177,10 +177,10 @@ the extracted wires, and a whole route; it fails while a router marker is
 left), `clock_pins_top.py` (the top's M5 on each partition clock pin at the
 pin's 48 nm width) and `eco_touchup_top.tcl` (the launch clocks of lockup
 latches, since run 023 SLVT clock cells above registers that are late for the
-100 ps of skew through the hierarchy, then SLVT swaps on paths under 8 ps). The
-partition's hand-off folder, with the twins, passed `make handoff-check` again
-with run 023 (the partition is run 021's); the top's folder was last built and
-read back in run 022 and was not rebuilt on run 023c. In run 022, `make top-views`, `make
+100 ps of skew through the hierarchy, then SLVT swaps on paths under 8 ps). On run
+023c, `make top-views` (its file targets, run one by one), `make
+handoff-folders`, `make handoff-check` (every view of both levels, the
+partition's three twins included) and `make handoff-check-bad` ran to the end. In run 022, `make top-views`, `make
 handoff-folders`, `make handoff-check` (every view of both levels read back by
 OpenSTA, OpenROAD and KLayout) and `make handoff-check-bad` (seven damaged
 copies, each failing for its own reason) ran to the end on the final
