@@ -98,6 +98,26 @@ proc skew_clock_path_cells { inst } {
   return $cells
 }
 
+# Worst hold slack on a cell's signal inputs ("INF" reads as 1e9). A threshold swap of a
+# register changes its own hold requirement at D, which the hold slack of its outputs does not
+# show: run 025's top touch-up made g_channel[0].u_ports.stage[31] SLVT and left -1.75 ps of
+# hold at FF on its D.
+proc input_hold_slack { cell_name } {
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_cells $cell_name] -filter "direction==input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL"
+         || [[$iterm getNet] getSigType] != "SIGNAL" } {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if { $slack != "INF" && $slack < $hold } {
+      set hold $slack
+    }
+  }
+  return $hold
+}
+
 # Worst hold slack on the sinks' signal inputs and worst setup slack on their outputs. An
 # input whose own setup slack exceeds credit_setup counts hold_credit more hold slack, since a
 # hold buffer that a later stage puts in front of it costs nothing that matters.

@@ -253,6 +253,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     }
   }
   set changed 0
+  set kept_back 0
   dict for { name inst } $cells {
     set twin [slvt_form [[$inst getMaster] getName]]
     if { $twin == "" } {
@@ -262,10 +263,19 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     if { [llength $outputs] == 0 || [get_property $outputs slack_min] <= $hold_floor } {
       continue
     }
+    # The swap must also keep the hold floor on the cell's own inputs, or what it had there
+    set master [[$inst getMaster] getName]
+    set hold_before [input_hold_slack $name]
     replace_cell [get_cells $name] $twin
+    set hold_after [input_hold_slack $name]
+    if { $hold_after < min($hold_before, $hold_floor) } {
+      replace_cell [get_cells $name] $master
+      incr kept_back
+      continue
+    }
     incr changed
   }
-  puts "touch-up pass $pass: [dict size $cells] cells on paths under $guard ps, $changed to SLVT"
+  puts "touch-up pass $pass: [dict size $cells] cells on paths under $guard ps, $changed to SLVT, $kept_back put back for their input hold"
   incr swapped $changed
   if { $changed == 0 } {
     break
