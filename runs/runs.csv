@@ -124,3 +124,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 025,2026-12-25,make signoff dmap_chan (clean checkout),-0.1,-0.1,2.5,0,0,8123,,86bcdc1,"make signoff NUM_CORES=10 CHAN_SIGNOFF_CORES=4 in a fresh clone with an empty build folder: partition synthesis to views 16:14 to 19:48; detailed route 1 h 24 min (15802 to 0 markers in 9 iterations); 799 ECO swaps, 38 clock cells slowed, 11 routed hold buffers; touch-up left -0.12 ps; sign-off SIGNOFF FAIL on slack only: setup -0.118 ps at SS on 1 of 12,757 endpoints (u_stats.forward_mantissa[5] to a record data_out), 27 checks passed; power 57.051 mW; IR 0.486/0.552%"
 025b,2026-12-25,touch-up and sign-off dmap_chan (from run 025's hold-route database),0.2,0,2.5,,0,8123,,2d8fe0d,"the touch-up's new useful-skew step slowed clkbuf_2_0__f_u_records.line_slice[1].lane_slice[2].u_record.gated_clk (SLVT to LVT), -0.1 to +4.1 ps with 3.3 ps of hold below; whole sign-off SIGNOFF PASS, 28 checks: setup +0.182 ps SS, hold +2.526 ps FF, power 57.051 mW, IR 0.486/0.552%"
 025,2026-12-25,make signoff dmap_top (clean checkout; not finished),,,,,0,,,86bcdc1,"on run 025's partition views (before the touch-up fix): synthesis 19:49, clock tree 20:01, global route 20:25 (setup -19.4 ps SS, hold -21.5 ps FF before the routed ECOs), detailed route 18 min (0 markers), routed ECO 396 swaps; routed hold ECO 0 markers; route repair 2008 hold buffers, 0 markers; touch-up 4 spread + 31 SLVT swaps; final 21:36: setup +0.7 ps SS, hold -2.8 ps FF on g_channel[0].u_ports.stage[31]/D (SLVT input port register); sign-off stopped in its drc check at landing, no verdict"
+026,2026-12-26,make signoff dmap_chan (clean checkout),1.6,0,1.6,0,0,8123,64910,f845a60,"make signoff NUM_CORES=10 CHAN_SIGNOFF_CORES=4 in a fresh clone with an empty build folder: synthesis to views 22:14 to 00:57; detailed route 1 h 05 min (15826 to 0 markers in 7 iterations); 686 ECO swaps, 33 clock cells slowed, 43 cells slowed for hold; touch-up 51 SLVT swaps, 1 put back for its input hold; sign-off SIGNOFF PASS, 28 checks: setup +1.576 ps SS, hold +1.594 ps FF, power 57.048 mW, IR 0.553%, equal to run 021's recorded figures"
+026b,2026-12-26,top flow and sign-off dmap_top (on run 025b's partition),0.7,0,3.9,0,0,7794,49127,f845a60,"make -k top-signoff NUM_CORES=5 from synthesis in run 025b's clone brought to f845a60; touch-up 30 SLVT swaps, 1 put back for its input hold (g_channel[0].u_ports.stage[31]); final setup +0.7 ps SS, hold +1.1 ps FF; sign-off SIGNOFF OPEN, 28 checks pass (slack, drc, lvs, levels, clocks), ir open on its tool: row at 2.77% VDD; setup +0.742 ps SS, hold +3.918 ps, power 284.068 mW"
