@@ -70,7 +70,9 @@ e488297 and 0809222, its figures committed in 57f5f05, e488297 and 0809222, with
 excerpts in `runs/024-excerpts.txt`. Run 025 (`make signoff` from a clean
 checkout of 86bcdc1) and run 025b (its partition with the touch-up of 2d8fe0d)
 have their figures in ccd025c and c30419b, excerpts in `runs/025-excerpts.txt`
-and the partition of run 025b in `runs/dmap_chan_routed_025b.png`. Rows
+and the partition of run 025b in `runs/dmap_chan_routed_025b.png`. Run 026 (`make signoff` from a clean
+checkout of f845a60) and run 026b (the top on run 025b's partition with the
+flow of f845a60) have their figures in c284418, excerpts in `runs/026-excerpts.txt`. Rows
 naming older runs carry the commit of that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
 typical views only, are estimates.
 
@@ -93,7 +95,7 @@ typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`; its broken-link case fails as it should) | 022 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks (run 021), and 29 checks with `--release` (run 022); from a clean checkout `make signoff` on 86bcdc1 gave SIGNOFF FAIL on slack alone (-0.118 ps at SS on one endpoint, run 025), and the touch-up fixed for it (2d8fe0d) gave SIGNOFF PASS, 28 checks, on that run's hold-route database (+0.182 ps, run 025b); `dmap_top`: SIGNOFF OPEN, 28 checks pass, ir open on a 'tool:' row (run 023c); the clean run's top, on the partition views from before the touch-up fix, ended its flow at setup +0.7 ps and hold -2.8 ps at FF on one input port register, and its sign-off was stopped in its drc check at landing, without a verdict (run 025) | 021, 023c, 025 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks, from a clean checkout: `make signoff` on f845a60 (run 026, setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run); run 021 gave the same, and 29 checks with `--release` (run 022); run 025 (86bcdc1) had failed slack by 0.118 ps before the touch-up's fix; `dmap_top`: SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row (run 026b: the top from synthesis with the fixed touch-up, on run 025b's partition, setup +0.742 ps at SS, hold +3.9 ps, drc, lvs and levels passing; run 023c the same on run 021's partition); the top of the clean run 026 is listed in `runs/026-clean-make-signoff.rst` | 026, 026b, 021, 023c |
 
 ## Release 1.0
 
@@ -156,8 +158,8 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of ccd025c with an empty HOME passed in 16 min 19 s
-on this machine (ffc864e: 16 min 26 s; 6ce8e62: 17 min 10 s; release 1.0,
+`.ci/run` from a clean clone of c284418 with an empty HOME passed in 17 min 42 s
+on this machine (ccd025c: 16 min 19 s; ffc864e: 16 min 26 s; 6ce8e62: 17 min 10 s; release 1.0,
 94fa548: 18 min 7 s), within about the 20 minutes that CI aims at; the later
 commits change documents only. Other targets:
 
@@ -217,8 +219,14 @@ useful-skew step (d256f89, 2d8fe0d), and the partition from that run's
 hold-route database then passed (run 025b). The clean run's top, on the partition
 views from before that fix, reached its final stage (setup +0.7 ps at SS, hold
 -2.8 ps at FF on one input port register that its touch-up had made SLVT) and
-had its sign-off stopped in the drc check at landing, without a verdict; a clean run of both levels on 2d8fe0d or later has not
-been made. In run 022 the top's file targets ran from synthesis to
+had its sign-off stopped in the drc check at landing, without a verdict. Since
+f845a60 both touch-ups put a threshold swap back when it lowers the hold slack
+on the cell's own inputs below the floor. `make signoff` from a clean checkout
+of f845a60 (run 026, `runs/026-clean-make-signoff.rst`) rebuilt the partition
+to its views in 2 h 43 min at 10 threads and its sign-off gave SIGNOFF PASS, 28
+checks, with run 021's figures; the top of the same run on the fixed touch-up,
+built on run 025b's partition views in run 026b, gave SIGNOFF OPEN with 28
+checks passing and only ir open on its 'tool:' row. In run 022 the top's file targets ran from synthesis to
 `build/dmap_top/final/dmap_top.gds` on run 021's partition views and GDS, and
 the partition's targets were not run again (its `config.mk` gained only the
 touch-up's settings after its floorplan was made, so make would redo it from
