@@ -133,6 +133,28 @@ The worst setup path is ``scan_lockup_4_u_chan2/Q`` to ``u_chan2/scan_in[4]``
 (+0.742 ps at SS) and the worst hold ``g_channel[1].u_ports.u_llr_skid.out_data[55]``
 to ``g_channel[2].u_ports.stage[50]/SI`` (+3.9 ps at FF and TT).
 
+``make -k checks NUM_CORES=4`` then ran the own checks on run 026b's top and
+run 025b's partition (02:28 to 03:25), all passing:
+
+=======================  ==================================================
+check                    run 026b
+=======================  ==================================================
+four-state simulation    0 of 9 (top) and 0 of 4 (partition) control
+                         outputs unknown over 400 cycles after reset
+scan shift simulation    8 of 8 chains flush at each level; flat (Verilator,
+                         top and four partition netlists): 8 of 8 chains,
+                         35,517 of 35,517 flops
+SLVT share               19.3% partition, 4.0% top (limit 32%)
+flat timing              functional setup +0.3 ps at SS, hold +5.2 ps at FF;
+                         shift hold +5.1 ps at SS, +2.5 ps at FF; clk flops
+                         of both levels spread over 93.2 ps at SS (limit 100)
+IR stand-in              worst top drop 4.01 mV (0.572%) on VDD at the own
+                         instance (limit 1.8%)
+clock-cell IR            0.96% at 1.25 x,
+                         ``u_chan0/clkbuf_3_6_0_u_llr.stage_clk`` on VSS
+                         (1.25 x (0.22% top + 0.55% partition)), limit 2%
+=======================  ==================================================
+
 The ECO sessions' worst slack
 -----------------------------
 
