@@ -88,6 +88,35 @@ parasitics, as sign-off does). The figure is a report of that stage alone;
 nothing is chosen from it. Listed as a weakness: the final stage's slack line
 does not count the port budgets as sign-off does.
 
+The top of run 026 ran from synthesis on run 026's partition views, beside the
+partition's sign-off:
+
+==============================  ==============================================
+stage                           run 026 (top)
+==============================  ==============================================
+synthesis to placement          00:57 to 01:05
+clock tree                      01:11
+global route                    01:41, setup -25.9 ps at SS and hold -25.7 ps
+                                before the routed ECOs
+detailed route                  19 min on 10 threads, markers by iteration
+                                13563 1601 1048 44 3 3 0
+routed ECO                      9 clock cells slowed (useful skew)
+routed hold ECO, route repair   02:30, 02:57: 2,005 hold buffers, routed
+                                whole, 0 markers
+touch-up                        1 lockup-latch clock buffer and 5 clock cells
+                                for the spread to SLVT, 29 cells to SLVT, 4
+                                put back for their input hold
+final (03:00)                   setup +4.4 ps at SS, hold +4.1 ps at FF
+==============================  ==============================================
+
+Its whole sign-off started at 03:01 on 10 cores. Slack passed at every corner
+and mode (worst setup +8.8 ps at SS, worst hold +3.6 ps at FF) and ir read
+2.76% VDD and 2.86% VSS at the copies' nodes, open on its 'tool:' row as before.
+At 03:55 its drc, levels, goals and record checks were still running, with 25
+checks passed and ir open; the own checks follow the sign-off in ``make
+signoff``. The routed top is ``runs/dmap_top_routed.png``; run 026's partition
+draws ``runs/dmap_chan_routed.png`` byte for byte.
+
 Run 026b: the top on run 025b's partition
 -----------------------------------------
 
@@ -134,7 +163,7 @@ The worst setup path is ``scan_lockup_4_u_chan2/Q`` to ``u_chan2/scan_in[4]``
 to ``g_channel[2].u_ports.stage[50]/SI`` (+3.9 ps at FF and TT).
 
 ``make -k checks NUM_CORES=4`` then ran the own checks on run 026b's top and
-run 025b's partition (02:28 to 03:25), all passing:
+run 025b's partition (02:28 to 03:28), all passing:
 
 =======================  ==================================================
 check                    run 026b

@@ -11,21 +11,25 @@ replay ring per channel in a 256x256 SRAM, the LLR and decision ports and the
 register port, and replays decoded bins so that each bin is demapped five times.
 
 The design is **not signed off** as a whole. `dmap_chan` gives **SIGNOFF
-PASS** (28 checks, run 021, a whole `signoff run --record` on the flow of
-4505675; a `signoff run --release` of the same partition passed 29 checks in
-run 022). `dmap_top` of run 023c gives SIGNOFF OPEN with 28 checks passing: setup
-+1.3 ps at SS, hold +1.7 ps at FF, drc clean, the frozen die; only ir is open,
-on a 'tool:' row: sign-off's solver draws each partition copy's current at the
-centres of its 200 um M6 supply straps and reads 2.77% there against 1.8%; the
-project's stand-in (`make ir-stand-in`, run 024), the same solver with the
-straps cut into 4 um pieces, reads 0.22% at the partitions' pins and 0.57% at
-the top's worst cell, and the clock cells of both levels sum to 0.96% at 1.25
-times the virus load against 2% (`make ir-clock-cells`). Flat timing of both
-levels' final netlists (`make flat-timing`, the project's own check) passes: worst
-slack +0.2 ps (setup, functional mode, SS), hold +1.7 ps at FF in both modes,
-with every register clocked (since run 024 the shift mode also times the 34,042
-registers behind clock gates, which it had left without a clock arrival), and
-the clk registers of both levels spread over 86.9 ps at SS against 100.
+PASS** (28 checks) from a clean checkout: `make signoff` on f845a60 rebuilt it
+from synthesis in run 026 with the figures of run 021's `signoff run --record`
+(setup +1.6 ps at SS, hold +1.6 ps at FF); a `signoff run --release` of run
+021's partition passed 29 checks in run 022. `dmap_top` gives SIGNOFF OPEN with
+28 checks passing in run 026b (the top from synthesis on the flow of f845a60,
+on run 025b's partition: setup +0.7 ps at SS, hold +3.9 ps, drc clean, the
+frozen die); only ir is open, on a 'tool:' row: sign-off's solver draws each
+partition copy's current at the centres of its 200 um M6 supply straps and reads
+2.77% there against 1.8%; the project's stand-in (`make ir-stand-in`), the same
+solver with the straps cut into 4 um pieces, reads 0.22% at the partitions' pins
+and 0.57% at the top's worst cell, and the clock cells of both levels sum to
+0.96% at 1.25 times the virus load against 2% (`make ir-clock-cells`). Flat
+timing of both levels' final netlists (`make flat-timing`, the project's own
+check) passes on run 026b: worst slack +0.3 ps (setup, functional mode, SS),
+hold +2.5 ps at FF, with every register clocked, and the clk registers of both
+levels spread over 93.2 ps at SS against 100. The top of the clean run 026
+itself reached its final stage at setup +4.4 ps and hold +4.1 ps and passed
+slack in its sign-off (setup +8.8 ps, hold +3.6 ps); its verdict is in
+`runs/026-clean-make-signoff.rst`.
 This checkout holds the RTL, the testbench, the reference and protocol models,
 the constraints, both levels' flows, the project's own checks and the hand-off
 targets.
@@ -46,11 +50,11 @@ width and added the route repair. Every check that is not met stands in
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 023c after routing and its ECOs: the four
+The picture is `dmap_top` of run 026 (the clean checkout) after routing and its ECOs: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
 south strips and in the lanes. The partition of run 021 is in
-`runs/dmap_chan_routed.png`.
+`runs/dmap_chan_routed.png`; run 026's partition draws the same picture.
 
 ## Targets and results
 
