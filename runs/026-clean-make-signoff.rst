@@ -112,7 +112,7 @@ final (03:00)                   setup +4.4 ps at SS, hold +4.1 ps at FF
 Its whole sign-off started at 03:01 on 10 cores. Slack passed at every corner
 and mode (worst setup +8.8 ps at SS, worst hold +3.6 ps at FF) and ir read
 2.76% VDD and 2.86% VSS at the copies' nodes, open on its 'tool:' row as before.
-At 03:55 its drc, levels, goals and record checks were still running, with 25
+At 03:51 its drc, levels, goals and record checks were still running, with 25
 checks passed and ir open; the own checks follow the sign-off in ``make
 signoff``. The routed top is ``runs/dmap_top_routed.png``; run 026's partition
 draws ``runs/dmap_chan_routed.png`` byte for byte.
