@@ -112,10 +112,31 @@ final (03:00)                   setup +4.4 ps at SS, hold +4.1 ps at FF
 Its whole sign-off started at 03:01 on 10 cores. Slack passed at every corner
 and mode (worst setup +8.8 ps at SS, worst hold +3.6 ps at FF) and ir read
 2.76% VDD and 2.86% VSS at the copies' nodes, open on its 'tool:' row as before.
-At 03:51 its drc, levels, goals and record checks were still running, with 25
-checks passed and ir open; the own checks follow the sign-off in ``make
-signoff``. The routed top is ``runs/dmap_top_routed.png``; run 026's partition
-draws ``runs/dmap_chan_routed.png`` byte for byte.
+The sign-off (03:01 to 04:04) gave **SIGNOFF OPEN** with 28 checks passing
+and only ir open: slack, drc (3,084 s), lvs, levels (on run 026's partition
+PASS), clocks, routing, bench, gatesim and mutants passed.
+
+=======================  ==============  ==============  ==============
+figure                   run 023c        run 026b        run 026
+=======================  ==============  ==============  ==============
+setup_slack_ns           0.00127         0.000742        0.008801
+hold_slack_ns            0.001749        0.003918        0.003635
+cell_area_um2            7792.09         7793.99         7801.51
+power_mw                 283.989         284.068         284.097
+wire_length_um           410332          416206          416154
+placed_cells             --              49127           49211
+ir_drop_pct (VSS)        2.86            2.86            2.86
+clock_skew_ns            0.1297          0.1353          0.1302
+=======================  ==============  ==============  ==============
+
+The worst setup path is ``llr0_ready`` into
+``g_channel[0].u_ports.u_llr_skid.u_skid_gate.u_icg/ENA`` (+8.8 ps at SS), the
+worst hold ``g_channel[1].u_ports.u_llr_skid.out_data[55]`` to
+``g_channel[2].u_ports.stage[50]/SI`` (+3.6 ps at FF). The routed top is
+``runs/dmap_top_routed.png``; run 026's partition draws
+``runs/dmap_chan_routed.png`` byte for byte. ``make signoff`` then went on to
+the own checks on the final databases.
+At 04:06 the own checks of run 026 were running; their results follow when they end.
 
 Run 026b: the top on run 025b's partition
 -----------------------------------------
@@ -202,8 +223,6 @@ a fresh session after it. The probe scripts were not committed.
 What is open after runs 026 and 026b
 ------------------------------------
 
-* The top of run 026 (the clean checkout) was still in its flow when these
-  figures were committed; its result is in the README once it has one.
 * The top's ir check stays open on its 'tool:' row, so ``make signoff`` can give
   the top no more than SIGNOFF OPEN.
 * The final stage's slack line counts the port budgets from a reference register

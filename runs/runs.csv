@@ -126,4 +126,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 025,2026-12-25,make signoff dmap_top (clean checkout; not finished),,,,,0,,,86bcdc1,"on run 025's partition views (before the touch-up fix): synthesis 19:49, clock tree 20:01, global route 20:25 (setup -19.4 ps SS, hold -21.5 ps FF before the routed ECOs), detailed route 18 min (0 markers), routed ECO 396 swaps; routed hold ECO 0 markers; route repair 2008 hold buffers, 0 markers; touch-up 4 spread + 31 SLVT swaps; final 21:36: setup +0.7 ps SS, hold -2.8 ps FF on g_channel[0].u_ports.stage[31]/D (SLVT input port register); sign-off stopped in its drc check at landing, no verdict"
 026,2026-12-26,make signoff dmap_chan (clean checkout),1.6,0,1.6,0,0,8123,64910,f845a60,"make signoff NUM_CORES=10 CHAN_SIGNOFF_CORES=4 in a fresh clone with an empty build folder: synthesis to views 22:14 to 00:57; detailed route 1 h 05 min (15826 to 0 markers in 7 iterations); 686 ECO swaps, 33 clock cells slowed, 43 cells slowed for hold; touch-up 51 SLVT swaps, 1 put back for its input hold; sign-off SIGNOFF PASS, 28 checks: setup +1.576 ps SS, hold +1.594 ps FF, power 57.048 mW, IR 0.553%, equal to run 021's recorded figures"
 026b,2026-12-26,top flow and sign-off dmap_top (on run 025b's partition),0.7,0,3.9,0,0,7794,49127,f845a60,"make -k top-signoff NUM_CORES=5 from synthesis in run 025b's clone brought to f845a60; touch-up 30 SLVT swaps, 1 put back for its input hold (g_channel[0].u_ports.stage[31]); final setup +0.7 ps SS, hold +1.1 ps FF; sign-off SIGNOFF OPEN, 28 checks pass (slack, drc, lvs, levels, clocks), ir open on its tool: row at 2.77% VDD; setup +0.742 ps SS, hold +3.918 ps, power 284.068 mW"
-026,2026-12-26,make signoff dmap_top (clean checkout),8.8,0,3.6,0,0,,,f845a60,"top from synthesis on run 026's partition views: global route setup -25.9 ps SS, hold -25.7 ps before the routed ECOs; detailed route 19 min (13563 to 0 markers); 9 clock cells slowed; route repair 2005 hold buffers, 0 markers; touch-up 29 SLVT swaps, 4 put back for their input hold; final setup +4.4 ps SS, hold +4.1 ps FF; sign-off slack passed (setup +8.8 ps SS, hold +3.6 ps FF), ir 2.76/2.86% open on its tool: row; drc and levels still running at 03:51"
+026,2026-12-26,make signoff dmap_top (clean checkout),8.8,0,3.6,0,0,7802,49211,f845a60,"top from synthesis on run 026's partition views: global route setup -25.9 ps SS, hold -25.7 ps before the routed ECOs; detailed route 19 min (13563 to 0 markers); 9 clock cells slowed; route repair 2005 hold buffers, 0 markers; touch-up 29 SLVT swaps, 4 put back for their input hold; final setup +4.4 ps SS, hold +4.1 ps FF; sign-off slack passed (setup +8.8 ps SS, hold +3.6 ps FF), ir 2.76/2.86% open on its tool: row; sign-off SIGNOFF OPEN, 28 checks pass, only ir open; drc clean; power 284.097 mW"

@@ -27,9 +27,9 @@ timing of both levels' final netlists (`make flat-timing`, the project's own
 check) passes on run 026b: worst slack +0.3 ps (setup, functional mode, SS),
 hold +2.5 ps at FF, with every register clocked, and the clk registers of both
 levels spread over 93.2 ps at SS against 100. The top of the clean run 026
-itself reached its final stage at setup +4.4 ps and hold +4.1 ps and passed
-slack in its sign-off (setup +8.8 ps, hold +3.6 ps); its verdict is in
-`runs/026-clean-make-signoff.rst`.
+itself gives the same verdict: SIGNOFF OPEN with 28 checks passing and only ir
+open (setup +8.8 ps at SS, hold +3.6 ps at FF, drc clean;
+`runs/026-clean-make-signoff.rst`).
 This checkout holds the RTL, the testbench, the reference and protocol models,
 the constraints, both levels' flows, the project's own checks and the hand-off
 targets.
@@ -99,7 +99,7 @@ typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`; its broken-link case fails as it should) | 022 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan`: **SIGNOFF PASS**, 28 checks, from a clean checkout: `make signoff` on f845a60 (run 026, setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run); run 021 gave the same, and 29 checks with `--release` (run 022); run 025 (86bcdc1) had failed slack by 0.118 ps before the touch-up's fix; `dmap_top`: SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row (run 026b: the top from synthesis with the fixed touch-up, on run 025b's partition, setup +0.742 ps at SS, hold +3.9 ps, drc, lvs and levels passing; run 023c the same on run 021's partition); the top of the clean run 026 is listed in `runs/026-clean-make-signoff.rst` | 026, 026b, 021, 023c |
+| sign-off | SIGNOFF PASS at both levels | from one clean checkout, `make signoff` on f845a60 (run 026): `dmap_chan` **SIGNOFF PASS**, 28 checks (setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run; 29 checks with `--release` on run 021's partition in run 022); `dmap_top` SIGNOFF OPEN, 28 checks pass, only ir open on its 'tool:' row (setup +8.8 ps at SS, hold +3.6 ps at FF, drc clean); run 026b (the top on run 025b's partition, same flow) gives the same verdict; run 025 (86bcdc1) had failed the partition's slack by 0.118 ps before the touch-up's fix | 026, 026b, 021 |
 
 ## Release 1.0
 
