@@ -53,8 +53,15 @@ signoff:
 	$(MAKE) --no-print-directory -k chan-views; chan=$$?; \
 	$(MAKE) --no-print-directory -k -j2 chan-signoff top-signoff; levels=$$?; \
 	$(MAKE) --no-print-directory -k checks; checks=$$?; \
-	echo "make signoff: partition views $$chan, sign-off runs $$levels, own checks $$checks"; \
-	test $$chan = 0 -a $$levels = 0 -a $$checks = 0
+	$(MAKE) --no-print-directory signoff-verdicts; verdicts=$$?; \
+	echo "make signoff: partition views $$chan, sign-off runs $$levels, own checks $$checks, verdicts $$verdicts"; \
+	test $$chan = 0 -a $$levels = 0 -a $$checks = 0 -a $$verdicts = 0
+
+# signoff run exits 0 on SIGNOFF OPEN, so the verdict in each level's report is read too:
+# anything but PASS, or a missing or unreadable report, fails
+SIGNOFF_LEVELS ?= dmap_chan dmap_top
+signoff-verdicts:
+	python3 scripts/signoff_verdicts.py $(addprefix build/signoff/,$(SIGNOFF_LEVELS))
 
 # Hand-off views of both levels: GDS, abstract, Liberty at SS, TT and FF, netlist,
 # parasitics and constraints

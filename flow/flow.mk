@@ -187,4 +187,4 @@ ci-flow:
 ci-cases:
 	GRID_DATABASE=$(CHAN_RESULTS)/2_floorplan.odb $(GRID_CHECK)
 	$(FLOW_MAKE) grid-stacks-bad top-scan-order-case ir-clock-cells-trial ir-clock-cells-bad \
-	  route-markers-bad
+	  route-markers-bad signoff-verdicts-case

@@ -136,7 +136,40 @@ worst hold ``g_channel[1].u_ports.u_llr_skid.out_data[55]`` to
 ``runs/dmap_top_routed.png``; run 026's partition draws
 ``runs/dmap_chan_routed.png`` byte for byte. ``make signoff`` then went on to
 the own checks on the final databases.
-At 04:06 the own checks of run 026 were running; their results follow when they end.
+The own checks (04:05 to 04:49) all passed, and ``make signoff`` ended with
+``make signoff: partition views 0, sign-off runs 0, own checks 0`` and exit
+status 0, although the top is SIGNOFF OPEN: ``signoff run`` exits 0 on an open
+verdict. Since the commit after this run's figures, ``make signoff`` also reads
+each level's verdict (``make signoff-verdicts``, ``scripts/signoff_verdicts.py``)
+and fails unless both are PASS; on run 026's sign-off folders it prints
+``dmap_chan: PASS`` and ``dmap_top: OPEN`` and fails, and its cases
+(``make signoff-verdicts-case``, in CI) fail on an OPEN report and on a missing
+one. The own checks:
+
+=======================  ==================================================
+check                    run 026
+=======================  ==================================================
+four-state simulation    0 of 9 (top) and 0 of 4 (partition) control
+                         outputs unknown over 400 cycles after reset
+scan shift simulation    8 of 8 chains flush at each level; flat (Verilator,
+                         top and four partition netlists): 8 of 8 chains,
+                         35,517 of 35,517 flops
+SLVT share               19.1% partition, 4.1% top (limit 32%)
+flat timing              functional setup +1.7 ps at SS, hold +0.9 ps at FF;
+                         shift hold +8.3 ps at SS, +1.0 ps at FF; clk flops
+                         of both levels spread over 89.8 ps at SS and 64.4 ps
+                         at FF (limit 100)
+IR stand-in              worst top drop 4.01 mV (0.572%) on VDD at the own
+                         instance (limit 1.8%)
+clock-cell IR            0.96% at 1.25 x,
+                         ``u_chan0/clkbuf_3_6_0_u_llr.stage_clk`` on VSS
+                         (1.25 x (0.22% top + 0.55% partition)), limit 2%
+=======================  ==================================================
+
+So one ``make signoff`` from a clean checkout, started two minutes into the
+session and ended at 04:49 (6 h 36 min), rebuilt both levels to GDS, gave the
+partition SIGNOFF PASS and the top SIGNOFF OPEN with only ir open on its
+'tool:' row, and passed every own check.
 
 Run 026b: the top on run 025b's partition
 -----------------------------------------

@@ -14,7 +14,7 @@ SLVT_INPUTS ?= $(SIGNOFF_OUT)/dmap_chan/layout/final.v $(SIGNOFF_OUT)/dmap_top/l
 .PHONY: checks checks-placed checks-bad four-state-sim four-state-sim-bad scan-shift-sim \
   scan-shift-sim-placed scan-shift-sim-trial scan-shift-sim-bad slvt-share slvt-share-placed \
   slvt-share-bad flat-timing flat-timing-trial flat-timing-bad ir-clock-cells ir-clock-cells-trial ir-clock-cells-bad \
-  ir-stand-in ir-stand-in-whole ir-stand-in-bad route-markers-bad
+  ir-stand-in ir-stand-in-whole ir-stand-in-bad route-markers-bad signoff-verdicts-case
 
 # On the final databases, as make signoff runs them
 checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-stand-in ir-clock-cells
@@ -24,7 +24,7 @@ checks-placed: four-state-sim scan-shift-sim-placed slvt-share-placed flat-timin
 
 # Each check on its bad input, where it must fail
 checks-bad: four-state-sim-bad scan-shift-sim-bad scan-shift-flat-bad slvt-share-bad ir-clock-cells-bad \
-  flat-timing-bad ir-stand-in-bad route-markers-bad
+  flat-timing-bad ir-stand-in-bad route-markers-bad signoff-verdicts-case
 
 # Four-state reset simulation
 four-state-sim:
@@ -175,3 +175,11 @@ route-markers-bad:
 	! tclsh tests/cases/route_markers_case.tcl tests/cases/route_one_marker.rpt
 	tclsh tests/cases/route_markers_case.tcl tests/cases/route_one_marker.rpt 2>&1 \
 	  | grep "hold route: 1 detailed-route markers left"
+
+# make signoff's verdict reading (scripts/signoff_verdicts.py): a PASS report passes, and an OPEN
+# report or a missing folder fails with its reason
+signoff-verdicts-case:
+	python3 scripts/signoff_verdicts.py tests/cases/signoff_verdict_pass
+	! python3 scripts/signoff_verdicts.py tests/cases/signoff_verdict_pass tests/cases/signoff_verdict_open
+	python3 scripts/signoff_verdicts.py tests/cases/signoff_verdict_open | grep "FAIL: case_open: OPEN"
+	! python3 scripts/signoff_verdicts.py tests/cases/no_such_folder
