@@ -24,9 +24,9 @@ solver with the straps cut into 4 um pieces, reads 0.22% at the partitions' pins
 and 0.57% at the top's worst cell, and the clock cells of both levels sum to
 0.96% at 1.25 times the virus load against 2% (`make ir-clock-cells`). Flat
 timing of both levels' final netlists (`make flat-timing`, the project's own
-check) passes on run 026b: worst slack +0.3 ps (setup, functional mode, SS),
-hold +2.5 ps at FF, with every register clocked, and the clk registers of both
-levels spread over 93.2 ps at SS against 100. The top of the clean run 026
+check) passes on the clean run 026: setup +1.7 ps at SS, hold +0.9 ps at FF,
+with every register clocked, and the clk registers of both levels spread over
+89.8 ps at SS against 100 (run 026b: +0.3 ps, +2.5 ps, 93.2 ps). The top of the clean run 026
 itself gives the same verdict: SIGNOFF OPEN with 28 checks passing and only ir
 open (setup +8.8 ps at SS, hold +3.6 ps at FF, drc clean;
 `runs/026-clean-make-signoff.rst`).
@@ -82,23 +82,23 @@ typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 021 sign-off); `dmap_top`: setup +1.3 ps at SS (`u_chan2/scan_in[2]`), met at every corner and mode (run 023c sign-off; run 023b: -0.77 ps on `llr0_ready` into channel 0's skid gate, see `runs/023-view-min-arcs.rst`); flat timing across both levels (`make flat-timing`, own check): setup +0.2 ps at SS (run 023c; run 022: -28.6 ps, all on scan inputs, which the functional mode now leaves out with every `SE` held at 0) | 023c |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 021 sign-off); `dmap_top` +1.7 ps at FF, met at SS, TT and FF in both modes (run 023c sign-off, through the partition views, whose single arcs are the latest paths); flat timing: hold +13.4 ps at SS and +1.7 ps at FF in the functional mode, +8.3 and +1.7 ps in shift with every register clocked (run 024 on run 023c's netlists; the check's earlier +20.1 and +4.7 ps left the 34,042 registers behind the clock gates unclocked, see `runs/024-ir-stand-in.rst`) (run 023c; run 022: -83.5 ps at FF and -76.4 ps at SS, partition outputs into the LLR skids, hidden from sign-off by the views' late arcs) | 023c |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 026 sign-off from a clean checkout, as run 021); `dmap_top`: setup +8.8 ps at SS (`llr0_ready` into channel 0's skid gate), met at every corner and mode (run 026 sign-off; run 026b +0.7 ps, run 023c +1.3 ps); flat timing across both levels (`make flat-timing`, own check): setup +1.7 ps at SS (run 026; run 026b +0.3 ps) | 026, 026b |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 026 sign-off, as run 021); `dmap_top` +3.6 ps at FF, met at SS, TT and FF in both modes (run 026 sign-off, through the partition views and their earliest-arrival twins; run 026b +3.9 ps); flat timing with every register clocked: hold +16.3 ps at SS and +0.9 ps at FF in the functional mode, +8.3 and +1.0 ps in shift (run 026; history of the flat hold miss of run 022 in `runs/023-view-min-arcs.rst` and `runs/024-ir-stand-in.rst`) | 026 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
 | placed top timing | WNS >= -45 ps | +11.9 ps, hold +6.8 ps on stand-in views, met (run 022; run 020: +25.5 ps) | 022 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
-| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist (run 021), 4.1% of the final `dmap_top` netlist (run 023c) (`make slvt-share`) | 021, 023c |
+| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 4.1% of the final `dmap_top` netlist (`make slvt-share`, run 026) | 026 |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2 (run 022; run 021's routed top still had run 020's die); cell density 5.68% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.6% cell fill, a plain channel over 12 um (`make top-outline` fails, `signoff/pending`) | 022 |
-| skew | 80 ps partition, 100 ps hierarchy | partition 65.8 ps at sign-off (run 020); top registers 711.0 to 768.0 ps (57.1 ps) at the end of run 023c (project extraction, SS; sign-off's own `clock_skew_ns` figure 129.7 ps, port skew 17.3 ps on `clk` against 44.5); clk flops of both levels spread over 86.9 ps at SS and 68.1 ps at FF in flat timing (run 023c; run 022: 117.6 ps at SS, 82.0 ps at FF) | 020, 023c |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off); `dmap_top`: sign-off reads 2.77% VDD and 2.86% VSS at each copy's node, a figure of the solver's strap-centre terminals ('tool:' row `dmap_top:ir`, `runs/024-ir-stand-in.rst`); the stand-in (`make ir-stand-in`, own check, PASS) reads 0.215% VDD and 0.219% VSS at the partitions' supply pins and 0.573% VDD / 0.469% VSS at the top's worst instance, a ring macro (run 024 on run 023c); rail sum at most 1.13% against 2.4%; clock cells 0.96% at 1.25 x against 2% (`make ir-clock-cells`, PASS: `u_chan0/clkbuf_3_6_0_u_llr.stage_clk` on VSS) | 021, 023c, 024 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 72.1 ps (run 026; 65.8 ps in run 020); top: sign-off's `clock_skew_ns` figure 130.2 ps, its clocks check passing (run 026; 129.7 ps in run 023c); the requirement's spread of the clk flops of both levels, flat: 89.8 ps at SS and 64.4 ps at FF (`make flat-timing`, run 026; run 022: 117.6 ps at SS before the touch-up's spread step) | 026 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off); `dmap_top`: sign-off reads 2.77% VDD and 2.86% VSS at each copy's node, a figure of the solver's strap-centre terminals ('tool:' row `dmap_top:ir`, `runs/024-ir-stand-in.rst`); the stand-in (`make ir-stand-in`, own check, PASS) reads 0.215% VDD and 0.219% VSS at the partitions' supply pins and 0.573% VDD / 0.469% VSS at the top's worst instance, a ring macro (run 024 on run 023c; run 026: 0.572% at the worst instance, clock cells 0.96%); rail sum at most 1.13% against 2.4%; clock cells 0.96% at 1.25 x against 2% (`make ir-clock-cells`, PASS: `u_chan0/clkbuf_3_6_0_u_llr.stage_clk` on VSS) | 021, 023c, 024 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 16 of 16 bench items at the top, 15 of 15 at the partition | 020 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
-| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`; its broken-link case fails as it should) | 022 |
+| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 026 and run 022; its broken-link case fails as it should) | 026 |
 | sign-off | SIGNOFF PASS at both levels | from one clean checkout, `make signoff` on f845a60 (run 026): `dmap_chan` **SIGNOFF PASS**, 28 checks (setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run; 29 checks with `--release` on run 021's partition in run 022); `dmap_top` SIGNOFF OPEN, 28 checks pass, only ir open on its 'tool:' row (setup +8.8 ps at SS, hold +3.6 ps at FF, drc clean); run 026b (the top on run 025b's partition, same flow) gives the same verdict; run 025 (86bcdc1) had failed the partition's slack by 0.118 ps before the touch-up's fix | 026, 026b, 021 |
 
 ## Release 1.0
