@@ -125,7 +125,13 @@ tagged as a release. Run 024 (`runs/024-ir-stand-in.rst`) found the cause of
 the top's open ir figure in the solver's model of a hardened block and gave the
 stand-in that reads the top at the partitions' supply pins; the clock-cell IR
 check, open in 1.0, now passes on it. Run 025 ran `make signoff` from a clean
-checkout for the first time (`runs/025-clean-make-signoff.rst`).
+checkout for the first time (`runs/025-clean-make-signoff.rst`). Run 026 ran it from a clean checkout of
+f845a60 to the end in 6 h 36 min (`runs/026-clean-make-signoff.rst`): the
+partition gives SIGNOFF PASS, the top SIGNOFF OPEN with only ir open on its
+'tool:' row, and every own check passes; its partition figures equal those in
+`runs/signoff.csv`, and the README now gives its top figures in place of run
+023c's. `signoff run --release` was not run on the top, since an open item
+fails it.
 
 ## Layout of the repository
 
