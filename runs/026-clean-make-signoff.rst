@@ -166,6 +166,13 @@ clock-cell IR            0.96% at 1.25 x,
                          (1.25 x (0.22% top + 0.55% partition)), limit 2%
 =======================  ==================================================
 
+A ``signoff run signoff/dmap_top.toml --record`` on run 026's top (04:26 to
+05:27, 8 cores, its own output folder) gave the same SIGNOFF OPEN with ir open
+(27 checks passing; record is not applicable in a recording run) and wrote the
+top's figures into ``runs/signoff.csv`` in place of run 023c's: setup
+0.008801 ns, hold 0.003635 ns, cell area 7,801.51 um2, power 284.097 mW, wire
+length 416,154 um.
+
 So one ``make signoff`` from a clean checkout, started two minutes into the
 session and ended at 04:49 (6 h 36 min), rebuilt both levels to GDS, gave the
 partition SIGNOFF PASS and the top SIGNOFF OPEN with only ir open on its

@@ -15,16 +15,16 @@ dmap_chan,timed_endpoints,25760
 dmap_chan,wire_length_um,334475
 dmap_top,bench_chan_mbins_per_s,1012
 dmap_top,bench_latency_cycles,23
-dmap_top,cell_area_um2,7792.09
+dmap_top,cell_area_um2,7801.51
 dmap_top,core_area_um2,241553
 dmap_top,die_area_um2,244588
 dmap_top,excepted_endpoints,352
 dmap_top,exceptions,20
-dmap_top,hold_slack_ns,0.001749
+dmap_top,hold_slack_ns,0.003635
 dmap_top,max_delays_ns,18.889
 dmap_top,period_ns,0.889
-dmap_top,power_mw,283.989
-dmap_top,setup_slack_ns,0.00127
+dmap_top,power_mw,284.097
+dmap_top,setup_slack_ns,0.008801
 dmap_top,synth_cells,37196
 dmap_top,timed_endpoints,49062
-dmap_top,wire_length_um,410332
+dmap_top,wire_length_um,416154

@@ -59,8 +59,9 @@ south strips and in the lanes. The partition of run 021 is in
 ## Targets and results
 
 Figures are from the runs in `runs/runs.csv` and sign-off's own figures in
-`runs/signoff.csv` (the partition's written by run 021's `--record` run, the
-top's by run 023c's). Run 021's partition was built on the flow of 4505675; its
+`runs/signoff.csv` (the partition's written by run 021's `--record` run, which
+run 026 repeats to the recorded digits, the top's by a `--record` run on run
+026's top). Run 021's partition was built on the flow of 4505675; its
 figures were committed in 9d02464, da9ca1b and e623b3e, with report excerpts in
 `runs/021-excerpts.txt`. Run 023c's top was built on the RTL of 1506cf0 and the
 flow of 3b7992e, from run 022's database after the routed ECO, whose stages ran
@@ -129,8 +130,8 @@ checkout for the first time (`runs/025-clean-make-signoff.rst`). Run 026 ran it 
 f845a60 to the end in 6 h 36 min (`runs/026-clean-make-signoff.rst`): the
 partition gives SIGNOFF PASS, the top SIGNOFF OPEN with only ir open on its
 'tool:' row, and every own check passes; its partition figures equal those in
-`runs/signoff.csv`, and the README now gives its top figures in place of run
-023c's. `signoff run --release` was not run on the top, since an open item
+`runs/signoff.csv`, and a `--record` run on its top (SIGNOFF OPEN, 27 checks
+passing and ir open) wrote the top's figures there in place of run 023c's. `signoff run --release` was not run on the top, since an open item
 fails it.
 
 ## Layout of the repository
