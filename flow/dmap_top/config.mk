@@ -62,11 +62,13 @@ export TOP_PINS_PARTITION = llrN_* decN_*
 # M5 and M6 straps over the top's logic as in the partition, M7 straps that reach the
 # partitions' M6 supply pins, and an M8 and M9 mesh for the bumps on a 50 um pitch. M8 and
 # M9 carry only power, so their straps are as wide as the deck allows (2 um) at the widest
-# spacing rule (1 um), a pair every 6 um ('Power grid' in doc/specification.rst).
+# spacing rule (1 um), a pair every 6 um ('Power grid' in doc/specification.rst). The M7
+# pitch is the copies' pitch (299.472 um) over 34, and pdn_top.tcl sets its offset so that a
+# strap pair stands on the centre of every copy's supply pins.
 export TOP_M5_STRAP_PITCH = 2.7
 export TOP_M6_STRAP_PITCH = 5.4
 export TOP_MACRO_STRAP_PITCH = 2.7
-export TOP_M7_STRAP_PITCH = 10.8
+export TOP_M7_STRAP_PITCH = 8.808
 export TOP_MESH_STRAP_WIDTH = 1.98
 export TOP_MESH_STRAP_SPACING = 1.02
 export TOP_MESH_STRAP_PITCH = 6.0

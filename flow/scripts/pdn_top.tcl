@@ -7,6 +7,56 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 offset
+# The sign-off solver draws each partition supply pin's current at the centre of the pin
+# shape, so the M7 grid puts a VSS and VDD strap pair centred on the centre of every copy's
+# pins, VSS 0.32 um west of it and VDD 0.32 um east. The copies stand on one pitch that is a
+# whole number of M7 pitches, so one offset serves all four; the stage stops if not.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m7_pitch [expr { round($::env(TOP_M7_STRAP_PITCH) * $units) }]
+set core_x0 [[$block getCoreArea] xMin]
+set m7_offset ""
+set copies 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "dmap_chan" } {
+    continue
+  }
+  incr copies
+  set centres {}
+  foreach term { VDD VSS } {
+    set iterm [$inst findITerm $term]
+    if { $iterm eq "NULL" } {
+      puts "Error: [$inst getName] has no $term pin"
+      exit 1
+    }
+    foreach shape [$iterm getGeometries] {
+      set rect [lindex $shape 1]
+      lappend centres [expr { ([$rect xMin] + [$rect xMax]) / 2 }]
+    }
+  }
+  set centres [lsort -unique -integer $centres]
+  if { [llength $centres] != 1 } {
+    puts "Error: the supply pins of [$inst getName] have [llength $centres] centres: $centres"
+    exit 1
+  }
+  set offset [expr { ([lindex $centres 0] - 320 - $core_x0) % $m7_pitch }]
+  if { $m7_offset eq "" } {
+    set m7_offset $offset
+  } elseif { $offset != $m7_offset } {
+    puts "Error: [$inst getName] needs the M7 offset $offset nm, the first copy $m7_offset nm:\
+      the copies' pitch is not a whole number of M7 pitches ($m7_pitch nm)"
+    exit 1
+  }
+  puts "M7 pair on [$inst getName]: pins centred at [expr { [lindex $centres 0] / double($units) }] um"
+}
+if { $copies == 0 } {
+  puts "Error: no dmap_chan copy in the floorplan"
+  exit 1
+}
+set m7_offset [expr { $m7_offset / double($units) }]
+puts "M7 straps: pitch $::env(TOP_M7_STRAP_PITCH) um, offset $m7_offset um"
+
 # Core grid
 # The rails and the M5 and M6 straps follow the partition's own grid. M7 crosses the
 # partitions, whose supply pins are M6 straps along their whole width, and the M8 and M9
@@ -20,7 +70,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $::env(TOP_M6_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 \
-  -pitch $::env(TOP_M7_STRAP_PITCH) -offset 1.0
+  -pitch $::env(TOP_M7_STRAP_PITCH) -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $::env(TOP_MESH_STRAP_WIDTH) \
   -spacing $::env(TOP_MESH_STRAP_SPACING) -pitch $::env(TOP_MESH_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(TOP_MESH_STRAP_WIDTH) \
