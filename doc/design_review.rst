@@ -112,8 +112,10 @@ First review
        020 signed the partition's grid off at 0.553%. Run 024 covers the top
        and the clock cells: the top's stand-in reads 0.219% at the partition
        pins and 0.573% at its worst cell, and ``make ir-clock-cells`` passes at
-       0.96% at 1.25 times against 2% (``runs/024-ir-stand-in.rst``); the top's
-       own ir check stays open on its 'tool:' row (``signoff/pending``)
+       0.96% at 1.25 times against 2% (``runs/024-ir-stand-in.rst``). Run
+       027 covers the top's own ir check, open on a 'tool:' row until then:
+       with the M7 grid on the partitions' pin centres (048efa8) it passes at
+       1.55% VDD and 1.60% VSS (``runs/027-top-m7-grid.rst``)
    * - B2
      - A 256-QAM codeword is 2,025 bins. Its refines and re-demaps take 4,050
        partition slots, during which 854 more live bins arrive, 2,879 against

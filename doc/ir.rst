@@ -104,8 +104,8 @@ the feed points on those straps under each pad from the grid itself. The
 current is the top's own cells, the four rings at 7 mW each, and each partition
 copy at its own run's power.
 
-Limit of the top's figure
--------------------------
+Limit of the top's figure, and the M7 grid that meets it
+--------------------------------------------------------
 
 Sign-off's ir check runs OpenROAD's ``analyze_power_grid`` on the top, with
 each partition copy as one instance of the partition's power. That solver
@@ -113,17 +113,31 @@ takes each supply pin shape of an instance as one terminal at the shape's
 centre, tied to the instance's node, and its voltage file lists only the
 instance nodes, one over each copy. The partition's pins are its 25 VDD and 25
 VSS M6 straps, 200.2 um long and 0.288 um wide, so the whole copy's current
-(81 mA) leaves the top's grid at the 25 strap centres and runs there along
-0.288 um of M6. On run 023c the last 4.68 um of each of ``u_chan3``'s straps
-carries 1.70 to 2.09 mA into the centre, 10.5 to 12.9 mV on that piece alone,
-of the 19.4 mV (2.77%) that sign-off reads at ``u_chan3`` (20.0 mV, 2.86%, on
-VSS). The partition draws its current all along each strap, from its M5 straps,
-and its own sign-off counts the drop from the straps down, so the figure
-measures a path that neither level has. The abstract is not the cause: its pin
-shapes are the straps as drawn, all on M6, and the top's M7-to-M6 vias land on
-every one of them in each copy (450 to 475 vias a rail a copy, run 020). The
-``dmap_top:ir`` row of ``signoff/pending`` keeps its 'tool:' reason with this
-cause, and the stand-in below gives the top's figure (``runs/024-ir-stand-in.rst``).
+(81 mA) leaves the top's grid at the 25 strap centres. The partition draws its
+current all along each strap, from its M5 straps, and its own sign-off counts
+the drop from the straps down. The abstract is not the cause: its pin shapes
+are the straps as drawn, all on M6, and the top's M7-to-M6 vias land on every
+one of them in each copy.
+
+Up to run 026 the top's M7 straps stood every 10.8 um, and the copies' pitch
+(299.472 um) is no whole number of that, so the nearest M7 strap stood 0.26 to
+4.68 um from a copy's pin centres, and the last piece of each strap carried its
+pin's whole current along 0.288 um of M6. On run 023c the last 4.68 um of each
+of ``u_chan3``'s straps carried 1.70 to 2.09 mA into the centre, 10.5 to 12.9
+mV on that piece alone, of the 19.4 mV (2.77%) that sign-off read at
+``u_chan3`` (20.0 mV, 2.86%, on VSS) against 1.8%, and the ``dmap_top:ir`` row
+of ``signoff/pending`` held the check open with a 'tool:' reason.
+
+Since 048efa8 the M7 pitch is the copies' pitch over 34 (8.808 um), and
+``flow/scripts/pdn_top.tcl`` sets the grid's offset from the floorplan so that
+a VSS and a VDD strap stand 0.32 um either side of the centre of every copy's
+pins, each with a via array onto every pin of its rail (575 a rail a copy). The
+grid now feeds the point where the solver draws each pin's current, and
+sign-off's figure is the top's drop to its pins plus the drop through one via
+array of six cuts and its M7 strap at each pin centre. Run 027's whole sign-off
+of the top reads 10.84 mV (1.55%) VDD and 11.20 mV (1.60%) VSS at ``u_chan0``
+and passes (``runs/027-top-m7-grid.rst``); the pending row was removed
+(54dac92). The stand-in below stays as the project's reading at the pins.
 
 Earlier runs read the top outside the partitions from the same voltage files,
 from the nodes that lie outside every copy (``scripts/ir_map.py``); those nodes
@@ -190,103 +204,127 @@ built in runs 017 and 018 and built again, with the same flow, in run 020; the
 partition of run 021 and the top of run 023c keep those grids. The figures
 after the fixes are the sign-off runs of run 021 (partition) and run 023c (top),
 and the stand-in of run 024 on run 023c's top (``runs/024-ir-stand-in.rst``).
+The last column is run 027 (``runs/027-top-m7-grid.rst``): the top with the M7
+grid of 048efa8, on run 026's partition, whose figures it gives for the
+partition; the top's figures are its sign-off and the project's checks on it.
 A drop is at the virus power, as sign-off gives it. The clock-cell figure is at
 1.25 times that power. Slack is in both modes, at the project's sign-off
 corners, with 5% OCV.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 24 24
+   :widths: 26 10 20 22 22
 
    * - Figure
      - Limit
      - Before the fixes
      - After the fixes
+     - With the M7 grid (run 027)
    * - Partition, VDD
      - 0.6%
      - 1.41% (run 013)
      - 0.486%, 3.40 mV at ``clkbuf_3_6_0_u_llr.stage_clk`` (run 021, as run 020)
+     - not read apart in run 026; its worst rail is VSS at 0.553%, as run 021's
    * - Partition, VSS
      - 0.6%
      - 1.19% (run 013)
      - 0.553%, 3.87 mV at the same buffer (run 021, as run 020)
+     - 0.553%, 3.87 mV (run 026)
    * - Top, own cells and rings, VDD
      - 1.8%
      - 2.24%, 15.7 mV (run 016, nodes outside the copies)
      - 0.573%, 4.01 mV at ``g_channel[0].u_ring.u_sram.u_macro`` (run 024
        stand-in); sign-off's nodes outside the copies 0.594%, 4.16 mV (run 023c)
+     - sign-off 0.561%, 3.93 mV at ``g_channel[0].u_ring.u_sram.u_macro``; stand-in 0.540%, 3.78 mV at the same macro
    * - Top, own cells and rings, VSS
      - 1.8%
      - 2.65%, 18.6 mV (run 016, nodes outside the copies)
      - 0.469%, 3.28 mV at ``g_channel[2].u_ring.u_sram.u_macro`` (run 024
        stand-in); sign-off's nodes outside the copies 0.701%, 4.91 mV (run 023c)
+     - sign-off 0.680%, 4.76 mV at ``clock_partition_2_2``; stand-in 0.408%, 2.86 mV at ring 0's macro
    * - Top at the partition supply pins, VDD
      - 1.8%
      - not measured
      - 0.215%, 1.50 mV at ``u_chan1`` (run 024 stand-in); sign-off's strap
        centres 2.77%, 19.4 mV at ``u_chan3`` (run 023c, the 'tool:' row)
+     - sign-off's node 1.55%, 10.84 mV at ``u_chan0``, PASS; stand-in 0.190%, 1.33 mV
    * - Top at the partition supply pins, VSS
      - 1.8%
      - not measured
      - 0.219%, 1.53 mV at ``u_chan0`` (run 024 stand-in); sign-off's strap
        centres 2.86%, 20.0 mV at ``u_chan3`` (run 023c)
+     - sign-off's node 1.60%, 11.20 mV at ``u_chan0``, PASS; stand-in 0.190%, 1.33 mV
    * - Both levels, worst rail sum
      - 2.4%
      - about 4% (runs 013 and 016)
      - 0.553% + 0.573% = 1.13% at most (runs 021 and 024)
+     - 0.553% + 1.600% = 2.15% with sign-off's figures; 0.553% + 0.540% = 1.09% with the stand-in
    * - Clock cells, both levels, at 1.25 times
      - 2%
      - 8.26% on the single node (runs 013 and 016)
      - 0.96%, ``u_chan0/clkbuf_3_6_0_u_llr.stage_clk`` on VSS,
        1.25 x (0.553% + 0.219%) (``make ir-clock-cells`` on runs 021 and 024)
+     - 0.93%, ``u_chan2/clkbuf_3_6_0_u_llr.stage_clk`` on VSS, 1.25 x (0.55% + 0.19%) with the stand-in (the method above); 2.69% if sign-off's node figure of 1.60% were taken instead
    * - ``dmap_chan`` setup, SS
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
      - +1.6 ps (run 021)
+     - +1.6 ps (run 026)
    * - ``dmap_chan`` setup, FF
      - 0 ps
      - at least +1.3 ps, the worst of all corners (run 013)
      - +229.3 ps, register to port (run 021)
+     - +229.2 ps (run 026)
    * - ``dmap_chan`` hold, SS
      - 0 ps
      - at least +0.3 ps, the worst of all corners (run 013)
      - +8.3 ps (run 021)
+     - +8.3 ps (run 026)
    * - ``dmap_chan`` hold, FF
      - 0 ps
      - at least +0.3 ps, the worst of all corners (run 013)
      - +1.6 ps (run 021)
+     - +1.6 ps (run 026)
    * - ``dmap_top`` setup, SS
      - 0 ps
      - -31.9 ps (run 016)
      - +1.3 ps (run 023c)
+     - +6.0 ps
    * - ``dmap_top`` setup, FF
      - 0 ps
      - not recorded
      - +186.9 ps (run 023c)
+     - +198.6 ps
    * - ``dmap_top`` hold, SS
      - 0 ps
      - -6.2 ps (run 016)
      - +12.2 ps (run 023c)
+     - +17.6 ps
    * - ``dmap_top`` hold, FF
      - 0 ps
      - -24.2 ps (run 016)
      - +1.7 ps (run 023c)
+     - +1.9 ps
    * - Flat timing of both levels, setup, SS
      - 0 ps
      - -28.5 ps (run 016)
      - +0.2 ps (run 023c)
+     - +1.7 ps
    * - Flat timing of both levels, setup, FF
      - 0 ps
      - not recorded
      - +181.9 ps (run 023c)
+     - +196.4 ps
    * - Flat timing of both levels, hold, SS
      - 0 ps
      - -21.1 ps (run 016)
      - +13.4 ps (run 023c)
+     - +12.2 ps functional, +8.3 ps shift
    * - Flat timing of both levels, hold, FF
      - 0 ps
      - -27.0 ps (run 016)
      - +1.7 ps (run 023c)
+     - **-5.7 ps** in shift (``csr_wdata[2]`` into ``u_csr.held_wdata[2]``), +1.9 ps functional; a miss in ``signoff/pending``
 
 Where the drops were worst before the fixes:
 
@@ -318,6 +356,8 @@ Map                                    Level        Rail  Run
 ``runs/ir_dmap_chan_VSS_after.png``    dmap_chan    VSS   020, after
 ``runs/ir_dmap_top_VDD_after.png``     dmap_top     VDD   024 stand-in, after
 ``runs/ir_dmap_top_VSS_after.png``     dmap_top     VSS   024 stand-in, after
+``runs/ir_dmap_top_VDD_027.png``       dmap_top     VDD   027 sign-off, M7
+``runs/ir_dmap_top_VSS_027.png``       dmap_top     VSS   027 sign-off, M7
 =====================================  ===========  ====  ==================
 
 The top's maps after the fixes are the stand-in's (``scripts/ir_map.py
@@ -325,3 +365,8 @@ The top's maps after the fixes are the stand-in's (``scripts/ir_map.py
 drop at its tied supply pins and the rest shows the top's own instances, with
 the worst point ringed and the colour scale in mV and in % of 0.7 V. The
 partition's maps after the fixes are of run 020, whose grid run 021 keeps.
+The maps of run 027 are drawn the same way from sign-off's own voltage files
+with the pins whole (``scripts/ir_map.py <sign-off>/dmap_top --stand-in
+<sign-off>/dmap_top/ir --maps-from ...``): each copy is filled with the drop
+at its one node, which since the M7 grid of 048efa8 is the worst point of the
+top on both rails.

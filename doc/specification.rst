@@ -1267,9 +1267,15 @@ The top carries the partitions' current down from the bumps. M8 and M9 carry
 only power, so their straps are as wide as the deck allows (2 um, drawn 1.98 um)
 at the spacing that rule asks at that width (1 um), a pair every 6 um, which
 covers two thirds of each layer. M7 is also the top's signal layer over the
-partitions and keeps 0.544 um straps every 10.8 um. Each M7 strap drops via
-arrays onto every M6 supply pin of each partition copy it crosses, 450 to 475
-arrays a rail on each copy. Over the top's own strips the grid repeats the
+partitions and keeps 0.544 um straps, a VSS and VDD pair every 8.808 um, the
+copies' pitch (299.472 um) over 34. Sign-off's solver draws each partition
+supply pin's current at the centre of the pin shape (``doc/ir.rst``), so the
+offset of the M7 grid is set from the floorplan to put a pair 0.32 um either
+side of the centre of every copy's pins, and the flow stops if the copies do
+not share that offset (048efa8; the 10.8 um grid before it left the nearest
+strap 0.26 to 4.68 um from the centre). Each M7 strap drops via arrays onto
+every M6 supply pin of each partition copy it crosses, 575 arrays a rail on
+each copy (450 to 475 with the 10.8 um grid). Over the top's own strips the grid repeats the
 partition's lower layers, with M5 pairs every 2.7 um and M6 every 5.4 um, and
 M5 every 2.7 um across each ring's M4 bars. ``scripts/check_grid.tcl`` (``make
 grid-stacks``) checks that every crossing from M2 to M9 has its full via stack

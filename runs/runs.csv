@@ -127,3 +127,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 026,2026-12-26,make signoff dmap_chan (clean checkout),1.6,0,1.6,0,0,8123,64910,f845a60,"make signoff NUM_CORES=10 CHAN_SIGNOFF_CORES=4 in a fresh clone with an empty build folder: synthesis to views 22:14 to 00:57; detailed route 1 h 05 min (15826 to 0 markers in 7 iterations); 686 ECO swaps, 33 clock cells slowed, 43 cells slowed for hold; touch-up 51 SLVT swaps, 1 put back for its input hold; sign-off SIGNOFF PASS, 28 checks: setup +1.576 ps SS, hold +1.594 ps FF, power 57.048 mW, IR 0.553%, equal to run 021's recorded figures"
 026b,2026-12-26,top flow and sign-off dmap_top (on run 025b's partition),0.7,0,3.9,0,0,7794,49127,f845a60,"make -k top-signoff NUM_CORES=5 from synthesis in run 025b's clone brought to f845a60; touch-up 30 SLVT swaps, 1 put back for its input hold (g_channel[0].u_ports.stage[31]); final setup +0.7 ps SS, hold +1.1 ps FF; sign-off SIGNOFF OPEN, 28 checks pass (slack, drc, lvs, levels, clocks), ir open on its tool: row at 2.77% VDD; setup +0.742 ps SS, hold +3.918 ps, power 284.068 mW"
 026,2026-12-26,make signoff dmap_top (clean checkout),8.8,0,3.6,0,0,7802,49211,f845a60,"top from synthesis on run 026's partition views: global route setup -25.9 ps SS, hold -25.7 ps before the routed ECOs; detailed route 19 min (13563 to 0 markers); 9 clock cells slowed; route repair 2005 hold buffers, 0 markers; touch-up 29 SLVT swaps, 4 put back for their input hold; final setup +4.4 ps SS, hold +4.1 ps FF; sign-off slack passed (setup +8.8 ps SS, hold +3.6 ps FF), ir 2.76/2.86% open on its tool: row; sign-off SIGNOFF OPEN, 28 checks pass, only ir open; drc clean; power 284.097 mW"
+027,2026-12-26,top flow and sign-off dmap_top (M7 grid on the pin centres; on run 026's partition),6.0,0,1.9,0,0,7908,50315,048efa8,"make top-signoff NUM_CORES=10 in run 026's clone brought to 048efa8, from the floorplan on run 026's partition views: M7 every 8.808 um, offset 4.612 um, a pair on each copy's pin centres; global route setup -24.2 ps SS, hold -21.9 ps FF before the routed ECOs; detailed route 24 min (14839 to 0 markers); routed ECO 754 cells in the swap list, 4 clock cells slowed; route repair 1902 hold buffers, 0 markers; touch-up 12 clock cells and 25 cells to SLVT, 2 put back for their input hold; final setup +6.0 ps SS; sign-off SIGNOFF PASS, 30 checks: setup +6.048 ps SS, hold +1.948 ps FF, ir 1.55% VDD / 1.60% VSS at u_chan0 (was 2.77 / 2.86%), drc 0, power 284.086 mW"

@@ -507,6 +507,9 @@ def main():
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--stand-in", metavar="FOLDER",
                         help="draw the top from scripts/ir_stand_in.py's maps in FOLDER, each copy at its tied pins")
+    parser.add_argument("--maps-from", default="pins cut by ir_stand_in.py",
+                        help="with --stand-in: what made the maps, for the picture's note (for example "
+                             "sign-off's own voltage files, with the pins whole)")
     parser.add_argument("--out", required=True, help="folder for the pictures")
     arguments = parser.parse_args()
     os.chdir(ROOT)
@@ -624,7 +627,7 @@ def stand_in(arguments, picture, title, heading, die, voltage_map, copies, abstr
           f"{voltage_map.where(worst_own)}, {len(own)} nodes")
     worst = max(tied + [worst_own], key=lambda index: voltage_map.drop[index])
     notes = [f"white: {arguments.block} copies, each filled with the drop at its tied supply pins",
-             "other pixels: the top's own cells, pins cut by ir_stand_in.py"]
+             f"other pixels: the top's own cells, {arguments.maps_from}"]
     draw(picture, title, notes, die, voltage_map, own, own[:0], outlines, worst, [], arguments.width, fills)
     print(f"{heading}: worst drop {figure(voltage_map.drop[worst])} at {voltage_map.where(worst)}, picture {picture}")
 

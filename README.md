@@ -10,26 +10,32 @@ twelve 6-bit max-log LLRs. The top holds the channel distributors, a 2,560-bin
 replay ring per channel in a 256x256 SRAM, the LLR and decision ports and the
 register port, and replays decoded bins so that each bin is demapped five times.
 
-The design is **not signed off** as a whole. `dmap_chan` gives **SIGNOFF
-PASS** (28 checks) from a clean checkout: `make signoff` on f845a60 rebuilt it
-from synthesis in run 026 with the figures of run 021's `signoff run --record`
-(setup +1.6 ps at SS, hold +1.6 ps at FF); a `signoff run --release` of run
-021's partition passed 29 checks in run 022. `dmap_top` gives SIGNOFF OPEN with
-28 checks passing in run 026b (the top from synthesis on the flow of f845a60,
-on run 025b's partition: setup +0.7 ps at SS, hold +3.9 ps, drc clean, the
-frozen die); only ir is open, on a 'tool:' row: sign-off's solver draws each
-partition copy's current at the centres of its 200 um M6 supply straps and reads
-2.77% there against 1.8%; the project's stand-in (`make ir-stand-in`), the same
-solver with the straps cut into 4 um pieces, reads 0.22% at the partitions' pins
-and 0.57% at the top's worst cell, and the clock cells of both levels sum to
-0.96% at 1.25 times the virus load against 2% (`make ir-clock-cells`). Flat
-timing of both levels' final netlists (`make flat-timing`, the project's own
-check) passes on the clean run 026: setup +1.7 ps at SS, hold +0.9 ps at FF,
-with every register clocked, and the clk registers of both levels spread over
-89.8 ps at SS against 100 (run 026b: +0.3 ps, +2.5 ps, 93.2 ps). The top of the clean run 026
-itself gives the same verdict: SIGNOFF OPEN with 28 checks passing and only ir
-open (setup +8.8 ps at SS, hold +3.6 ps at FF, drc clean;
-`runs/026-clean-make-signoff.rst`).
+Both levels give **SIGNOFF PASS** on the flow of 048efa8. `dmap_chan` gives
+SIGNOFF PASS (28 checks) from a clean checkout: `make signoff` on f845a60
+rebuilt it from synthesis in run 026 (setup +1.6 ps at SS, hold +1.6 ps at FF,
+the figures of run 021's `--record` run), and `signoff run --release` on that
+partition passed 29 checks (run 027). `dmap_top` gives SIGNOFF PASS with 30
+checks in run 027 (`runs/027-top-m7-grid.rst`): the top from its floorplan on
+the flow of 048efa8, on run 026's partition views and in run 026's build
+folder, setup +6.0 ps at SS, hold +1.9 ps at FF, ir 1.55% VDD and 1.60% VSS
+against 1.8%, drc clean, the frozen die. Its ir check had stood open on a
+'tool:' row since run 020: sign-off's solver draws each partition copy's
+current at the centres of its 200 um M6 supply straps, and the old 10.8 um M7
+grid left those centres up to 4.68 um of M6 from a via (2.77% / 2.86%). The
+M7 grid now stands on the copies' pitch with a strap pair on every copy's pin
+centres (048efa8), and the row is gone. The partition's flow and inputs are the
+same at f845a60 and 048efa8; a single `make signoff` from one clean checkout of
+048efa8, which would rebuild both levels in one piece, has not been run yet.
+**The block is not signed off as a whole**: the project's own flat timing of
+both levels' final netlists (`make flat-timing`, the check that signs the
+hierarchy) fails on run 027 with hold -5.7 ps at FF in the shift mode, on the
+register port's input `csr_wdata[2]` into `u_csr.held_wdata[2]` (run 026 passed
+it at +1.0 ps; `signoff/pending`, row `flat_timing`). Every other own check
+passes on run 027: scan shift flat (8 of 8 chains, 35,517 flops), SLVT share
+(19.1% / 4.1%), the IR stand-in (0.190% at the partitions' pins, 0.540% at the
+top's worst cell), clock-cell IR (0.93% at 1.25 x against 2%) and four-state
+simulation; flat setup is +1.7 ps at SS and the clk registers of both levels
+spread over 86.6 ps at SS against 100.
 This checkout holds the RTL, the testbench, the reference and protocol models,
 the constraints, both levels' flows, the project's own checks and the hand-off
 targets.
@@ -50,7 +56,7 @@ width and added the route repair. Every check that is not met stands in
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 026 (the clean checkout) after routing and its ECOs: the four
+The picture is `dmap_top` of run 027 (the M7 grid of 048efa8) after routing and its ECOs: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
 south strips and in the lanes. The partition of run 021 is in
@@ -77,30 +83,33 @@ checkout of 86bcdc1) and run 025b (its partition with the touch-up of 2d8fe0d)
 have their figures in ccd025c and c30419b, excerpts in `runs/025-excerpts.txt`
 and the partition of run 025b in `runs/dmap_chan_routed_025b.png`. Run 026 (`make signoff` from a clean
 checkout of f845a60) and run 026b (the top on run 025b's partition with the
-flow of f845a60) have their figures in c284418, excerpts in `runs/026-excerpts.txt`. Rows
+flow of f845a60) have their figures in c284418, excerpts in `runs/026-excerpts.txt`. Run
+027 (the top with the M7 grid of 048efa8 on run 026's partition) has its
+record in `runs/027-top-m7-grid.rst` and excerpts in `runs/027-excerpts.txt`,
+committed with its figures after 54dac92. Rows
 naming older runs carry the commit of that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
 typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 026 sign-off from a clean checkout, as run 021); `dmap_top`: setup +8.8 ps at SS (`llr0_ready` into channel 0's skid gate), met at every corner and mode (run 026 sign-off; run 026b +0.7 ps, run 023c +1.3 ps); flat timing across both levels (`make flat-timing`, own check): setup +1.7 ps at SS (run 026; run 026b +0.3 ps) | 026, 026b |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 026 sign-off, as run 021); `dmap_top` +3.6 ps at FF, met at SS, TT and FF in both modes (run 026 sign-off, through the partition views and their earliest-arrival twins; run 026b +3.9 ps); flat timing with every register clocked: hold +16.3 ps at SS and +0.9 ps at FF in the functional mode, +8.3 and +1.0 ps in shift (run 026; history of the flat hold miss of run 022 in `runs/023-view-min-arcs.rst` and `runs/024-ir-stand-in.rst`) | 026 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +1.6 ps at SS, met at every corner and mode (run 026 sign-off from a clean checkout, as run 021); `dmap_top`: setup +6.0 ps at SS, met at every corner and mode (run 027 sign-off; run 026 +8.8 ps, run 026b +0.7 ps); flat timing across both levels (`make flat-timing`, own check): setup +1.7 ps at SS (run 027, as run 026) | 027, 026 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +1.6 ps at FF (run 026 sign-off, as run 021); `dmap_top` +1.9 ps at FF, met at SS, TT and FF in both modes (run 027 sign-off, through the partition views and their earliest-arrival twins; run 026 +3.6 ps); flat timing with every register clocked: **fails** in run 027 at FF in the shift mode, hold -5.7 ps (TNS -18.0 ps) on `csr_wdata[2]` into `u_csr.held_wdata[2]`, and +1.9 ps at FF in the functional mode, +12.2 and +8.3 ps at SS (run 026: +0.9 ps functional, +1.0 ps shift at FF, all met; history of the flat hold miss of run 022 in `runs/023-view-min-arcs.rst` and `runs/024-ir-stand-in.rst`) | 027, 026 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -8.5 ps, met | 020 |
 | placed top timing | WNS >= -45 ps | +11.9 ps, hold +6.8 ps on stand-in views, met (run 022; run 020: +25.5 ps) | 022 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 020 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 020 sign-off bench |
-| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 4.1% of the final `dmap_top` netlist (`make slvt-share`, run 026) | 026 |
+| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist, 4.1% of the final `dmap_top` netlist (`make slvt-share`, runs 026 and 027) | 027 |
 | partition outline | 1.5:1 at 53% | die 202.392 x 135.810 um, core 200.232 x 133.650 um, utilization 51.7% | 020 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2 (run 022; run 021's routed top still had run 020's die); cell density 5.68% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.6% cell fill, a plain channel over 12 um (`make top-outline` fails, `signoff/pending`) | 022 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 72.1 ps (run 026; 65.8 ps in run 020); top: sign-off's `clock_skew_ns` figure 130.2 ps, its clocks check passing (run 026; 129.7 ps in run 023c); the requirement's spread of the clk flops of both levels, flat: 89.8 ps at SS and 64.4 ps at FF (`make flat-timing`, run 026; run 022: 117.6 ps at SS before the touch-up's spread step) | 026 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off); `dmap_top`: sign-off reads 2.77% VDD and 2.86% VSS at each copy's node, a figure of the solver's strap-centre terminals ('tool:' row `dmap_top:ir`, `runs/024-ir-stand-in.rst`); the stand-in (`make ir-stand-in`, own check, PASS) reads 0.215% VDD and 0.219% VSS at the partitions' supply pins and 0.573% VDD / 0.469% VSS at the top's worst instance, a ring macro (run 024 on run 023c; run 026: 0.572% at the worst instance, clock cells 0.96%); rail sum at most 1.13% against 2.4%; clock cells 0.96% at 1.25 x against 2% (`make ir-clock-cells`, PASS: `u_chan0/clkbuf_3_6_0_u_llr.stage_clk` on VSS) | 021, 023c, 024 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 72.1 ps (run 026; 65.8 ps in run 020); top: sign-off's `clock_skew_ns` figure 151.4 ps, its clocks check passing (run 027; 130.2 ps in run 026); the requirement's spread of the clk flops of both levels, flat: 86.6 ps at SS and 71.3 ps at FF (`make flat-timing`, run 027; run 026: 89.8 ps at SS; run 022: 117.6 ps at SS before the touch-up's spread step) | 027 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.49% VDD, 0.55% VSS (run 021 sign-off, as run 026); `dmap_top` 1.55% VDD and 1.60% VSS at the copies' nodes, PASS (run 027 sign-off with the M7 grid of 048efa8; 2.77% / 2.86% before it, which stood on a 'tool:' row); the stand-in (`make ir-stand-in`, own check, PASS) reads 0.190% at the partitions' supply pins and 0.540% VDD / 0.408% VSS at the top's worst instance, ring 0's macro (run 027); rail sum 0.553% + 1.600% = 2.15% against 2.4% with sign-off's figures; clock cells 0.93% at 1.25 x against 2% (`make ir-clock-cells`, PASS, with the top read from the stand-in as the method in `doc/ir.rst` asks: `u_chan2/clkbuf_3_6_0_u_llr.stage_clk` on VSS, run 027); taken with sign-off's node figure instead, that cell would read 1.25 x (1.60% + 0.55%) = 2.69% | 027, 026, 021 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels | 020 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 16 of 16 bench items at the top, 15 of 15 at the partition | 020 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 026 and run 022; its broken-link case fails as it should) | 026 |
-| sign-off | SIGNOFF PASS at both levels | from one clean checkout, `make signoff` on f845a60 (run 026): `dmap_chan` **SIGNOFF PASS**, 28 checks (setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run; 29 checks with `--release` on run 021's partition in run 022); `dmap_top` SIGNOFF OPEN, 28 checks pass, only ir open on its 'tool:' row (setup +8.8 ps at SS, hold +3.6 ps at FF, drc clean); run 026b (the top on run 025b's partition, same flow) gives the same verdict; run 025 (86bcdc1) had failed the partition's slack by 0.118 ps before the touch-up's fix | 026, 026b, 021 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF PASS**, 28 checks, from a clean checkout (`make signoff` on f845a60, run 026: setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run), and 29 checks with `signoff run --release` on that partition (run 027); `dmap_top` **SIGNOFF PASS**, 30 checks (run 027: the top of 048efa8 on run 026's partition, setup +6.048 ps at SS, hold +1.948 ps at FF, ir 1.60%, drc clean; `make signoff-verdicts` PASS on both folders); not yet from one `make signoff` of a single clean checkout of 048efa8; `signoff run --release` on the top was run on run 027 (result in `runs/027-top-m7-grid.rst`) | 027, 026, 021 |
 
 ## Release 1.0
 
@@ -237,16 +246,23 @@ of f845a60 (run 026, `runs/026-clean-make-signoff.rst`) rebuilt the partition
 to its views in 2 h 43 min at 10 threads and its sign-off gave SIGNOFF PASS, 28
 checks, with run 021's figures; the top of the same run on the fixed touch-up,
 built on run 025b's partition views in run 026b, gave SIGNOFF OPEN with 28
-checks passing and only ir open on its 'tool:' row. In run 022 the top's file targets ran from synthesis to
+checks passing and only ir open on its 'tool:' row. With the M7 grid of
+048efa8 the top ran again from its floorplan on run 026's partition views in
+run 026's build folder (run 027, `runs/027-top-m7-grid.rst`, 2 h from floorplan
+to final database at 10 threads) and its sign-off gave SIGNOFF PASS, 30 checks.
+In run 022 the top's file targets ran from synthesis to
 `build/dmap_top/final/dmap_top.gds` on run 021's partition views and GDS, and
 the partition's targets were not run again (its `config.mk` gained only the
 touch-up's settings after its floorplan was made, so make would redo it from
 the floorplan).
 
-`make ir-stand-in` is the project's stand-in for the top's ir figure, which
-stays open on its 'tool:' row: sign-off's solver takes each partition supply
-strap as one terminal at its centre, so the copies' current runs along the
-straps to 25 points (`runs/024-ir-stand-in.rst`). The stand-in runs the same
+`make ir-stand-in` reads the top's drop at the partitions' supply pins.
+Sign-off's solver takes each partition supply strap as one terminal at its
+centre, so the copies' current runs along the straps to 25 points
+(`runs/024-ir-stand-in.rst`); until run 027 that kept sign-off's ir figure of
+the top open on a 'tool:' row, and since 048efa8 the top's M7 grid stands on
+those points and sign-off's figure passes (`runs/027-top-m7-grid.rst`). The
+stand-in stays as the reading at the pins themselves. It runs the same
 solver on sign-off's database, load and feed points with the straps cut into
 4 um pieces, and `make ir-clock-cells` takes the top's part of each clock
 cell's sum from its maps. On run 023c both pass (run 024); `make
