@@ -174,3 +174,30 @@ for the copy (1.60%) instead, the worst cell would read 1.25 x (1.60% + 0.55%)
 = 2.69% against 2%. Sign-off's node figure still carries each pin's current
 through one via array at one point, so it is not the drop at the pins. That
 weakness is listed here and was not worked on.
+
+Release bars
+------------
+
+``signoff run --release`` ran on both levels of this build, each alone in its
+own folder, with the lock compared:
+
+==========================  =================================================
+level                       ``signoff run --release``
+==========================  =================================================
+``dmap_chan`` (run 026)     07:16 to 07:45, 4 cores: **SIGNOFF PASS**, 29
+                            checks (frozen, antenna, rebuilt, levels and
+                            faults not applicable)
+``dmap_top`` (run 027)      10:05 to 11:24, 6 cores: **SIGNOFF PASS**, 30
+                            checks (frozen, antenna, rebuilt and faults not
+                            applicable); record check 17 of 17 against
+                            ``runs/signoff.csv``
+==========================  =================================================
+
+A first release run of the top, beside the own checks and a ``--record`` run,
+was killed by the kernel's OOM killer at 10:02 when its sign-off process held
+23.5 GB of the machine's 48 GB. The ``--record`` run was stopped, and the release
+was started again alone. ``runs/signoff.csv`` therefore still holds run 026's
+top figures, and run 027's figures lie within the record check's 2% of them.
+
+This is not a release of the block. The flat timing miss above stands, and
+``make signoff`` has not been run from one clean checkout of 048efa8.

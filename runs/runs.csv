@@ -128,3 +128,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 026b,2026-12-26,top flow and sign-off dmap_top (on run 025b's partition),0.7,0,3.9,0,0,7794,49127,f845a60,"make -k top-signoff NUM_CORES=5 from synthesis in run 025b's clone brought to f845a60; touch-up 30 SLVT swaps, 1 put back for its input hold (g_channel[0].u_ports.stage[31]); final setup +0.7 ps SS, hold +1.1 ps FF; sign-off SIGNOFF OPEN, 28 checks pass (slack, drc, lvs, levels, clocks), ir open on its tool: row at 2.77% VDD; setup +0.742 ps SS, hold +3.918 ps, power 284.068 mW"
 026,2026-12-26,make signoff dmap_top (clean checkout),8.8,0,3.6,0,0,7802,49211,f845a60,"top from synthesis on run 026's partition views: global route setup -25.9 ps SS, hold -25.7 ps before the routed ECOs; detailed route 19 min (13563 to 0 markers); 9 clock cells slowed; route repair 2005 hold buffers, 0 markers; touch-up 29 SLVT swaps, 4 put back for their input hold; final setup +4.4 ps SS, hold +4.1 ps FF; sign-off slack passed (setup +8.8 ps SS, hold +3.6 ps FF), ir 2.76/2.86% open on its tool: row; sign-off SIGNOFF OPEN, 28 checks pass, only ir open; drc clean; power 284.097 mW"
 027,2026-12-26,top flow and sign-off dmap_top (M7 grid on the pin centres; on run 026's partition),6.0,0,1.9,0,0,7908,50315,048efa8,"make top-signoff NUM_CORES=10 in run 026's clone brought to 048efa8, from the floorplan on run 026's partition views: M7 every 8.808 um, offset 4.612 um, a pair on each copy's pin centres; global route setup -24.2 ps SS, hold -21.9 ps FF before the routed ECOs; detailed route 24 min (14839 to 0 markers); routed ECO 754 cells in the swap list, 4 clock cells slowed; route repair 1902 hold buffers, 0 markers; touch-up 12 clock cells and 25 cells to SLVT, 2 put back for their input hold; final setup +6.0 ps SS; sign-off SIGNOFF PASS, 30 checks: setup +6.048 ps SS, hold +1.948 ps FF, ir 1.55% VDD / 1.60% VSS at u_chan0 (was 2.77 / 2.86%), drc 0, power 284.086 mW"
+027,2026-12-26,signoff --release dmap_chan (run 026's partition),1.6,0,1.6,0,0,8123,64910,f845a60,"signoff run signoff/dmap_chan.toml --release in run 026's clone and build, 4 cores, with the lock compared: SIGNOFF PASS, 29 checks; record 16 of 16 against runs/signoff.csv"
+027,2026-12-26,signoff --release dmap_top (run 027's top),6.0,0,1.9,0,0,7908,50315,048efa8,"signoff run signoff/dmap_top.toml --release, 6 cores, alone after a first attempt was killed by the OOM killer beside the own checks and a --record run: SIGNOFF PASS, 30 checks; record 17 of 17 against runs/signoff.csv (run 026's top figures); own flat timing of run 027 fails (hold -5.7 ps FF shift), so the block is not released"

@@ -15,7 +15,8 @@ SIGNOFF PASS (28 checks) from a clean checkout: `make signoff` on f845a60
 rebuilt it from synthesis in run 026 (setup +1.6 ps at SS, hold +1.6 ps at FF,
 the figures of run 021's `--record` run), and `signoff run --release` on that
 partition passed 29 checks (run 027). `dmap_top` gives SIGNOFF PASS with 30
-checks in run 027 (`runs/027-top-m7-grid.rst`): the top from its floorplan on
+checks in run 027 (`runs/027-top-m7-grid.rst`), and 30 with `signoff run
+--release`: the top from its floorplan on
 the flow of 048efa8, on run 026's partition views and in run 026's build
 folder, setup +6.0 ps at SS, hold +1.9 ps at FF, ir 1.55% VDD and 1.60% VSS
 against 1.8%, drc clean, the frozen die. Its ir check had stood open on a
@@ -109,7 +110,7 @@ typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%); `dmap_top` passes; no survivor left can change an output (`doc/specification.rst`) | 020 sign-off |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition; the top's coverage check passes | 020 sign-off |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 026 and run 022; its broken-link case fails as it should) | 026 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF PASS**, 28 checks, from a clean checkout (`make signoff` on f845a60, run 026: setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run), and 29 checks with `signoff run --release` on that partition (run 027); `dmap_top` **SIGNOFF PASS**, 30 checks (run 027: the top of 048efa8 on run 026's partition, setup +6.048 ps at SS, hold +1.948 ps at FF, ir 1.60%, drc clean; `make signoff-verdicts` PASS on both folders); not yet from one `make signoff` of a single clean checkout of 048efa8; `signoff run --release` on the top was run on run 027 (result in `runs/027-top-m7-grid.rst`) | 027, 026, 021 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF PASS**, 28 checks, from a clean checkout (`make signoff` on f845a60, run 026: setup +1.576 ps at SS, hold +1.594 ps at FF, the figures of run 021's `--record` run), and 29 checks with `signoff run --release` on that partition (run 027); `dmap_top` **SIGNOFF PASS**, 30 checks (run 027: the top of 048efa8 on run 026's partition, setup +6.048 ps at SS, hold +1.948 ps at FF, ir 1.60%, drc clean; `make signoff-verdicts` PASS on both folders); not yet from one `make signoff` of a single clean checkout of 048efa8; `signoff run --release` on run 027's top: **SIGNOFF PASS**, 30 checks, its record check holding run 027 within 2% of `runs/signoff.csv` (which keeps run 026's top figures; no `--record` run was made on run 027) | 027, 026, 021 |
 
 ## Release 1.0
 
@@ -140,8 +141,13 @@ f845a60 to the end in 6 h 36 min (`runs/026-clean-make-signoff.rst`): the
 partition gives SIGNOFF PASS, the top SIGNOFF OPEN with only ir open on its
 'tool:' row, and every own check passes; its partition figures equal those in
 `runs/signoff.csv`, and a `--record` run on its top (SIGNOFF OPEN, 27 checks
-passing and ir open) wrote the top's figures there in place of run 023c's. `signoff run --release` was not run on the top, since an open item
-fails it.
+passing and ir open) wrote the top's figures there in place of run 023c's. Run 027
+(`runs/027-top-m7-grid.rst`) closed the top's ir check with the M7 grid of
+048efa8: the top's sign-off and `signoff run --release` both give SIGNOFF PASS
+(30 checks), as does `--release` on run 026's partition (29 checks). No release
+was tagged from it. The project's flat timing misses hold on run 027 (-5.7 ps at
+FF in shift), and `make signoff` has not yet run from one clean checkout of
+048efa8.
 
 ## Layout of the repository
 
@@ -178,8 +184,8 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 4470ff8 with an empty HOME passed in 15 min 56 s
-on this machine (ae0167c: 17 min 54 s; 0fa7adb: 16 min 26 s; c284418: 17 min 42 s; ccd025c: 16 min 19 s; ffc864e: 16 min 26 s; 6ce8e62: 17 min 10 s; release 1.0,
+`.ci/run` from a clean clone of 963fa01 with an empty HOME passed in 17 min 4 s
+on this machine (4470ff8: 15 min 56 s; ae0167c: 17 min 54 s; 0fa7adb: 16 min 26 s; c284418: 17 min 42 s; ccd025c: 16 min 19 s; ffc864e: 16 min 26 s; 6ce8e62: 17 min 10 s; release 1.0,
 94fa548: 18 min 7 s), within about the 20 minutes that CI aims at; the later
 commits change documents only. Other targets:
 
