@@ -160,13 +160,13 @@ clock-cell IR           PASS: 0.93% at 1.25 x,
 
 The flat hold miss is on the register port. The input budgets of
 ``csr_wdata`` are set at the ``reg_clk`` register whose arrival is nearest the
-mean (``at_mean_arrival``). In flat timing that reference stands at 82.5 ps at
-FF, while sign-off's mean ``reg_clk`` arrival at FF is 108.6 ps, so the route
-repair's 8 ps of hold on those inputs, judged on the top's own timing, did not
-carry over. The partition has no ``reg_clk`` register, so the cause of the
-difference is not yet traced. Run 026 passed the same check at +1.0 ps. The
-miss stands in ``signoff/pending`` (row ``flat_timing``); no fix was run in
-this session.
+mean (``at_mean_arrival``). Sign-off's shift constraints at FF put that
+reference at ``scan_lockup_3_u_chan0/CLK``, 90.1 ps, and give this path
++1.9 ps, the top's worst hold at FF: the route repair's 8 ps target was not
+reached on it. Flat timing's reference stands at 82.5 ps, 7.6 ps earlier, which
+leaves -5.7 ps. Which register flat timing chose as its reference was not read.
+Run 026 passed the same check at +1.0 ps. The miss stands in
+``signoff/pending`` (row ``flat_timing``); no fix was run in this session.
 
 The clock-cell figure takes the top's drop from the stand-in at the copy's
 pins, the method that ``doc/ir.rst`` states. Taken with sign-off's node figure
