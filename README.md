@@ -184,8 +184,8 @@ both levels through `signoff run --only`; beside them it synthesizes both
 levels, takes `dmap_chan` through floorplan, power grid and global placement,
 checks the placed database against the floorplan and scan targets, and runs
 `signoff run --early` on the placed partition and the top's netlist. A run of
-`.ci/run` from a clean clone of 963fa01 with an empty HOME passed in 17 min 4 s
-on this machine (4470ff8: 15 min 56 s; ae0167c: 17 min 54 s; 0fa7adb: 16 min 26 s; c284418: 17 min 42 s; ccd025c: 16 min 19 s; ffc864e: 16 min 26 s; 6ce8e62: 17 min 10 s; release 1.0,
+`.ci/run` from a clean clone of e674799 with an empty HOME passed in 16 min 49 s
+on this machine (963fa01: 17 min 4 s; 4470ff8: 15 min 56 s; ae0167c: 17 min 54 s; 0fa7adb: 16 min 26 s; c284418: 17 min 42 s; ccd025c: 16 min 19 s; ffc864e: 16 min 26 s; 6ce8e62: 17 min 10 s; release 1.0,
 94fa548: 18 min 7 s), within about the 20 minutes that CI aims at; the later
 commits change documents only. Other targets:
 
