@@ -163,8 +163,11 @@ The flat hold miss is on the register port. The input budgets of
 mean (``at_mean_arrival``). Sign-off's shift constraints at FF put that
 reference at ``scan_lockup_3_u_chan0/CLK``, 90.1 ps, and give this path
 +1.9 ps, the top's worst hold at FF: the route repair's 8 ps target was not
-reached on it. Flat timing's reference stands at 82.5 ps, 7.6 ps earlier, which
-leaves -5.7 ps. Which register flat timing chose as its reference was not read.
+reached on it. Flat timing's session at FF in shift chooses another latch,
+``scan_lockup_0_u_chan0/CLK``, at 82.5 ps, 7.6 ps earlier, which leaves
+-5.7 ps. A probe printed that choice after ``flat_timing.tcl``'s ``read_sdc``;
+the probe was not committed. Why the two sessions choose different latches was
+not traced.
 Run 026 passed the same check at +1.0 ps. The miss stands in
 ``signoff/pending`` (row ``flat_timing``); no fix was run in this session.
 
