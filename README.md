@@ -87,7 +87,8 @@ checkout of f845a60) and run 026b (the top on run 025b's partition with the
 flow of f845a60) have their figures in c284418, excerpts in `runs/026-excerpts.txt`. Run
 027 (the top with the M7 grid of 048efa8 on run 026's partition) has its
 record in `runs/027-top-m7-grid.rst` and excerpts in `runs/027-excerpts.txt`,
-committed with its figures after 54dac92. Rows
+with its figures committed in 963fa01 (release bars in 6b30e92, the flat
+timing miss traced in e674799 and 8a11dd7). Rows
 naming older runs carry the commit of that run in `runs/runs.csv`. Figures resting on the SRAM models, which have
 typical views only, are estimates.
 
