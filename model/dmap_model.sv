@@ -392,10 +392,10 @@ package dmap_model;
     d = 0;
     for (int k = 1; k <= b; k++) begin
       if (k == 1)
-        d = wrap(-longint'(x), 13);
+        d = -longint'(x);
       else
-        d = wrap(((d < 0) ? -d : d) - (64'sd1 <<< (11 - k)), 13);
-      if (d == -4096)
+        d = ((d < 0) ? -d : d) - (64'sd1 <<< (11 - k));
+      if (d == 4096)
         edge_case = 1;
       llr = rshr(d * gain * q2, sh);
       if (llr > 31)
@@ -487,7 +487,7 @@ package dmap_model;
     es_q = scaled_residual(e_q, b_i);
 
     // Valid lags of this pass's history
-    follows = (item.tag[12:0] == hist.last_bin + 13'd1) && !item.sof;
+    follows = ({1'b0, item.tag[12:0]} == {1'b0, hist.last_bin} + 14'd1) && !item.sof;
     valid_lags = follows ? int'(hist.depth) : 0;
 
     // Products

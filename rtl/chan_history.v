@@ -65,8 +65,8 @@ module chan_history #(
     end
   end
 
-  wire [12:0]        next_bin = last_bin_read + 13'd1;
-  wire               follows = !sof_s3 && (bin_s3 == next_bin);
+  wire [13:0]        next_bin = {1'b0, last_bin_read} + 14'd1;
+  wire               follows = !sof_s3 && ({1'b0, bin_s3} == next_bin);
 
   reg [TAPS-1:0] lag_valid;
   integer t;

@@ -58,27 +58,19 @@ module chan_llr #(
   wire [2:0] exponent_q = exponent_line[3*RECIP_STAGES-3 +: 3];
 
   // First distances times gain, m_1 = -x' * gain, formed as x' * (-gain) in one multiplier.
-  // x' = -4096 gives -x' = -4096 in 13 bits, as d_1 is defined, so that case takes a
-  // correction of -8192 * gain.
-  // -gain and the correction come from registers, since the gain is static while items flow.
+  // -gain comes from a register, since the gain is static while items flow.
   reg signed [8:0]  gain_negative;
-  reg signed [21:0] wrap_correction;
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     gain_negative <= -$signed({1'b0, gain});
-    wrap_correction <= -$signed({1'b0, gain, 13'd0});
-  end
 
   wire        [12:0] i_whitened = whitened[12:0];
   wire        [12:0] q_whitened = whitened[25:13];
-  wire               i_wrap = i_whitened == 13'h1000;
-  wire               q_wrap = q_whitened == 13'h1000;
-  wire signed [21:0] i_gain = $signed(i_whitened) * gain_negative + (i_wrap ? wrap_correction : 22'sd0);
-  wire signed [21:0] q_gain = $signed(q_whitened) * gain_negative + (q_wrap ? wrap_correction : 22'sd0);
+  wire signed [21:0] i_gain = $signed(i_whitened) * gain_negative;
+  wire signed [21:0] q_gain = $signed(q_whitened) * gain_negative;
 
-  // One step of the short distances, d_k = |d_(k-1)| - 2^(11-k). Only d_1 wraps in 13 bits,
-  // so the later steps run in 14 bits and stay exact. |d_1| equals |x'| in 14 bits, wrap or
-  // not, so d_2 is formed from x' directly.
+  // One step of the short distances, d_k = |d_(k-1)| - 2^(11-k), in 14 bits. d_1 = -x' needs
+  // the 14th bit at x' = -4096, and |d_1| = |x'|, so d_2 is formed from x' directly.
   function [13:0] distance_step;
     input [13:0]  value;
     input integer slot;
@@ -87,8 +79,8 @@ module chan_llr #(
     end
   endfunction
 
-  wire        i_first_negative = i_wrap || (!i_whitened[12] && |i_whitened);
-  wire        q_first_negative = q_wrap || (!q_whitened[12] && |q_whitened);
+  wire        i_first_negative = !i_whitened[12] && |i_whitened;
+  wire        q_first_negative = !q_whitened[12] && |q_whitened;
   wire [13:0] i_distance_two = distance_step({i_whitened[12], i_whitened}, 2);
   wire [13:0] q_distance_two = distance_step({q_whitened[12], q_whitened}, 2);
 
