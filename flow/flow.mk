@@ -30,7 +30,7 @@ TOP_SDC := constraints/dmap_top.func.sdc constraints/dmap_top.shift.sdc
 chan_stage = $(3) $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-route chan-final \
-  chan-views chan-signoff chan-check top-synth chan-early top-early ci-flow ci-cases
+  chan-views chan-signoff chan-check chan-check-bad top-synth chan-early top-early ci-flow ci-cases
 
 # Synthesis
 chan-synth:
@@ -166,6 +166,22 @@ chan-check:
 	CHECK_DATABASE=$(CHAN_RESULTS)/$(CHAN_CHECK_DATABASE) CHECK_CONFIG=$(CHAN_CONFIG) \
 	  openroad -exit -no_init -no_splash $(CURDIR)/scripts/check_floorplan.tcl
 
+# The check must fail on a config and on a database that leave the frozen outline
+chan-check-bad:
+	mkdir -p build/checks/floorplan
+	sed -f tests/cases/floorplan_core_grown.sed $(CHAN_CONFIG) > build/checks/floorplan/core_grown.mk
+	set -o pipefail; ! CHECK_DATABASE=$(CHAN_RESULTS)/$(CHAN_CHECK_DATABASE) CHECK_CONFIG=build/checks/floorplan/core_grown.mk \
+	  openroad -exit -no_init -no_splash $(CURDIR)/scripts/check_floorplan.tcl \
+	  | tee build/checks/floorplan/core_grown.log
+	grep "FAIL CHAN_CORE_SIZE is '200.232 133.920'" build/checks/floorplan/core_grown.log
+	FLOORPLAN_DATABASE=$(CHAN_RESULTS)/$(CHAN_CHECK_DATABASE) \
+	  FLOORPLAN_BAD_DATABASE=build/checks/floorplan/die_grown.odb \
+	  openroad -exit -no_init -no_splash $(CURDIR)/tests/cases/floorplan_die_grown.tcl
+	set -o pipefail; ! CHECK_DATABASE=build/checks/floorplan/die_grown.odb CHECK_CONFIG=$(CHAN_CONFIG) \
+	  openroad -exit -no_init -no_splash $(CURDIR)/scripts/check_floorplan.tcl \
+	  | tee build/checks/floorplan/die_grown.log
+	grep "FAIL die 202.392 x 136.080 um is not the frozen" build/checks/floorplan/die_grown.log
+
 # Early sign-off: constraints and taps of the placed partition, constraints of the top
 chan-early:
 	signoff run signoff/dmap_chan.toml --early $(CHAN_RESULTS)/3_1_place_gp.odb \
@@ -179,7 +195,7 @@ top-early:
 # early sign-off of both levels, two jobs at a time
 ci-flow:
 	$(FLOW_MAKE) -j2 chan-global-place top-synth
-	$(FLOW_MAKE) chan-check CHAN_CHECK_DATABASE=3_1_place_gp.odb
+	$(FLOW_MAKE) chan-check chan-check-bad CHAN_CHECK_DATABASE=3_1_place_gp.odb
 	$(FLOW_MAKE) -j2 chan-early top-early
 	$(FLOW_MAKE) ci-cases
 

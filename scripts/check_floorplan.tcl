@@ -28,6 +28,8 @@ proc setting { name } {
 }
 
 # Targets of the specification
+set frozen_core {200.232 133.650}
+set frozen_die {202.392 135.810}
 set target_utilization 53.0
 set utilization_tolerance 6.0
 set target_aspect 1.5
@@ -39,6 +41,11 @@ set pin_sides {
   scan_out* east
 }
 
+lassign [setting CHAN_CORE_SIZE] core_width_setting core_height_setting
+lassign $frozen_core frozen_width frozen_height
+if { $core_width_setting != $frozen_width || $core_height_setting != $frozen_height } {
+  fail "CHAN_CORE_SIZE is '[setting CHAN_CORE_SIZE]', not the frozen $frozen_core"
+}
 if { [setting CHAN_UTILIZATION] != $target_utilization } {
   fail "CHAN_UTILIZATION is [setting CHAN_UTILIZATION], not $target_utilization"
 }
@@ -93,6 +100,11 @@ if { abs($utilization - $target_utilization) > $utilization_tolerance } {
 }
 if { abs($aspect - $target_aspect) > 0.05 } {
   fail [format "core aspect %.2f is not %.2f" $aspect $target_aspect]
+}
+lassign $frozen_die die_width die_height
+if { [$die dx] != round($die_width * $dbu) || [$die dy] != round($die_height * $dbu) } {
+  fail [format "die %.3f x %.3f um is not the frozen %.3f x %.3f um" \
+    [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
 }
 
 # Keep-outs

@@ -26,10 +26,15 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Floorplan
-# The outline is sized from the synthesized scan netlist, with 15% for the clock tree,
-# timing repair and the macros' hold buffers, at 53% of the core for cells, taps and
-# macros, 1.5 times as wide as tall.
+# The core is the frozen outline of the specification's RTL freeze table, 200.232 x 133.650
+# um inside a die of 202.392 x 135.810 um (1.5:1), which the die_area_um2 goal holds within
+# 0.1%. It was sized to hold the scan netlist grown by 15% for the clock tree, timing repair
+# and the macros' hold buffers, with the four record macros, at 53% of the core. Each run
+# prints the utilization that its own netlist gives in that outline, and the stage stops if
+# that passes CHAN_UTILIZATION_LIMIT.
+export CHAN_CORE_SIZE = 200.232 133.650
 export CHAN_UTILIZATION = 53
+export CHAN_UTILIZATION_LIMIT = 55
 export CHAN_ASPECT_RATIO = 1.5
 export CHAN_CELL_GROWTH = 1.15
 export CHAN_CORE_MARGIN = 1.08

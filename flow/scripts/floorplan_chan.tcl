@@ -1,4 +1,4 @@
-# dmap_chan floorplan: outline from the cell count, record macros, pins and taps
+# dmap_chan floorplan: frozen outline, record macros, pins and taps
 source [file join [file dirname [info script]] chan_load.tcl]
 source [file join [file dirname [info script]] pins_chan.tcl]
 load_stage 2_1_scan.odb
@@ -33,17 +33,23 @@ if { [llength $macros] != 4 } {
 }
 
 # Core outline
-# The scan netlist grows by the clock tree, timing repair and the macros' hold buffers
-# before sign-off, so the outline is sized for the grown cell area at the target.
+# The core is the frozen outline (CHAN_CORE_SIZE). The utilization that this run's netlist
+# gives there, with the growth allowance that sized the outline, is reported and bounded.
 set grown_area [expr { $cell_area * $::env(CHAN_CELL_GROWTH) }]
-set core_area [expr { ($grown_area + $macro_area) / ($::env(CHAN_UTILIZATION) / 100.0) }]
-set core_width [expr { sqrt($core_area * $::env(CHAN_ASPECT_RATIO)) }]
-set core_height [expr { $core_area / $core_width }]
-set core_width [expr { ceil($core_width / $site_width) * $site_width }]
-set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+lassign $::env(CHAN_CORE_SIZE) core_width core_height
+set sites [expr { $core_width / $site_width }]
+set rows [expr { $core_height / $row_height }]
+if { abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 } {
+  utl::error FLW 9002 "CHAN_CORE_SIZE $core_width x $core_height is not a whole number of sites and rows"
+}
+set utilization [expr { 100.0 * ($grown_area + $macro_area) / ($core_width * $core_height) }]
 set margin $::env(CHAN_CORE_MARGIN)
-puts [format "outline: cells %.0f um2 (grown %.0f), macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $grown_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.0f um2 (grown %.0f), macros %.0f um2, core %.3f x %.3f um, utilization %.2f%% (sized at %s%%)" \
+  $cell_area $grown_area $macro_area $core_width $core_height $utilization $::env(CHAN_UTILIZATION)]
+if { $utilization > $::env(CHAN_UTILIZATION_LIMIT) } {
+  utl::error FLW 9003 [format "the netlist needs %.2f%% of the frozen core, over CHAN_UTILIZATION_LIMIT %s%%" \
+    $utilization $::env(CHAN_UTILIZATION_LIMIT)]
+}
 
 set core_left $margin
 set core_bottom $margin

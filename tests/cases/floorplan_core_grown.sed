@@ -1,0 +1,1 @@
+s/^export CHAN_CORE_SIZE = .*/export CHAN_CORE_SIZE = 200.232 133.920/
