@@ -181,8 +181,9 @@ fixes are in the specification.
        codeword before, so a decoder that spends most of 640 on one decode, or
        serves pass 3 decisions ahead of pass 1, still loses second-round bins.
      - serious
-     - The contract bounds each decode at 320 live-bin times and returns pass 1
-       decisions before pass 3 decisions when both wait.
+     - The contract bounds each decode at half of the budget for both, counted
+       with the block's own latency, and returns pass 1 decisions before pass 3
+       decisions when both wait.
      - replay
    * - 3
      - Two adjacent items that miss in one bank, both with dirty victims from

@@ -43,9 +43,11 @@ Clocks and resets
 =================
 
 ``clk`` (0.889 ns) enters at the middle of the north edge and ``reg_clk``
-(8 ns) on the west edge. They are asynchronous to each other. In the ``shift``
-mode both run at 10 ns from the tester's shift clock, with ``scan_en`` and
-``test_mode`` at 1.
+(8 ns) on the west edge. They are asynchronous to each other. ``reg_clk`` may
+stop between register accesses (``csr_req`` and ``csr_ack`` low). Traffic and
+the ``clk`` logic do not depend on it, and the next access is served normally
+once it runs again. In the ``shift`` mode both run at 10 ns from the tester's
+shift clock, with ``scan_en`` and ``test_mode`` at 1.
 
 The block counts every port delay from the mean arrival of its clock at its own
 registers. The chip's registers that face the block must therefore be clocked
@@ -131,26 +133,34 @@ in one case, the channel deadlocks:
   decoder that holds ``llrN_ready`` low until its decision is taken deadlocks
   the channel.
 * The decoder is reset with ``rst_n``.
-* Each decode finishes within 320 live-bin times (1.63 us at 196 M bins a
-  second).
+* Each decode takes at most 1.60 us (1,800 ``clk`` cycles), from the transfer
+  of the codeword's last LLR word until its first decision is offered on
+  ``decN_data``. Its other decisions follow as ``decN_ready`` allows. The
+  bound assumes live bins evenly spaced at 196 M a second.
 * When pass 1 and pass 3 decisions are both waiting, pass 1 decisions go first.
 * Skip words (all slots -32) are decoded like other words, with the decoder
   keeping its earlier LLRs for those bins, and their decisions return too.
 
-Under this contract every bin gets all five passes at 4096-QAM. At lower
+Under this contract every bin gets all five passes at 4096-QAM. The bound
+counts the block's own latency and was measured with ``llrN_ready`` held at 1
+and no pass 5 decisions returned. A slower decoder costs some of a codeword's
+first bins their second round, and those bins get three passes. At lower
 loadings the ring, which holds 2,560 bins (13.1 us), runs out first:
 
 ==========  ========================================================
 Loading     Five passes for every bin
 ==========  ========================================================
-4096-QAM    Both decodes within 640 live-bin times (3.3 us) in all
-2048-QAM    Both decodes within 2.4 us in all
-1024-QAM    Both decodes within 1.3 us in all
+4096-QAM    Each decode within the contract's bound
+2048-QAM    Each decode within 1.15 us, derived and not measured
+1024-QAM    Each decode within 0.62 us, derived and not measured
 512-QAM     Not possible. The second round is skipped for the bins
 and below   that have left the ring
 64-QAM      The first round is skipped too for a codeword's first
 and below   bins
 ==========  ========================================================
+
+The specification derives these bounds from the ring life and the measured
+latency.
 
 A skipped replay is counted in the channel's ``REPLAY_SKIPS`` and sent as the
 skip word, so the decoder always receives a pass 3 and a pass 5 word for every

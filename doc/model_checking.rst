@@ -64,9 +64,9 @@ needs a decode bound. The environment never moves the packing register onto an
 by the packing register's compare, not by the ring write. A message must retire
 before the packing register comes back to its (epoch, word), which in the design
 is 65,535 ring words after its own word left, or 655,350 live bins (3.3 ms at
-196 M bins/s), and not a full 256 laps. The decoder contract of 320 live-bin
-times per decode keeps every message far inside that, provided live bins come
-at the specified rate. With live bins first in the schedule, a stream of live
+196 M bins/s), and not a full 256 laps. The decoder contract's bound on each
+decode keeps every message far inside that, provided live bins come at the
+specified rate. With live bins first in the schedule, a stream of live
 bins in every cycle would hold back the replays indefinitely. The model does not
 check that, since it checks no liveness beyond deadlock.
 
@@ -143,9 +143,6 @@ to pass, and the RTL must keep it.
   in between.
 * A re-demap reuses its refine's job data and does not read the ring again, so
   a ring write between them cannot give the two passes different bins.
-* A skip job waits in the re-demap queue behind the re-demaps already waiting,
-  due at once. If it overtakes them, the skip word leaves ahead of pass 3 or
-  pass 5 words of earlier decisions (configuration ``messages_order``).
 * The re-demap queue holds at least two entries. With one, refines and
   re-demaps can take at most half of the advances, against about 70% needed
   for replays at the virus load. This is a throughput figure and the model does
@@ -194,8 +191,10 @@ messages_backpressure  backpressure  Long holds of ``llrN_ready`` while decision
                                      keep arriving, with a decoder that keeps the
                                      contract.
 messages_stale         stale         Decisions returned for overwritten slots.
-messages_order         stale         Skip words between normal re-demaps, with
-                                     each pass's words checked in order.
+messages_order         stale         Skip words between normal re-demaps. Each
+                                     pass's other words are checked in order,
+                                     and a skip word may pass re-demaps that
+                                     wait for their gap.
 messages_packing       packing       Early decisions for bins still in the
                                      packing register.
 records_traffic        traffic       Stride 16 in one bank, so that adjacent
@@ -247,11 +246,14 @@ Findings
 * Visibility is W-R+1 = 3 advances, which matches the re-demap gap. Any text
   that says an item sees the updates of items at least W-R = 2 advances ahead
   is off by one.
-* The specification lets a skip job take a refine's place, so that a skip word
-  can leave ahead of re-demaps that wait for their gap. Then the pass 3 and
-  pass 5 words of one codeword no longer leave in bin order. Either the skip
-  waits in the re-demap queue, as in the passing model, or the interface states
-  that skip words may overtake and the decoder contract allows it.
+* Two orders of a skip job were possible. The RTL lets it take a refine's
+  place, so that its skip word can leave ahead of re-demaps that wait for their
+  gap, and the pass 3 and pass 5 words of one codeword then leave out of bin
+  order. The specification states this order for the distributor. The passing
+  message model checks the other one, in which a skip job waits in the
+  re-demap queue behind the re-demaps already waiting, due at once. Its Order
+  check fails on the order that was built (configuration ``messages_order``),
+  so that order is checked by the bench's stale run and not by the model.
 * The capture rule for S2 needs the sentence that the captured data move with
   their item, as above.
 * The decode bound in the integration notes is set by the packing register's

@@ -22,7 +22,8 @@ The chip team's view is in ``doc/integration.rst``, static IR drop at the virus
 load in ``doc/ir.rst``, the findings of the plan's review in
 ``doc/design_review.rst`` and the protocol models in ``doc/model_checking.rst``.
 
-The RTL is frozen at commit 40b8cda (see RTL freeze below). Figures marked as
+The RTL is frozen at commit 40b8cda, with three reported changes since (see RTL
+freeze below). Figures marked as
 estimates rest on the SRAM models' typical views.
 
 
@@ -352,7 +353,7 @@ Passes 2 and 4 compute nothing further.
 Passes 1, 3 and 5 compute LLRs. On each axis with b bits (I: ``bI``, Q: ``bQ``)
 and its whitened value x'::
 
-    d_1 = -x'
+    d_1 = -x'                           14-bit signed, so x' = -4096 gives 4096
     d_k = |d_(k-1)| - 2^(11-k)          k = 2 .. b, 13-bit signed
 
 The reciprocal of the variance follows the same normalization as the
@@ -434,7 +435,7 @@ S8 to S12   Reciprocal of the variance (restoring division, exact)
 S10, S11    Whitening as one carry-save sum (taps times lags, the sample
             shifted up, the rounding constant), then added, shifted and
             saturated
-S12         Distance times gain, with the wrap correction; ``d_2``
+S12         Distance times gain; ``d_2``
 S13         ``S = gain * q2`` and the first product as rows; ``d_3`` to ``d_5``
 S14 to S17  LLR chain ``p_1 = -x' * S``, ``p_k = |p_(k-1)| - (S << (11-k))``:
             each ``p_k`` folded in one stage, added in the next and saturated
@@ -560,11 +561,20 @@ One item goes into the partition per advance, chosen in this order:
 3. a refine.
 
 A refine is pass 2 for a pass code 0 decision and pass 4 for pass code 1. Its
-re-demap (pass 3 or 5) becomes due three partition advances after the refine
-entered. Re-demaps are issued in the order of their refines. A skip job issues
-no refine, only its re-demap with ``in_skip = 1``, and takes a refine's place in
-the order above. A skip word can therefore leave ahead of re-demaps that are
-still waiting for their gap.
+re-demap (pass 3 or 5) becomes due once three partition advances, the refine's
+own included, have passed. Like every item, the re-demap is chosen when it is
+loaded into the issue register, at least a cycle before it enters. It therefore
+enters at least three advances after its refine, and at least four unless it
+was chosen in a cycle in which the partition stalled with the issue register
+empty. Re-demaps are issued in the order of their refines.
+
+A skip job issues no refine, only its re-demap with ``in_skip = 1``, and takes a
+refine's place in the order above. A skip word can therefore leave ahead of up
+to three re-demaps that wait for their gap. For example, at 4096-QAM with a
+backlog of decisions, the refines of decisions 1, 2 and 3 enter on three
+consecutive advances while a skip job waits. The skip item enters on the fourth
+advance and the re-demap of decision 1 on the fifth, so the skip word leaves
+ahead of the pass 3 words of all three decisions.
 
 The partition's ``in_ready`` leaves it late in the cycle (814 ps after its clock
 pin at SS in run 021), so no clock-gate enable in the distributor waits on it
@@ -631,7 +641,10 @@ Five passes rely on the decoder keeping this contract:
   which those words left. The two streams may interleave.
 * ``llrN_ready`` never waits on ``decN_ready`` or on a decision being taken.
 * The decoder is reset with ``rst_n``.
-* Each decode finishes within 320 live-bin times (1.63 us).
+* Each decode takes at most 313 live-bin times (1.60 us), from the transfer of
+  the codeword's last LLR word until its first decision is offered on
+  ``decN_data``. Its other decisions follow as ``decN_ready`` allows. The
+  bound assumes live bins evenly spaced at 196 M a second.
 * When pass 1 and pass 3 decisions are both waiting, pass 1 decisions go first.
 * Skip words (all slots -32) are decoded like other words, with the decoder
   keeping its earlier LLRs for those bins, and their decisions return too.
@@ -640,32 +653,62 @@ The turnaround follows from the ring life. A codeword of N bins (16,200 bits
 over m bits a bin) is complete N live-bin times after its first bin. Its first
 decode then takes D1, and the first round of replays takes X. The partition has
 5.74 - 1 = 4.74 spare slots per live-bin time, and a refine and re-demap pair
-takes two, so a round of N bins takes ``X = N / 2.37``. The first bin's second
-refine must read the ring before the bin's word is written again::
+takes two, so a round of N bins takes ``X = N / 2.37``. The block's own latency
+adds L. Each pass 1 and pass 3 word leaves about 23 cycles after its bin
+enters, each decision passes the port register, the port's buffer, the decision
+FIFO and the ring read before its refine enters, and decisions already inside
+the block go ahead of the pass 1 decisions that the decoder puts first. The
+first bin's second refine must read the ring before the bin's word is written
+again::
 
-    N + D1 + X + D2 <= 2560
+    N + D1 + X + D2 + L <= 2560
 
-==========  =====  =====  ========  ==============================  ===========
-Loading     Bits   N      X         D1 + D2 (live-bin times)        D1 + D2
-==========  =====  =====  ========  ==============================  ===========
-4096-QAM    12     1350   570       640                             3.3 us
-2048-QAM    11     1473   622       466                             2.4 us
-1024-QAM    10     1620   684       256                             1.3 us
-512-QAM     9      1800   760       none                            none
-256-QAM     8      2025   855       none                            none
-==========  =====  =====  ========  ==============================  ===========
+L is taken from a simulation of ``dmap_top`` on all four channels with live bins
+evenly spaced as the contract assumes, codewords of 16,200 bits, every decode a
+fixed time as the contract counts it, pass 1 decisions first, no pass 5
+decisions returned and ``llrN_ready`` held at 1. This simulation is not one of
+the bench runs under Verification.
 
-The 640 figure assumes that a codeword's first round has the spare slots to
-itself. In steady state it overlaps the second round of the codeword before. If
-a decoder spends most of the 640 on one decode, or serves waiting pass 3
-decisions ahead of pass 1 decisions, the first round runs at about half rate and
-the second round of the codeword's first bins comes too late. The contract
-therefore bounds each decode at 320 and puts pass 1 first, which keeps every bin
-at five passes at 4096-QAM.
+==========  ===========  ===================  ==================  ==========
+Loading     Each decode  ``REPLAY_SKIPS``,    ``REPLAY_SKIPS``,   Bins a
+            (cycles)     each 4K channel      8K channel          channel
+==========  ===========  ===================  ==================  ==========
+4096-QAM    1,833        97                   50                  9,450
+4096-QAM    1,815        51                   0                   9,450
+4096-QAM    1,800        0                    0                   9,450
+2048-QAM    1,350        97                   60                  8,000
+1024-QAM    731          40                   3                   8,000
+==========  ===========  ===================  ==================  ==========
 
-At lower loadings the same contract does not keep all five passes. At 1024-QAM
-the two decodes together must finish within 1.3 us for that. At 512-QAM and
-below a codeword outlives the ring with no decode time at all, so the second
+Every skip in this simulation is the pass 5 replay of one of a codeword's first
+bins, sent as the skip word, so that bin gets three passes. At 4096-QAM the
+budget without L leaves 640 live-bin times for the two decodes, but two decodes
+of 1,800 cycles (627 live-bin times) are the most that kept every bin at five
+passes. L is therefore 13 live-bin times, about 75 cycles. The 2048-QAM and
+1024-QAM bounds below are derived from the formula with this L and have not been
+measured. The simulated decodes at those loadings are longer than these bounds,
+and they lose second rounds.
+
+==========  =====  =====  ========  ========================  ===========  ========
+Loading     Bits   N      X         D1 + D2 (live-bin times)  Each decode  Source
+==========  =====  =====  ========  ========================  ===========  ========
+4096-QAM    12     1350   570       627                       1.60 us      measured
+2048-QAM    11     1473   622       452                       1.15 us      derived
+1024-QAM    10     1620   684       243                       0.62 us      derived
+512-QAM     9      1800   760       none                      none
+256-QAM     8      2025   855       none                      none
+==========  =====  =====  ========  ========================  ===========  ========
+
+The budget assumes that a codeword's first round has the spare slots to itself.
+In steady state it overlaps the second round of the codeword before. If a
+decoder spends most of D1 + D2 on one decode, or serves waiting pass 3 decisions
+ahead of pass 1 decisions, the first round runs at about half rate and the
+second round of the codeword's first bins comes too late. The contract
+therefore bounds each decode at half of D1 + D2 and puts pass 1 first, which
+keeps every bin at five passes at 4096-QAM.
+
+At lower loadings each decode must be shorter, as the table gives. At 512-QAM
+and below a codeword outlives the ring with no decode time at all, so the second
 round is skipped for the bins that have left the ring. At 64-QAM and below
 (N >= 2,700) even the first round is skipped for a codeword's first bins. A
 skipped replay is counted and answered with the skip word, so the decoder
@@ -856,9 +899,14 @@ count and not the plan's 166 x 111 um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 40b8cda, with the partition's RTL unchanged since
+The RTL is frozen at commit 40b8cda, with the partition's RTL then unchanged since
 0657497 (runs 010 to 012). From here an RTL change needs a reason from a report,
-a review finding or a failing test, and its commit names that reason. The frozen
+a review finding or a failing test, and its commit names that reason. Three
+changes have been made since: the decision port's register (1aca89c) and the
+distributor's gate enables (1506cf0) at the top, each after a setup miss, and
+the width of ``d_1`` and of the follows comparison in the partition (b403311),
+after two failing tests. The outlines stay frozen through them, since both
+flows take their cores as inputs. The frozen
 outlines follow from the scan netlists of these commits, with the 15% growth
 allowance, at 53% utilization, 1.5:1 for the partition and 6:1 for the top. Cores
 are rounded up to whole sites (0.054 um) and rows (0.27 um), and each die adds a
