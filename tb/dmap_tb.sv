@@ -43,6 +43,12 @@ module dmap_tb;
     logic [31:0] accepted;
   } pending_t;
 
+  typedef struct packed {
+    logic [12:0] bin;
+    logic [71:0] word;
+    logic [31:0] record;
+  } logged_t;
+
   // Clocks and ports
 
   logic clk = 0;
@@ -164,6 +170,12 @@ module dmap_tb;
   int        inject_count [CHANNELS];
   live_t     info [logic [21:0]];
   int        word_done [logic [17:0]];
+
+  // Last pass 1 words, with the record that the model read for each
+  localparam int LOG_DEPTH = 64;
+
+  logged_t   live_log [CHANNELS][LOG_DEPTH];
+  int        live_logged [CHANNELS];
 
   int accept_state [CHANNELS];
   bit dec_on [CHANNELS];
@@ -818,6 +830,8 @@ module dmap_tb;
                      ch, live.bin, live.qam, expect_slot[ch] - 1, data, result.word,
                      rec_now[ch][index], gap, cycle - int'(live.sent)));
     commit_record(ch, index, result.record, int'(live.sent));
+    live_log[ch][live_logged[ch] % LOG_DEPTH] = '{bin: live.bin, word: data, record: read_record};
+    live_logged[ch]++;
 
     info[{2'(ch), tag[36:17]}] = live;
     if (timing_on)
@@ -945,6 +959,7 @@ module dmap_tb;
         decisions[ch][code] = 0;
       skip_words[ch] = 0;
       not_accepted[ch] = 0;
+      live_logged[ch] = 0;
       accept_state[ch] = CLOSED;
       model_cfg[ch] = '{fft8k: 0, taps_on: 0, avg_shift: 3'd3, gain: 8'd64};
     end

@@ -457,6 +457,145 @@
     end
   endtask
 
+  // Datapath edges. The model shares their arithmetic, so the words that matter are
+  // held to constants worked out from the specification.
+
+  function automatic logged_t logged_word(int ch, int first, int place);
+    return live_log[ch][(first + place) % LOG_DEPTH];
+  endfunction
+
+  function automatic void expect_case_bins(int ch, int first, int bin_order [], string name);
+    if (live_logged[ch] - first != bin_order.size()) begin
+      fail($sformatf("ch%0d %s: %0d pass 1 words, expected %0d", ch, name,
+                     live_logged[ch] - first, bin_order.size()));
+      return;
+    end
+    foreach (bin_order[place])
+      if (logged_word(ch, first, place).bin !== 13'(bin_order[place]))
+        fail($sformatf("ch%0d %s: pass 1 word %0d is for bin %0d, expected bin %0d", ch, name,
+                       place, logged_word(ch, first, place).bin, bin_order[place]));
+  endfunction
+
+  function automatic void expect_case_word(int ch, int first, int place, logic [71:0] word,
+                                           string name);
+    logged_t entry;
+    entry = logged_word(ch, first, place);
+    if (live_logged[ch] - first > place && entry.word !== word)
+      fail($sformatf("ch%0d %s: bin %0d pass 1 word %h (word %0d of the case), expected %h",
+                     ch, name, entry.bin, entry.word, place, word));
+  endfunction
+
+  function automatic void expect_case_record(int ch, int first, int place, logic [31:0] record,
+                                             string name);
+    logged_t entry;
+    entry = logged_word(ch, first, place);
+    if (live_logged[ch] - first > place && entry.record !== record)
+      fail($sformatf("ch%0d %s: bin %0d read record %h (word %0d of the case), expected %h",
+                     ch, name, entry.bin, entry.record, place, record));
+  endfunction
+
+  // QPSK sample whose scaled residual is (a, b)
+  task automatic plan_qpsk_residual(int ch, int bin, int a, int b);
+    plan_exact(ch, bin, 2, 0, 512 + 8 * a, 512 + 8 * b);
+  endtask
+
+  task automatic restart_channels();
+    rst_request = 8;
+    clk_wait(2);
+    while (in_reset)
+      @(posedge clk);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      wait_ready(ch);
+  endtask
+
+  // Channel 0 alone, decoder off, port always ready
+  task automatic start_case(config_t value, logic [31:0] ctrl, string name);
+    dec_on[0] = 0;
+    ready_mode[0] = 0;
+    set_channel(0, model_cfg[0], 0, 1);
+    set_channel(0, value, 1, 1);
+    csr_expect(ctrl_address(0), ctrl, $sformatf("ch0 CTRL for %s", name));
+  endtask
+
+  // Bin 100 learns a correlation of about -4064 + 4064j with bin 99 at one tap, which
+  // leaves vm = 1. A large bin 99 residual then drives the prediction past the 13-bit
+  // range, so x' = (-4096, 509) and d_1 = +4096 on I, which must give +31.
+  task automatic llr_edge_case();
+    int first;
+    int bin_order [];
+    start_case(settings(0, 1, 1, 64), 32'h0000_4015, "llr_edge");
+    first = live_logged[0];
+    bin_order = new[26];
+    for (int round = 0; round < 12; round++) begin
+      plan_exact(0, 99, 2, 0, 512, -1528);
+      plan_exact(0, 100, 2, 0, 768, 768);
+      plan_idle(0, 28);
+      bin_order[2 * round] = 99;
+      bin_order[2 * round + 1] = 100;
+    end
+    plan_idle(0, 10);
+    plan_exact(0, 99, 2, 0, -2048, -2048);
+    plan_exact(0, 100, 2, 0, -2048, 512);
+    bin_order[24] = 99;
+    bin_order[25] = 100;
+    drain(3000);
+    expect_case_bins(0, first, bin_order, "llr_edge");
+
+    // Last round: the lag is valid and x' = (-247, -250), both slots +31
+    expect_case_word(0, first, 23, 72'h0000_0000_0000_0007DF, "llr_edge");
+    expect_case_record(0, first, 25, 32'h5FF8_01FF, "llr_edge");
+    expect_case_word(0, first, 25, 72'h0000_0000_0000_00085F, "llr_edge, d_1 = +4096 on I");
+  endtask
+
+  // Bin 0 after bin 8191 follows no bin, since bin + 1 is taken without wrap. Its record
+  // holds a strong correlation from bin 4096 after 4095, but with no valid lag x' = y.
+  task automatic bin_wrap_case();
+    int first;
+    int bin_order [];
+    start_case(settings(0, 1, 2, 64), 32'h0000_4025, "bin_wrap");
+    first = live_logged[0];
+    bin_order = new[40];
+    for (int round = 0; round < 12; round++) begin
+      plan_qpsk_residual(0, 4000, 3, -2);
+      plan_qpsk_residual(0, 4095, 16, 16);
+      plan_qpsk_residual(0, 4096, 32, 32);
+      plan_idle(0, 37);
+      bin_order[3 * round] = 4000;
+      bin_order[3 * round + 1] = 4095;
+      bin_order[3 * round + 2] = 4096;
+    end
+    plan_idle(0, 10);
+    plan_qpsk_residual(0, 8189, 10, 10);
+    plan_qpsk_residual(0, 8190, 40, 40);
+    plan_qpsk_residual(0, 8191, 60, 60);
+    plan_qpsk_residual(0, 0, 0, 0);
+    bin_order[36] = 8189;
+    bin_order[37] = 8190;
+    bin_order[38] = 8191;
+    bin_order[39] = 0;
+    drain(3000);
+    expect_case_bins(0, first, bin_order, "bin_wrap");
+
+    // Last round: bin 4096 follows 4095 and x' = (704, 704)
+    expect_case_word(0, first, 35, 72'h0000_0000_0000_000C71, "bin_wrap");
+    expect_case_record(0, first, 39, 32'h5EE3_DC00, "bin_wrap");
+    // With no lag valid x' = y = (512, 512), and record 0x5EE3DC00 gives vm = 370, so each
+    // slot is -11 (tests/cases/spec_words.py). Bin 8191's lag would give x' = (272, 272), -6.
+    expect_case_word(0, first, 39, 72'h0000_0000_0000_000D75, "bin_wrap, bin 0 after 8191");
+  endtask
+
+  task automatic run_llr_edge();
+    watchdog_cycles = 10000;
+    power_up();
+    llr_edge_case();
+  endtask
+
+  task automatic run_bin_wrap();
+    watchdog_cycles = 10000;
+    power_up();
+    bin_wrap_case();
+  endtask
+
   // Runs
 
   task automatic run_traffic();
@@ -693,6 +832,12 @@
                        skip_words[ch]));
       check_counters(ch, 1);
     end
+
+    // Datapath edges, from reset records and histories. They sit in this run because
+    // sign-off allows twelve runs and all are taken.
+    restart_channels();
+    llr_edge_case();
+    bin_wrap_case();
   endtask
 
   task automatic run_config();
@@ -1155,6 +1300,8 @@
       "reset_reg": run_reset_reg();
       "reset_both": run_reset_both();
       "workload": run_workload();
+      "llr_edge": run_llr_edge();
+      "bin_wrap": run_bin_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
