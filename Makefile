@@ -32,12 +32,14 @@ include scripts/checks.mk
 include scripts/grid.mk
 include scripts/scan_flat.mk
 include scripts/handoff.mk
+include tb/llr_unit.mk
 
 # What CI runs on every landing: function checks and the flow side by side
 ci: lock
 	$(MAKE) --no-print-directory -j2 function ci-flow
 
 function:
+	$(MAKE) --no-print-directory llr-unit
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
