@@ -30,7 +30,7 @@ TOP_SDC := constraints/dmap_top.func.sdc constraints/dmap_top.shift.sdc
 chan_stage = $(3) $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-route chan-final \
-  chan-views chan-signoff chan-check chan-check-bad top-synth chan-early top-early ci-flow ci-cases
+  chan-views chan-signoff chan-check chan-check-bad chan-slew-eco top-synth chan-early top-early ci-flow ci-cases
 
 # Synthesis
 chan-synth:
@@ -108,6 +108,15 @@ $(CHAN_RESULTS)/5_6_touchup.odb: $(CHAN_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/ec
 
 chan-route: chan-cts
 	$(FLOW_MAKE) $(CHAN_RESULTS)/5_6_touchup.odb
+
+# Slew ECO on the routed partition, outside the chain: a twin buffer for half the loads of
+# each buffer that drives a pin over the guard at either corner (flow/scripts/eco_slew_chan.tcl).
+# On run 028 its detailed route went from 218 to 134 and 142 markers in three iterations of
+# 20 minutes on 4 threads and was stopped, so 6_final.odb does not read its result.
+chan-slew-eco:
+	$(call chan_stage,eco_extract_chan.tcl,5_7_slew_extract,ECO_EXTRACT_DB=5_6_touchup.odb \
+	  ECO_EXTRACT_SPEF=5_7_slew.spef)
+	$(call chan_stage,eco_slew_chan.tcl,5_7_slew)
 
 # Fill, netlist, parasitics, GDS through the flow's merge, and the copies that sign-off reads
 CHAN_FINAL := $(CHAN_WORK)/final

@@ -130,3 +130,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 027,2026-12-26,top flow and sign-off dmap_top (M7 grid on the pin centres; on run 026's partition),6.0,0,1.9,0,0,7908,50315,048efa8,"make top-signoff NUM_CORES=10 in run 026's clone brought to 048efa8, from the floorplan on run 026's partition views: M7 every 8.808 um, offset 4.612 um, a pair on each copy's pin centres; global route setup -24.2 ps SS, hold -21.9 ps FF before the routed ECOs; detailed route 24 min (14839 to 0 markers); routed ECO 754 cells in the swap list, 4 clock cells slowed; route repair 1902 hold buffers, 0 markers; touch-up 12 clock cells and 25 cells to SLVT, 2 put back for their input hold; final setup +6.0 ps SS; sign-off SIGNOFF PASS, 30 checks: setup +6.048 ps SS, hold +1.948 ps FF, ir 1.55% VDD / 1.60% VSS at u_chan0 (was 2.77 / 2.86%), drc 0, power 284.086 mW"
 027,2026-12-26,signoff --release dmap_chan (run 026's partition),1.6,0,1.6,0,0,8123,64910,f845a60,"signoff run signoff/dmap_chan.toml --release in run 026's clone and build, 4 cores, with the lock compared: SIGNOFF PASS, 29 checks; record 16 of 16 against runs/signoff.csv"
 027,2026-12-26,signoff --release dmap_top (run 027's top),6.0,0,1.9,0,0,7908,50315,048efa8,"signoff run signoff/dmap_top.toml --release, 6 cores, alone after a first attempt was killed by the OOM killer beside the own checks and a --record run: SIGNOFF PASS, 30 checks; record 17 of 17 against runs/signoff.csv (run 026's top figures); own flat timing of run 027 fails (hold -5.7 ps FF shift), so the block is not released"
+028,2026-12-26,make signoff dmap_chan (clean clone; RTL of b403311; frozen outline),3.6,0,2.4,0,0,8087,64355,1948961,"make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4 from a clean clone of 1948961 (brought to 71f49b3 for the bench before the partition's sign-off): floorplan on the frozen core 200.232 x 133.650 um, 52.89% with the growth allowance; placed WNS -3.6 ps; global route setup -45.5 ps SS, 0 overflow; detailed route 57 min on 11 threads, 0 markers; routed ECO 422 cells to SLVT, 120 slowed for hold; hold route 7 buffers; touch-up 48 cells to SLVT, 1 put back; final setup +3.58 ps SS, hold +2.39 ps FF; sign-off SIGNOFF FAIL, 28 checks pass, electrical fails (21 pins over 320 ps at FF, worst 335.1 ps, 3 at SS and TT at 320.2 ps, all on one BUFx10's 81 loads); setup +3.581 ps SS, hold +2.388 ps FF, ir 0.572% VDD / 0.556% VSS, drc 0, power 56.756 mW, record 16 of 16"

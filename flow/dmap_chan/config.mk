@@ -162,3 +162,8 @@ export CHAN_ECO_TOUCHUP_HOLD = 5
 # worst alone (+1.6 ps), so 3 ps keeps margin against both. Run 024's four candidate cells
 # left 1.6 to 3.3 ps there.
 export CHAN_ECO_TOUCHUP_SKEW_HOLD = 3
+
+# Slew ECO on the routed database (ps; flow/scripts/eco_slew_chan.tcl): a buffer that drives a
+# pin over the guard at either corner gets a twin for half its loads. The guard keeps the
+# 20 ps of CHAN_SLEW_MARGIN under the 320 ps limit.
+export CHAN_ECO_SLEW_GUARD = 300
