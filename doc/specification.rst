@@ -1379,7 +1379,10 @@ replay          interleaved pass 1 and pass 3 decisions at the contract's
 backpressure    ``llrN_ready`` low for 1 to 5 cycles and for long stretches
                 while decisions arrive (R3, L1)
 stale           decisions for overwritten slots, skip words, REPLAY_SKIPS (L2)
-packing         replays served from the packing register (L5)
+packing         replays served from the packing register (L5); after a reset,
+                ``x' = -4096`` giving +31 in the MSB slot and bin 0 after bin
+                8191 following no bin, each held to its word from the
+                arithmetic above
 config          register reads and writes, refused configuration writes (L6)
 qam256          256-QAM codewords whose early bins leave the ring (B2)
 reset_clk       ``rst_n`` alone at its minimum length, mid-traffic, and in each
@@ -1396,7 +1399,9 @@ from the ports (live traffic at a constant latency, and replays in 4K symbols of
 at least 2,560 bins), and accepts both outcomes where the specification leaves
 the order free. The runs cover one tap only, since the bench does not override
 parameters. The two- and three-tap arithmetic of the model was checked by hand
-against worked values. Counter saturation is not tested.
+against worked values, and ``make llr-unit`` runs ``chan_llr`` alone at one,
+two and three taps against the model, about 38,000 words each. Counter
+saturation is not tested.
 
 Mutants at the top (run 005) were caught at 27 of 30 and 15 of 20 in control
 logic, above the bars. Of the eight survivors, five are now caught by checks
