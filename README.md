@@ -48,8 +48,10 @@ cause.
 The picture is `dmap_top` of run 027 after routing and its ECOs: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 021 is in
-`runs/dmap_chan_routed.png`.
+south strips and in the lanes. The partition of run 028 (its four record macros on the south edge,
+the record cache and the logic bands between them) is in
+`runs/dmap_chan_routed.png`, drawn by `scripts/layout_picture.py` from its
+`6_final.def`.
 
 ## Targets and results
 
