@@ -147,3 +147,30 @@ minutes an iteration on 4 threads beside the top's flow, and was stopped.
 keeps the failing net. What the route needs is not traced: the twin's place
 among the record lines' wiring and the 120 rerouted loads are the first
 suspects.
+
+The top's layout
+----------------
+
+The top's flow ran from 22:01 to 00:45 on run 028's partition views (the views
+of the failing partition, since the ECO did not land), at 11 threads beside the
+partition's sign-off and the ECO attempt. Its final stage misses setup.
+
+==============================  ====================  ====================
+figure                          run 027 (048efa8)     run 028 (1948961)
+==============================  ====================  ====================
+floorplan, with 15% growth      \-                    53.15% of the core
+global route, setup at SS       -24.2 ps              -49.3 ps
+detailed route                  24 min, 0 markers     27 min, 0 markers
+routed ECO swap list            754 cells             627 cells
+route repair hold buffers       1,902                 1,949
+touch-up                        25 to SLVT, 2 back    44 to SLVT, 0 back
+final setup at SS               +6.0 ps               -13.8 ps (TNS -132.4)
+final hold at FF                \-                    +2.3 ps
+==============================  ====================  ====================
+
+The worst endpoint is the enable of a live-FIFO entry's clock gate in channel 0
+(``g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA``). The
+touch-up swaps cells on paths under 8 ps to SLVT, and on this path it left
+-13.8 ps. Why run 028's top reads 25 ps worse than run 027's at global route was
+not traced. Its RTL and frozen outline are the same as run 027's, while its
+synthesis, the partition views and the thread count (11 against 10) are new.

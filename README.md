@@ -36,7 +36,7 @@ with `make signoff` from a clean clone of 1948961.
   outside the chain) gives the buffer a twin for half its loads, and it was
   stopped when its detailed route did not converge. No layout with the fix
   exists yet.
-- **`dmap_top` of run 028 had not been signed off when this was committed.** Its flow was still running (the routed hold ECO). The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 027 misses hold by 5.7 ps at FF in the shift mode (`signoff/pending`, row `flat_timing`).
+- **`dmap_top` of run 028 misses setup.** Its flow, on the partition views of run 028, ended at 00:45 with setup -13.8 ps at SS (TNS -132.4 ps) at a live-FIFO entry's clock-gate enable in channel 0, hold +2.3 ps at FF. Its sign-off was still running when this was committed. The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 027 misses hold by 5.7 ps at FF in the shift mode (`signoff/pending`, row `flat_timing`).
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
 021 and 022). It is not signed off, and no later commit is tagged as a release.
@@ -62,7 +62,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.581 ps at SS, met at every corner and mode (run 028 sign-off); `dmap_top` +6.048 ps at SS (run 027 sign-off, on run 026's partition); flat timing across both levels +1.7 ps at SS (run 027) | 028, 027 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.581 ps at SS, met at every corner and mode (run 028 sign-off); `dmap_top` **-13.8 ps** at SS in run 028's final stage (TNS -132.4 ps), +6.048 ps in run 027's sign-off on run 026's partition; flat timing across both levels +1.7 ps at SS (run 027) | 028, 027 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.388 ps at FF (run 028 sign-off); `dmap_top` +1.948 ps at FF (run 027 sign-off); flat timing with every register clocked **fails** in run 027, hold -5.7 ps at FF in the shift mode on `csr_wdata[2]` into `u_csr.held_wdata[2]` | 028, 027 |
 | electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan`: **fails**, 21 pins over at FF (335.1 ps) and 3 at SS and TT (320.2 ps) on one buffer's loads (run 028 sign-off); `dmap_top` passes (run 027 sign-off) | 028, 027 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
@@ -79,7 +79,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 028 sign-off); no survivor left can change an output (`doc/specification.rst`) | 028 |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 028 sign-off) | 028 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 027) | 027 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF FAIL**, 28 checks passing, electrical failing (run 028); `dmap_top` **SIGNOFF PASS**, 30 checks, and 30 with `signoff run --release` (run 027, on run 026's partition); run 028's top not yet signed off | 028, 027 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF FAIL**, 28 checks passing, electrical failing (run 028); `dmap_top` **SIGNOFF PASS**, 30 checks, and 30 with `signoff run --release` (run 027, on run 026's partition); run 028's top misses setup by 13.8 ps in its flow's final stage | 028, 027 |
 
 ## Layout of the repository
 
