@@ -45,7 +45,7 @@ cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 027 after routing and its ECOs: the four
+The picture is `dmap_top` of run 028 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
 south strips and in the lanes. The partition of run 028 (its four record macros on the south edge,
