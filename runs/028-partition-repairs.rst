@@ -169,8 +169,12 @@ final hold at FF                \-                    +2.3 ps
 ==============================  ====================  ====================
 
 The worst endpoint is the enable of a live-FIFO entry's clock gate in channel 0
-(``g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA``). The
-touch-up swaps cells on paths under 8 ps to SLVT, and on this path it left
--13.8 ps. Why run 028's top reads 25 ps worse than run 027's at global route was
+(``g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA``). Sign-off's
+setup report (func, SS) gives the path: it starts at ``u_chan0/in_ready``, which
+run 028's partition view puts 793 ps after the partition's clock pin, and runs
+through five SLVT gates (NOR2, a buffer, AO21, an inverter and two AND3) to the
+enable, -13.8 ps against a gate clocked 1,367 ps after the edge. The touch-up
+swaps cells on paths under 8 ps to SLVT, and every cell of this path was SLVT
+already. Why run 028's top reads 25 ps worse than run 027's at global route was
 not traced. Its RTL and frozen outline are the same as run 027's, while its
 synthesis, the partition views and the thread count (11 against 10) are new.
