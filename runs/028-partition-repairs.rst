@@ -178,3 +178,12 @@ swaps cells on paths under 8 ps to SLVT, and every cell of this path was SLVT
 already. Why run 028's top reads 25 ps worse than run 027's at global route was
 not traced. Its RTL and frozen outline are the same as run 027's, while its
 synthesis, the partition views and the thread count (11 against 10) are new.
+
+The top's sign-off (00:45 to 01:57, 11 cores) gave **SIGNOFF FAIL** with 27
+checks passing. Slack fails on the path above (22 of 24,042 endpoints, -132.4
+ps in all), levels because the partition's report says FAIL, and record because
+setup moved past 2% of the period from ``runs/signoff.csv``. Hold is +3.711 ps
+at FF, ir 1.540% VDD and 1.592% VSS at ``u_chan0`` against 1.8%, and drc, lvs,
+electrical and clocks pass. Power is 282.99 mW. The own checks of ``make
+signoff`` (flat timing, scan shift, SLVT share, the IR stand-in, clock-cell IR)
+were not run on run 028 before the session ended.

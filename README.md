@@ -36,7 +36,7 @@ with `make signoff` from a clean clone of 1948961.
   outside the chain) gives the buffer a twin for half its loads, and it was
   stopped when its detailed route did not converge. No layout with the fix
   exists yet.
-- **`dmap_top` of run 028 misses setup.** Its flow, on the partition views of run 028, ended at 00:45 with setup -13.8 ps at SS (TNS -132.4 ps) at a live-FIFO entry's clock-gate enable in channel 0, hold +2.3 ps at FF. Its sign-off was still running when this was committed. The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 027 misses hold by 5.7 ps at FF in the shift mode (`signoff/pending`, row `flat_timing`).
+- **`dmap_top` of run 028 misses setup.** Its flow, on the partition views of run 028, ended at 00:45 with setup -13.8 ps at SS (TNS -132.4 ps) at a live-FIFO entry's clock-gate enable in channel 0, hold +2.3 ps at FF. Its sign-off gives SIGNOFF FAIL with 27 checks passing: slack fails on that path (-13.845 ps, 22 of 24,042 endpoints), levels because the partition fails, and record because setup moved past 2% of the period from `runs/signoff.csv`. Hold +3.711 ps at FF, ir 1.540% VDD and 1.592% VSS against 1.8%, drc, lvs, electrical and clocks pass, power 282.99 mW. The own checks of run 028 (flat timing among them) were not run. The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 027 misses hold by 5.7 ps at FF in the shift mode (`signoff/pending`, row `flat_timing`).
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
 021 and 022). It is not signed off, and no later commit is tagged as a release.
@@ -79,7 +79,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 028 sign-off); no survivor left can change an output (`doc/specification.rst`) | 028 |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 028 sign-off) | 028 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 027) | 027 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF FAIL**, 28 checks passing, electrical failing (run 028); `dmap_top` **SIGNOFF PASS**, 30 checks, and 30 with `signoff run --release` (run 027, on run 026's partition); run 028's top misses setup by 13.8 ps in its flow's final stage | 028, 027 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF FAIL**, 28 checks passing, electrical failing (run 028); `dmap_top` **SIGNOFF PASS**, 30 checks, and 30 with `signoff run --release` (run 027, on run 026's partition); run 028's top **SIGNOFF FAIL**, 27 checks passing, slack, levels and record failing (setup -13.845 ps at SS) | 028, 027 |
 
 ## Layout of the repository
 
