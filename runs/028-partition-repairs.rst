@@ -184,6 +184,9 @@ checks passing. Slack fails on the path above (22 of 24,042 endpoints, -132.4
 ps in all), levels because the partition's report says FAIL, and record because
 setup moved past 2% of the period from ``runs/signoff.csv``. Hold is +3.711 ps
 at FF, ir 1.540% VDD and 1.592% VSS at ``u_chan0`` against 1.8%, and drc, lvs,
-electrical and clocks pass. Power is 282.99 mW. The own checks of ``make
-signoff`` (flat timing, scan shift, SLVT share, the IR stand-in, clock-cell IR)
-were not run on run 028 before the session ended.
+electrical and clocks pass. Power is 282.99 mW. ``make signoff`` was stopped
+in its own checks at landing. ``make flat-timing`` was then run alone on the
+final netlists and sign-off SPEFs: setup -20.8 ps at SS in the functional mode
+(TNS -329.7 ps), every hold figure met (shift at FF +2.4 ps, where run 027
+missed by 5.7 ps), and a spread of 85.6 ps at SS against 100. Scan shift, SLVT
+share, the IR stand-in and clock-cell IR were not run on run 028.

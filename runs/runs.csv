@@ -133,3 +133,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 028,2026-12-26,make signoff dmap_chan (clean clone; RTL of b403311; frozen outline),3.6,0,2.4,0,0,8087,64355,1948961,"make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4 from a clean clone of 1948961 (brought to 71f49b3 for the bench before the partition's sign-off): floorplan on the frozen core 200.232 x 133.650 um, 52.89% with the growth allowance; placed WNS -3.6 ps; global route setup -45.5 ps SS, 0 overflow; detailed route 57 min on 11 threads, 0 markers; routed ECO 422 cells to SLVT, 120 slowed for hold; hold route 7 buffers; touch-up 48 cells to SLVT, 1 put back; final setup +3.58 ps SS, hold +2.39 ps FF; sign-off SIGNOFF FAIL, 28 checks pass, electrical fails (21 pins over 320 ps at FF, worst 335.1 ps, 3 at SS and TT at 320.2 ps, all on one BUFx10's 81 loads); setup +3.581 ps SS, hold +2.388 ps FF, ir 0.572% VDD / 0.556% VSS, drc 0, power 56.756 mW, record 16 of 16"
 028,2026-12-26,make signoff dmap_top flow (clean clone; on run 028's partition views),-13.8,-132.4,2.3,0,0,,,1948961,"top from synthesis on run 028's partition views, 22:01 to 00:45 at 11 threads: floorplan on the frozen core at 53.15% with the growth allowance; global route setup -49.3 ps SS, hold -15.3 ps before the routed ECOs (run 027: -24.2 ps); detailed route 27 min, 0 markers; routed ECO 627 cells in the swap list, 11 clock cells slowed; route repair 1949 hold buffers, 1 slew net, 0 markers; touch-up 8 clock cells and 44 cells to SLVT, 0 put back; final stage setup -13.8 ps SS (TNS -132.4 ps) at g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA, hold +9.5 ps SS, +2.3 ps FF; sign-off started 00:45"
 028,2026-12-27,signoff dmap_top (run 028's top),-13.8,-132.4,3.7,0,0,7930,50476,1948961,"signoff run signoff/dmap_top.toml -j 11, 00:45 to 01:57: SIGNOFF FAIL, 27 checks pass; slack fails (setup -13.845 ps at SS, u_chan0/in_ready to g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA, 22 of 24042 endpoints), levels fails (the partition's report says FAIL), record fails (setup slack against 0.008801); hold +3.711 ps FF, ir 1.540% VDD / 1.592% VSS, drc 0, lvs and electrical pass, power 282.99 mW"
+028,2026-12-27,flat timing of both levels (run 028's final netlists),-20.8,-329.7,2.4,,,,,1948961,"make flat-timing after make signoff was stopped: func SS setup -20.8 ps (TNS -329.7 ps), hold func +22.6 ps SS / +3.1 ps FF, shift +9.5 ps SS / +2.4 ps FF; spread 85.6 ps SS, 80.7 ps FF; FAIL on setup"

@@ -36,7 +36,7 @@ with `make signoff` from a clean clone of 1948961.
   outside the chain) gives the buffer a twin for half its loads, and it was
   stopped when its detailed route did not converge. No layout with the fix
   exists yet.
-- **`dmap_top` of run 028 misses setup.** Its flow, on the partition views of run 028, ended at 00:45 with setup -13.8 ps at SS (TNS -132.4 ps) at a live-FIFO entry's clock-gate enable in channel 0, hold +2.3 ps at FF. Its sign-off gives SIGNOFF FAIL with 27 checks passing: slack fails on that path (-13.845 ps, 22 of 24,042 endpoints), levels because the partition fails, and record because setup moved past 2% of the period from `runs/signoff.csv`. Hold +3.711 ps at FF, ir 1.540% VDD and 1.592% VSS against 1.8%, drc, lvs, electrical and clocks pass, power 282.99 mW. The own checks of run 028 (flat timing among them) were not run. The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 027 misses hold by 5.7 ps at FF in the shift mode (`signoff/pending`, row `flat_timing`).
+- **`dmap_top` of run 028 misses setup.** Its flow, on the partition views of run 028, ended at 00:45 with setup -13.8 ps at SS (TNS -132.4 ps) at a live-FIFO entry's clock-gate enable in channel 0, hold +2.3 ps at FF. Its sign-off gives SIGNOFF FAIL with 27 checks passing: slack fails on that path (-13.845 ps, 22 of 24,042 endpoints), levels because the partition fails, and record because setup moved past 2% of the period from `runs/signoff.csv`. Hold +3.711 ps at FF, ir 1.540% VDD and 1.592% VSS against 1.8%, drc, lvs, electrical and clocks pass, power 282.99 mW. Flat timing of run 028, run after `make signoff` was stopped, misses setup by 20.8 ps at SS and passes hold; the other own checks of run 028 were not run. The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 028 misses setup by 20.8 ps (`signoff/pending`, row `flat_timing`).
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
 021 and 022). It is not signed off, and no later commit is tagged as a release.
@@ -62,8 +62,8 @@ resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.581 ps at SS, met at every corner and mode (run 028 sign-off); `dmap_top` **-13.8 ps** at SS in run 028's final stage (TNS -132.4 ps), +6.048 ps in run 027's sign-off on run 026's partition; flat timing across both levels +1.7 ps at SS (run 027) | 028, 027 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.388 ps at FF (run 028 sign-off); `dmap_top` +1.948 ps at FF (run 027 sign-off); flat timing with every register clocked **fails** in run 027, hold -5.7 ps at FF in the shift mode on `csr_wdata[2]` into `u_csr.held_wdata[2]` | 028, 027 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.581 ps at SS, met at every corner and mode (run 028 sign-off); `dmap_top` **-13.8 ps** at SS in run 028's final stage (TNS -132.4 ps), +6.048 ps in run 027's sign-off on run 026's partition; flat timing across both levels **-20.8 ps** at SS in the functional mode (`make flat-timing` on run 028 after the run; run 027 +1.7 ps) | 028, 027 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.388 ps at FF (run 028 sign-off); `dmap_top` +1.948 ps at FF (run 027 sign-off); flat timing with every register clocked passes hold on run 028 (+3.1 ps at FF functional, +2.4 ps shift; run 027 missed by 5.7 ps at FF in shift) | 028, 027 |
 | electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan`: **fails**, 21 pins over at FF (335.1 ps) and 3 at SS and TT (320.2 ps) on one buffer's loads (run 028 sign-off); `dmap_top` passes (run 027 sign-off) | 028, 027 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 028 sign-off bench |
@@ -71,7 +71,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist (run 026), 4.1% of the final `dmap_top` netlist (run 027), `make slvt-share`; not yet read on run 028 | 026, 027 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 028's placed top, `signoff/pending`) | 028 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.3 ps (run 028); top: sign-off's `clock_skew_ns` 151.4 ps, its clocks check passing (run 027); the requirement's spread of the clk flops of both levels, flat, 86.6 ps at SS (`make flat-timing`, run 027) | 028, 027 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.3 ps (run 028); top: sign-off's `clock_skew_ns` 151.4 ps, its clocks check passing (run 027); the requirement's spread of the clk flops of both levels, flat, 85.6 ps at SS (`make flat-timing`, run 028) | 028, 027 |
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.572% VDD, 0.556% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 028 sign-off); `dmap_top` 1.55% VDD and 1.60% VSS at the copies' nodes (run 027 sign-off); the stand-in (`make ir-stand-in`) 0.190% at the partitions' supply pins (run 027); clock cells 0.93% at 1.25 x against 2% (`make ir-clock-cells`, run 027) | 028, 027 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes (run 028 partition) | 028 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
