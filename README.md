@@ -117,10 +117,10 @@ run --only`. Beside them it synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the frozen outline and the floorplan and scan targets (and the check against two
 bad inputs), and runs `signoff run --early` on the placed partition and the
-top's netlist. A run of `.ci/run` from a clean clone of cf79a0f with an empty
-HOME passed in 26 min 29 s on this machine, beside the top's flow of run 028
-(04ea5ed: 23 min 9 s beside the partition's flow; e674799, alone: 16 min 49 s;
-release 1.0, 94fa548: 18 min 7 s). Other targets:
+top's netlist. A run of `.ci/run` from a clean clone of cfc3e73 with an empty
+HOME passed in 24 min 45 s on this machine beside a flat timing run, and from
+cf79a0f in 26 min 29 s beside the top's flow of run 028 (e674799, alone: 16 min
+49 s; release 1.0, 94fa548: 18 min 7 s). Other targets:
 
 | target | what it does |
 |---|---|
