@@ -117,8 +117,10 @@ run --only`. Beside them it synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the frozen outline and the floorplan and scan targets (and the check against two
 bad inputs), and runs `signoff run --early` on the placed partition and the
-top's netlist. A run of `.ci/run` from a clean clone of cfc3e73 with an empty
-HOME passed in 24 min 45 s on this machine beside a flat timing run, and from
+top's netlist. A run of `.ci/run` from a clean clone of 992ce17 with an empty
+HOME passed in 26 min 43 s on this machine with nothing else running, over the
+20 minutes that CI aims at (the cause of the growth from 16 min 49 s was not
+traced); cfc3e73 passed in 24 min 45 s beside a flat timing run, and
 cf79a0f in 26 min 29 s beside the top's flow of run 028 (e674799, alone: 16 min
 49 s; release 1.0, 94fa548: 18 min 7 s). Other targets:
 
