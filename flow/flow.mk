@@ -30,7 +30,7 @@ TOP_SDC := constraints/dmap_top.func.sdc constraints/dmap_top.shift.sdc
 chan_stage = $(3) $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-route chan-final \
-  chan-views chan-signoff chan-check chan-check-bad chan-slew-eco top-synth chan-early top-early ci-flow ci-cases
+  chan-views chan-signoff chan-check chan-check-bad top-synth chan-early top-early ci-flow ci-cases
 
 # Synthesis
 chan-synth:
@@ -106,22 +106,23 @@ $(CHAN_RESULTS)/5_6_touchup.odb: $(CHAN_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/ec
 	  ECO_EXTRACT_SPEF=5_6_touchup.spef)
 	$(call chan_stage,eco_touchup_chan.tcl,5_6_touchup)
 
-chan-route: chan-cts
-	$(FLOW_MAKE) $(CHAN_RESULTS)/5_6_touchup.odb
-
-# Slew ECO on the routed partition, outside the chain: a twin buffer for half the loads of
-# each buffer that drives a pin over the guard at either corner (flow/scripts/eco_slew_chan.tcl).
-# On run 028 its detailed route went from 218 to 134 and 142 markers in three iterations of
-# 20 minutes on 4 threads and was stopped, so 6_final.odb does not read its result.
-chan-slew-eco:
+# Slew ECO on the routed partition: a twin buffer for the farther half of the loads of each
+# buffer that drives a pin over the guard at either corner, routed incrementally
+# (flow/scripts/eco_slew_chan.tcl). With no pin over the guard it writes the touch-up's
+# database unchanged.
+$(CHAN_RESULTS)/5_7_slew.odb: $(CHAN_RESULTS)/5_6_touchup.odb $(FLOW_SCRIPTS)/eco_slew_chan.tcl \
+    $(FLOW_SCRIPTS)/eco_extract_chan.tcl $(FLOW_SCRIPTS)/route_markers.tcl $(CHAN_TIMING)
 	$(call chan_stage,eco_extract_chan.tcl,5_7_slew_extract,ECO_EXTRACT_DB=5_6_touchup.odb \
 	  ECO_EXTRACT_SPEF=5_7_slew.spef)
 	$(call chan_stage,eco_slew_chan.tcl,5_7_slew)
 
+chan-route: chan-cts
+	$(FLOW_MAKE) $(CHAN_RESULTS)/5_7_slew.odb
+
 # Fill, netlist, parasitics, GDS through the flow's merge, and the copies that sign-off reads
 CHAN_FINAL := $(CHAN_WORK)/final
 
-$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_6_touchup.odb $(FLOW_SCRIPTS)/final_chan.tcl \
+$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_7_slew.odb $(FLOW_SCRIPTS)/final_chan.tcl \
     $(CHAN_TIMING)
 	$(call chan_stage,final_chan.tcl,6_final)
 

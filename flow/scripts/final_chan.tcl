@@ -1,7 +1,7 @@
 # dmap_chan final: fill, database, DEF, netlist, parasitics and timing as extracted
 source [file join [file dirname [info script]] chan_load.tcl]
 source [file join [file dirname [info script]] timing_chan.tcl]
-load_corners 5_6_touchup.odb
+load_corners 5_7_slew.odb
 read_built_constraints
 
 # Fill
