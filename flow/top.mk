@@ -142,8 +142,8 @@ $(TOP_RESULTS)/5_6_clock_pins.odb: $(TOP_RESULTS)/5_5_repair.odb $(FLOW_SCRIPTS)
 	  $(TOP_RESULTS)/5_5_repair.odb $@ $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
 	  2>&1 | tee $(TOP_WORK)/logs/asap7/dmap_top/base/5_6_clock_pins.log
 
-# Setup touch-up: SLVT swaps on paths under 3 ps, on parasitics extracted in a session of
-# their own (flow/scripts/eco_touchup_top.tcl)
+# Setup touch-up: SLVT swaps on paths under 8 ps and faster clock gates at enables under 8 ps,
+# on parasitics extracted in a session of their own (flow/scripts/eco_touchup_top.tcl)
 $(TOP_RESULTS)/5_7_touchup.odb: $(TOP_RESULTS)/5_6_clock_pins.odb $(FLOW_SCRIPTS)/eco_touchup_top.tcl \
     $(FLOW_SCRIPTS)/extract_top.tcl $(FLOW_SCRIPTS)/eco_skew.tcl $(TOP_TIMING)
 	$(call top_stage,extract_top.tcl,5_7_touchup_extract,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \

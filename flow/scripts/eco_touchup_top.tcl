@@ -1,6 +1,7 @@
 # dmap_top setup touch-up on the routed database after the hold ECO and the clock pins:
 # cells on paths that miss setup at the slow corner by less than 8 ps take their SLVT form
-# where their output keeps 5 ps of hold slack. A threshold swap keeps every wire.
+# where their output keeps 5 ps of hold slack, and clock gates whose enable misses by less
+# than that take a faster threshold. A threshold swap keeps every wire.
 #
 # The guard is 8 ps because sign-off counts the port budgets from its own reference
 # register, which counts the hard blocks' clock pins into the mean: at a guard of 3 ps run
@@ -239,6 +240,113 @@ puts "touch-up: $spread_swaps clock cells to SLVT for the spread, [llength $late
 if { [llength $late] > 0 } {
   puts [format "touch-up: latest %s at %.1f ps" [lindex $late 0 1] [lindex $late 0 0]]
 }
+
+# Clock gates at the misses
+# The live FIFOs' entry gates are ICGx1 in RVT, whose enable setup at SS is about 66 ps, and
+# their enables wait on the partitions' in_ready: run 028's top missed there by up to 13.8 ps
+# with every gate on the path already SLVT. A gate whose enable misses by less than the guard
+# takes its SLVT form, or else its LVT form, where the enable gains and every register and
+# gate below keeps the setup guard on its data inputs and the hold floor on the loads of its
+# outputs (its gated clock now comes earlier), and its own inputs keep the hold floor or what
+# they had. Where neither form keeps them, each is tried again with the first buffer below the
+# gate in its slower form. Otherwise the gate is put back.
+proc faster_forms { master_name } {
+  if { [regexp {^(.*_ASAP7_75t_)R$} $master_name -> stem] } {
+    return [list ${stem}SL ${stem}L]
+  }
+  if { [regexp {^(.*_ASAP7_75t_)L$} $master_name -> stem] } {
+    return [list ${stem}SL]
+  }
+  return {}
+}
+# The one buffer that a gate's clock output drives, or NULL
+proc gated_buffer { gate } {
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]] } {
+    return "NULL"
+  }
+  return [lindex $loads 0]
+}
+set gate_misses {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $guard] {
+  set endpoint [get_property $path endpoint]
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+  if { $gate != "NULL" && [string match ICG* [[$gate getMaster] getName]]
+       && [get_property $endpoint lib_pin_name] == "ENA" } {
+    lappend gate_misses [list [get_full_name $endpoint] $gate]
+  }
+}
+set gate_swaps 0
+foreach miss $gate_misses {
+  lassign $miss endpoint_name gate
+  set endpoint [get_pins [string map {[ \\[ ] \\]} $endpoint_name]]
+  set master [[$gate getMaster] getName]
+  set leaves [clock_leaves $gate]
+  set before [get_property $endpoint slack_max]
+  if { $before >= $guard } {
+    continue
+  }
+  set hold_before [input_hold_slack [$gate getName]]
+  set kept ""
+  foreach twin [faster_forms $master] {
+    replace_cell [get_cells [$gate getName]] $twin
+    set after [get_property $endpoint slack_max]
+    set clean [branch_clean $leaves $guard $hold_floor]
+    if { $clean && [input_hold_slack [$gate getName]] < min($hold_before, $hold_floor) } {
+      set clean 0
+      set ::branch_lost [format "hold %.1f ps at its own inputs" [input_hold_slack [$gate getName]]]
+    }
+    puts [format "touch-up: trying gate %s %s to %s (%d cells below): %.1f to %.1f ps, %s" \
+      [$gate getName] $master $twin [llength $leaves] $before $after \
+      [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
+    if { $after > $before && $clean } {
+      set kept $twin
+      break
+    }
+    replace_cell [get_cells [$gate getName]] $master
+  }
+  # The gated clock's first buffer in its slower form gives the branch back the time that the
+  # faster gate takes from it, while the enable keeps the gate's shorter setup
+  set first [gated_buffer $gate]
+  if { $kept == "" && $first != "NULL" && [slower_twin [[$first getMaster] getName]] != "" } {
+    set first_master [[$first getMaster] getName]
+    replace_cell [get_cells [$first getName]] [slower_twin $first_master]
+    foreach twin [faster_forms $master] {
+      replace_cell [get_cells [$gate getName]] $twin
+      set after [get_property $endpoint slack_max]
+      set clean [branch_clean $leaves $guard $hold_floor]
+      if { $clean && [input_hold_slack [$gate getName]] < min($hold_before, $hold_floor) } {
+        set clean 0
+        set ::branch_lost [format "hold %.1f ps at its own inputs" [input_hold_slack [$gate getName]]]
+      }
+      puts [format "touch-up: trying gate %s %s to %s with %s %s to %s (%d cells below): %.1f to %.1f ps, %s" \
+        [$gate getName] $master $twin [$first getName] $first_master [slower_twin $first_master] \
+        [llength $leaves] $before $after [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
+      if { $after > $before && $clean } {
+        set kept $twin
+        break
+      }
+      replace_cell [get_cells [$gate getName]] $master
+    }
+    if { $kept == "" } {
+      replace_cell [get_cells [$first getName]] $first_master
+    }
+  }
+  if { $kept != "" } {
+    incr gate_swaps
+  }
+}
+puts "touch-up: [llength $gate_misses] clock-gate enables under $guard ps, $gate_swaps gates to a faster threshold"
 
 set swapped 0
 for { set pass 1 } { $pass <= 4 } { incr pass } {
