@@ -23,20 +23,30 @@ llr-unit` drives `chan_llr` alone at one, two and three taps. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
 Run 028 (`runs/028-partition-repairs.rst`) rebuilt both levels from synthesis
-with `make signoff` from a clean clone of 1948961.
+with `make signoff` from a clean clone of 1948961. Run 029
+(`runs/029-slew-and-gate-eco.rst`) took both routed databases on from their
+last ECO stage with the stages of 2761986 and 0dd9ea1.
 
-- **`dmap_chan` is not signed off.** Its sign-off gives SIGNOFF FAIL with 28
-  checks passing and one failing: electrical, with 3 pins at 320.2 ps of slew
-  at SS and TT and 21 pins up to 335.1 ps at FF against 320 ps, all loads of one
-  placement buffer (a BUFx10 with 81 loads on a record select). Everything else
-  passes, among it setup +3.581 ps at SS, hold +2.388 ps at FF, ir 0.572% VDD
-  and 0.556% VSS against 0.6%, drc, lvs, the frozen die (202.392 x 135.810 um)
-  and the record check against `runs/signoff.csv`. The miss is listed in
-  `signoff/pending`. A slew ECO on the routed partition (`make chan-slew-eco`,
-  outside the chain) gives the buffer a twin for half its loads, and it was
-  stopped when its detailed route did not converge. No layout with the fix
-  exists yet.
-- **`dmap_top` of run 028 misses setup.** Its flow, on the partition views of run 028, ended at 00:45 with setup -13.8 ps at SS (TNS -132.4 ps) at a live-FIFO entry's clock-gate enable in channel 0, hold +2.3 ps at FF. Its sign-off gives SIGNOFF FAIL with 27 checks passing: slack fails on that path (-13.845 ps, 22 of 24,042 endpoints), levels because the partition fails, and record because setup moved past 2% of the period from `runs/signoff.csv`. Hold +3.711 ps at FF, ir 1.540% VDD and 1.592% VSS against 1.8%, drc, lvs, electrical and clocks pass, power 282.99 mW. Flat timing of run 028, run after `make signoff` was stopped, misses setup by 20.8 ps at SS and passes hold; the other own checks of run 028 were not run. The top's last sign-off is run 027's SIGNOFF PASS (30 checks, `runs/027-top-m7-grid.rst`): the top of 048efa8 on run 026's partition, which the partition of run 028 replaces. The project's flat timing of run 028 misses setup by 20.8 ps (`signoff/pending`, row `flat_timing`).
+- **`dmap_chan` is signed off: SIGNOFF PASS, 29 checks** (run 029, 9e8fdab).
+  The slew ECO, now a stage of the chain (`5_7_slew`,
+  `flow/scripts/eco_slew_chan.tcl`), gave run 028's BUFx10 with 81 loads a
+  twin for the 41 farther ones, routed with 0 markers. The worst slew is now
+  276.6 ps at FF against 320 ps; setup +3.663 ps at SS, hold +3.053 ps at FF,
+  ir 0.572% VDD and 0.556% VSS against 0.6%, drc, lvs, the frozen die
+  (202.392 x 135.810 um) and the record check against `runs/signoff.csv` pass.
+- **`dmap_top`** of run 029 is run 028's routed top with the touch-up's new
+  step: the live-FIFO entry gates whose enables missed (ICGx1 in RVT, with
+  about 66 ps of enable setup at SS) take their SLVT or LVT form while the
+  branches below keep their margins. 40 gates changed, and no wire. Its flow
+  reads setup +6.4 ps at SS and hold +2.3 ps at FF, and sign-off reads setup
+  +6.431 ps at SS and hold +3.983 ps at FF. Its first sign-off of run 029
+  passed every check on the layout (ir, drc, lvs and electrical among them) and
+  failed only on the pending rows that the fixes emptied; its second, with
+  those rows gone, is the one that counts (`runs/029-slew-and-gate-eco.rst`).
+- **Flat timing of both levels passes** on run 029's final netlists and
+  sign-off SPEFs: setup +0.3 ps at SS (from `u_chan2/index_s1[2]` into
+  `g_channel[2].u_dist.epoch[7]`), hold +3.1 ps at FF in both modes, and a
+  spread of 85.8 ps at SS against 100 (`make flat-timing`).
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
 021 and 022). It is not signed off, and no later commit is tagged as a release.
@@ -45,39 +55,39 @@ cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 028 after routing and its ECOs, from its `6_final.def`: the four
+The picture is `dmap_top` of run 029 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 028 (its four record macros on the south edge,
+south strips and in the lanes. The partition of run 029 (its four record macros on the south edge,
 the record cache and the logic bands between them) is in
 `runs/dmap_chan_routed.png`, drawn by `scripts/layout_picture.py` from its
 `6_final.def`.
 
 ## Targets and results
 
-Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Figures are from the runs in `runs/runs.csv`, with report excerpts in
+Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases, (`runs/029-slew-and-gate-eco.rst`). Figures are from the runs in `runs/runs.csv`, with report excerpts in
 `runs/NNN-excerpts.txt`, and sign-off's own figures in `runs/signoff.csv`. Rows
 that name older runs carry the commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.581 ps at SS, met at every corner and mode (run 028 sign-off); `dmap_top` **-13.8 ps** at SS in run 028's final stage (TNS -132.4 ps), +6.048 ps in run 027's sign-off on run 026's partition; flat timing across both levels **-20.8 ps** at SS in the functional mode (`make flat-timing` on run 028 after the run; run 027 +1.7 ps) | 028, 027 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.388 ps at FF (run 028 sign-off); `dmap_top` +1.948 ps at FF (run 027 sign-off); flat timing with every register clocked passes hold on run 028 (+3.1 ps at FF functional, +2.4 ps shift; run 027 missed by 5.7 ps at FF in shift) | 028, 027 |
-| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan`: **fails**, 21 pins over at FF (335.1 ps) and 3 at SS and TT (320.2 ps) on one buffer's loads (run 028 sign-off); `dmap_top` passes (run 027 sign-off) | 028, 027 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.663 ps at SS, met at every corner and mode (run 029 sign-off); `dmap_top` +6.431 ps at SS (run 029 sign-off; run 028 -13.845 ps); flat timing across both levels +0.3 ps at SS in the functional mode (`make flat-timing` on run 029; run 028 -20.8 ps) | 029 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +3.053 ps at FF (run 029 sign-off); `dmap_top` +3.983 ps at FF (run 029 sign-off); flat timing with every register clocked passes hold on run 029 (+3.1 ps at FF in the functional and the shift mode) | 029 |
+| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes, worst slew 276.6 ps at FF (run 029 sign-off; run 028 failed at 335.1 ps on one buffer's loads); `dmap_top` passes (run 029 sign-off) | 029 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
-| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 028 sign-off bench |
-| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 028 sign-off bench |
-| SLVT share | <= 32% of cells | 19.1% of the final `dmap_chan` netlist (run 026), 4.1% of the final `dmap_top` netlist (run 027), `make slvt-share`; not yet read on run 028 | 026, 027 |
+| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 029 sign-off bench |
+| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 029 sign-off bench |
+| SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.4% of the final `dmap_top` netlist (`make slvt-share`, run 029) | 029 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 028's placed top, `signoff/pending`) | 028 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.3 ps (run 028); top: sign-off's `clock_skew_ns` 151.4 ps, its clocks check passing (run 027); the requirement's spread of the clk flops of both levels, flat, 85.6 ps at SS (`make flat-timing`, run 028) | 028, 027 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.4 ps (run 029); top: sign-off's `clock_skew_ns` 150.9 ps (its own registers only), its clocks check passing (run 029); the requirement's spread of the clk flops of both levels, flat, 85.8 ps at SS (`make flat-timing`, run 029) | 029 |
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.572% VDD, 0.556% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 028 sign-off); `dmap_top` 1.55% VDD and 1.60% VSS at the copies' nodes (run 027 sign-off); the stand-in (`make ir-stand-in`) 0.190% at the partitions' supply pins (run 027); clock cells 0.93% at 1.25 x against 2% (`make ir-clock-cells`, run 027) | 028, 027 |
-| layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes (run 028 partition) | 028 |
+| layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 029) | 029 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 028 sign-off), 16 of 16 at the top (`make bench`, 04ea5ed); `make llr-unit` passes at one, two and three taps | 028 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 028 sign-off); no survivor left can change an output (`doc/specification.rst`) | 028 |
-| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 028 sign-off) | 028 |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 029 sign-off); no survivor left can change an output (`doc/specification.rst`) | 029 |
+| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 029 sign-off) | 029 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 027) | 027 |
 | sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF FAIL**, 28 checks passing, electrical failing (run 028); `dmap_top` **SIGNOFF PASS**, 30 checks, and 30 with `signoff run --release` (run 027, on run 026's partition); run 028's top **SIGNOFF FAIL**, 27 checks passing, slack, levels and record failing (setup -13.845 ps at SS) | 028, 027 |
 
@@ -154,7 +164,12 @@ setup miss's capture) and end in a routed hold ECO
 placed with an incremental global route), with parasitics extracted in a session
 of their own. The partition's touch-up (`flow/scripts/eco_touchup_chan.tcl`)
 swaps cells on paths under 3 ps to SLVT and gives endpoints still under 0 ps a
-slower capture clock, keeping 3 ps of hold. From the clock tree on, the top
+slower capture clock, keeping 3 ps of hold. The partition's chain then ends in
+a slew ECO (`flow/scripts/eco_slew_chan.tcl`, stage `5_7_slew`): each buffer
+that drives a pin over 300 ps at either corner gets a twin for the farther half
+of its loads, routed incrementally, and the stage fails while a router marker
+or a pin over 300 ps is left on its own extraction; with no such pin it writes
+the touch-up's database unchanged. From the clock tree on, the top
 reads each partition view with `read_liberty -max` and its earliest-arrival twin
 (`flow/scripts/views_min.tcl`) with `-min`. The top's final stage follows three
 more stages on the routed database: `eco_route_repair_top.tcl` (slew buffers,
@@ -162,7 +177,8 @@ hold buffers to 8 ps on the extracted wires and a whole route; it fails while a
 router marker is left), `clock_pins_top.py` (the top's M5 on each partition
 clock pin at the pin's 48 nm width) and `eco_touchup_top.tcl` (the launch
 clocks of lockup latches, SLVT clock cells above registers that are late for
-the 100 ps of skew through the hierarchy, then SLVT swaps on paths under 8 ps).
+the 100 ps of skew through the hierarchy, faster thresholds for clock gates
+whose enables miss by less than 8 ps, then SLVT swaps on paths under 8 ps).
 The partition's views and GDS are only checked by the top's targets, never
 rebuilt from there, so a top stage reads whatever partition views its build
 holds when it starts. `make handoff`, `handoff-check` and `handoff-check-bad`
