@@ -134,3 +134,8 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 028,2026-12-26,make signoff dmap_top flow (clean clone; on run 028's partition views),-13.8,-132.4,2.3,0,0,,,1948961,"top from synthesis on run 028's partition views, 22:01 to 00:45 at 11 threads: floorplan on the frozen core at 53.15% with the growth allowance; global route setup -49.3 ps SS, hold -15.3 ps before the routed ECOs (run 027: -24.2 ps); detailed route 27 min, 0 markers; routed ECO 627 cells in the swap list, 11 clock cells slowed; route repair 1949 hold buffers, 1 slew net, 0 markers; touch-up 8 clock cells and 44 cells to SLVT, 0 put back; final stage setup -13.8 ps SS (TNS -132.4 ps) at g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA, hold +9.5 ps SS, +2.3 ps FF; sign-off started 00:45"
 028,2026-12-27,signoff dmap_top (run 028's top),-13.8,-132.4,3.7,0,0,7930,50476,1948961,"signoff run signoff/dmap_top.toml -j 11, 00:45 to 01:57: SIGNOFF FAIL, 27 checks pass; slack fails (setup -13.845 ps at SS, u_chan0/in_ready to g_channel[0].u_dist.u_live_fifo.g_entry[2].u_gate.u_icg/ENA, 22 of 24042 endpoints), levels fails (the partition's report says FAIL), record fails (setup slack against 0.008801); hold +3.711 ps FF, ir 1.540% VDD / 1.592% VSS, drc 0, lvs and electrical pass, power 282.99 mW"
 028,2026-12-27,flat timing of both levels (run 028's final netlists),-20.8,-329.7,2.4,,,,,1948961,"make flat-timing after make signoff was stopped: func SS setup -20.8 ps (TNS -329.7 ps), hold func +22.6 ps SS / +3.1 ps FF, shift +9.5 ps SS / +2.4 ps FF; spread 85.6 ps SS, 80.7 ps FF; FAIL on setup"
+029,2026-12-27,dmap_chan slew ECO and final (run 028's 5_6_touchup.odb),3.7,0,3.1,0,0,8087,64356,2761986,"stage 5_7_slew (flow/scripts/eco_slew_chan.tcl) by the flow's stage call at 11 threads in run 028's clone: 1 net over 300 ps (net8316, BUFx10, 81 loads; 320.2 ps SS, 335.1 ps FF), a twin BUFx10 for 41 loads at 114.04 97.29 um; detailed route 37 min, 218/134/142/2/0 markers, peak 26.9 GB; no pin over 300 ps on its own extraction; final stage setup +3.7 ps SS, hold +3.1 ps FF; GDS, abstract (unchanged) and six one-corner views"
+029,2026-12-27,signoff dmap_chan (run 029's partition),3.663,0,3.053,0,0,8087,64356,9e8fdab,"signoff run signoff/dmap_chan.toml -j 4: first run (04:12 to 05:05, on 2761986) failed only on the pending row dmap_chan:electrical, with every slew within the limit; second run after the row went (05:06 to 05:53): SIGNOFF PASS, 29 checks; worst slew 276.6 ps at FF; setup +3.663 ps SS, hold +3.053 ps FF, ir 0.572% VDD / 0.556% VSS, drc 0, power 56.755 mW, skew 64.4 ps, record 16 of 16"
+029,2026-12-27,dmap_top touch-up and final (run 028's 5_6_clock_pins.odb on run 029's partition views),6.4,0,2.3,0,0,,,0dd9ea1,"extraction, touch-up, final stage and GDS merge by the flow's stage calls at 11 threads in run 028's clone: 8 clock cells to SLVT for the spread, 40 clock gates at enables under 8 ps to a faster threshold (27 SLVT, 9 LVT, 4 with their first gated buffer slowed to RVT), 41 cells to SLVT; final setup +6.4 ps SS, hold +2.3 ps FF"
+029,2026-12-27,signoff dmap_top (run 029's top, first run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 10 beside the partition's, 04:18 to 05:43: SIGNOFF FAIL, 27 checks pass; slack fails only on the pending row dmap_top:slack; levels and record open, since the partition's sign-off folder was being rewritten (power 55.99 mW without the copies); setup +6.431 ps SS, hold +3.983 ps FF, ir, drc 0, lvs, electrical and clocks pass"
+029,2026-12-27,flat timing of both levels (run 029's final netlists),0.3,0,3.1,,,,,fec5b72,"make flat-timing on the top's first sign-off folder of run 029 and the partition's second: func SS setup +0.3 ps (u_chan2/index_s1[2] to g_channel[2].u_dist.epoch[7]), hold func +23.4 ps SS / +3.1 ps FF, shift +7.6 ps SS / +3.1 ps FF; spread 85.8 ps SS, 80.8 ps FF; PASS"
