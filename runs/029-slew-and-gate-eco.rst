@@ -107,3 +107,48 @@ run: the top's power, which counts each copy's power from the partition's own
 run, read 55.99 mW without the copies, against 284.1 mW recorded. The rows
 ``dmap_top:slack``, ``levels`` and ``record`` went, and the top's sign-off ran
 again after the partition's had passed.
+
+The top's second sign-off (05:56 to 07:20, -j 11, on 9e8fdab's pending list)
+gives **SIGNOFF PASS** with 30 checks passing. Levels reads the partition's
+report as PASS, and record is within 2% of ``runs/signoff.csv`` on all 17
+figures. Its netlist is the same file as in the first run.
+
+======================  ====================  ======================
+figure                  run 027 (048efa8)     run 029
+======================  ====================  ======================
+setup at SS             +6.048 ps             +6.431 ps
+hold at FF              +1.948 ps             +3.983 ps
+ir VDD / VSS (1.8%)     1.55% / 1.60%         1.540% / 1.592%
+clock skew (own regs)   151.4 ps              150.9 ps
+power                   284.1 mW              283.02 mW
+placed cells            \-                    50,476
+verdict                 SIGNOFF PASS, 30      **SIGNOFF PASS**, 30
+======================  ====================  ======================
+
+Own checks
+----------
+
+Run on the sign-off folders of run 029 (the top's first run, whose netlist
+and parasitics are those of the second, and the partition's second):
+
+======================  =============================================
+check                   result
+======================  =============================================
+``make flat-timing``    PASS: setup +0.3 ps at SS in the functional
+                        mode, from ``u_chan2/index_s1[2]`` into
+                        ``g_channel[2].u_dist.epoch[7]``; hold +23.4 /
+                        +3.1 ps (func SS / FF), +7.6 / +3.1 ps (shift);
+                        spread 85.8 ps at SS against 100
+``make slvt-share``     PASS: 18.5% of the partition's 64,356 cells,
+                        4.4% of the top's 50,476, against 32%
+``make scan-shift-sim`` PASS: 8 of 8 chains flush in the partition
+                        (6,084 flops) and in the top (11,173 flops)
+``make scan-shift-flat`` PASS: 8 of 8 chains flush through the top's and
+                        four partitions' final netlists, 35,509 flops
+``make four-state-sim`` PASS at both levels
+======================  =============================================
+
+Flat timing passes with 0.3 ps to spare, where the top's sign-off, on the
+partition views, reads +6.431 ps on the same endpoint (from ``u_chan2/in_ready``): the flat reading of a path out of a
+partition is a few ps worse than the view's, as in run 028 (-20.8 against
+-13.8 ps). The margin is thin and is not otherwise covered.

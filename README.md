@@ -25,7 +25,8 @@ floorplan takes its frozen core as an input (1948961), as the top's does.
 Run 028 (`runs/028-partition-repairs.rst`) rebuilt both levels from synthesis
 with `make signoff` from a clean clone of 1948961. Run 029
 (`runs/029-slew-and-gate-eco.rst`) took both routed databases on from their
-last ECO stage with the stages of 2761986 and 0dd9ea1.
+last ECO stage with the stages of 2761986 and 0dd9ea1, run by the flow's own
+stage calls in run 028's clone, not by `make signoff` from a clean clone.
 
 - **`dmap_chan` is signed off: SIGNOFF PASS, 29 checks** (run 029, 9e8fdab).
   The slew ECO, now a stage of the chain (`5_7_slew`,
@@ -34,15 +35,15 @@ last ECO stage with the stages of 2761986 and 0dd9ea1.
   276.6 ps at FF against 320 ps; setup +3.663 ps at SS, hold +3.053 ps at FF,
   ir 0.572% VDD and 0.556% VSS against 0.6%, drc, lvs, the frozen die
   (202.392 x 135.810 um) and the record check against `runs/signoff.csv` pass.
-- **`dmap_top`** of run 029 is run 028's routed top with the touch-up's new
+- **`dmap_top` is signed off.** Run 029's top is run 028's routed top with the touch-up's new
   step: the live-FIFO entry gates whose enables missed (ICGx1 in RVT, with
   about 66 ps of enable setup at SS) take their SLVT or LVT form while the
   branches below keep their margins. 40 gates changed, and no wire. Its flow
   reads setup +6.4 ps at SS and hold +2.3 ps at FF, and sign-off reads setup
-  +6.431 ps at SS and hold +3.983 ps at FF. Its first sign-off of run 029
-  passed every check on the layout (ir, drc, lvs and electrical among them) and
-  failed only on the pending rows that the fixes emptied; its second, with
-  those rows gone, is the one that counts (`runs/029-slew-and-gate-eco.rst`).
+  +6.431 ps at SS and hold +3.983 ps at FF. **Its sign-off gives SIGNOFF
+  PASS, 30 checks** (run 029, 9e8fdab), with levels reading the partition's
+  PASS and record within 2% of `runs/signoff.csv`; ir 1.540% VDD and 1.592%
+  VSS against 1.8%, drc, lvs and electrical pass, power 283.02 mW.
 - **Flat timing of both levels passes** on run 029's final netlists and
   sign-off SPEFs: setup +0.3 ps at SS (from `u_chan2/index_s1[2]` into
   `g_channel[2].u_dist.epoch[7]`), hold +3.1 ps at FF in both modes, and a
@@ -85,11 +86,11 @@ resting on the SRAM models, which have typical views only, are estimates.
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.572% VDD, 0.556% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 028 sign-off); `dmap_top` 1.55% VDD and 1.60% VSS at the copies' nodes (run 027 sign-off); the stand-in (`make ir-stand-in`) 0.190% at the partitions' supply pins (run 027); clock cells 0.93% at 1.25 x against 2% (`make ir-clock-cells`, run 027) | 028, 027 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 029) | 029 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 028 sign-off), 16 of 16 at the top (`make bench`, 04ea5ed); `make llr-unit` passes at one, two and three taps | 028 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 029 sign-off); `make llr-unit` passes at one, two and three taps | 029 |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 029 sign-off); no survivor left can change an output (`doc/specification.rst`) | 029 |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 029 sign-off) | 029 |
-| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,517 flops (Verilator, `make scan-shift-flat`, run 027) | 027 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF FAIL**, 28 checks passing, electrical failing (run 028); `dmap_top` **SIGNOFF PASS**, 30 checks, and 30 with `signoff run --release` (run 027, on run 026's partition); run 028's top **SIGNOFF FAIL**, 27 checks passing, slack, levels and record failing (setup -13.845 ps at SS) | 028, 027 |
+| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 029) | 029 |
+| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF PASS**, 29 checks (run 029, 9e8fdab); `dmap_top` **SIGNOFF PASS**, 30 checks, levels reading the partition's PASS (run 029, 9e8fdab) | 029 |
 
 ## Layout of the repository
 
@@ -127,12 +128,14 @@ run --only`. Beside them it synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the frozen outline and the floorplan and scan targets (and the check against two
 bad inputs), and runs `signoff run --early` on the placed partition and the
-top's netlist. A run of `.ci/run` from a clean clone of 992ce17 with an empty
-HOME passed in 26 min 43 s on this machine with nothing else running, over the
-20 minutes that CI aims at (the cause of the growth from 16 min 49 s was not
-traced); cfc3e73 passed in 24 min 45 s beside a flat timing run, and
-cf79a0f in 26 min 29 s beside the top's flow of run 028 (e674799, alone: 16 min
-49 s; release 1.0, 94fa548: 18 min 7 s). Other targets:
+top's netlist. A run of `.ci/run` from a clean clone of 1d8bf11 with an empty HOME passed in
+29 min 36 s beside the top's sign-off of run 029; a clean clone of 992ce17 took
+26 min 43 s with nothing else running, over the 20 minutes that CI aims at
+(e674799, alone: 16 min 49 s; release 1.0, 94fa548: 18 min 7 s). The unit
+bench, bench, mutants and coverage run one after another and take the longest
+path: in the logs of the last four runs the mutants alone took 540 to 638 s at
+the top and 288 to 331 s at the partition. Their time at e674799 was not
+measured, so the growth is not yet traced to a change. Other targets:
 
 | target | what it does |
 |---|---|
