@@ -128,8 +128,10 @@ verdict                 SIGNOFF PASS, 30      **SIGNOFF PASS**, 30
 Own checks
 ----------
 
-Run on the sign-off folders of run 029 (the top's first run, whose netlist
-and parasitics are those of the second, and the partition's second):
+Run on the sign-off folders of run 029: the IR checks on the second runs of
+both levels, the others on the top's first run (whose netlist is the same file
+as the second's, and whose layout is the same database) and the partition's
+second:
 
 ======================  =============================================
 check                   result
@@ -146,6 +148,13 @@ check                   result
 ``make scan-shift-flat`` PASS: 8 of 8 chains flush through the top's and
                         four partitions' final netlists, 35,509 flops
 ``make four-state-sim`` PASS at both levels
+``make ir-stand-in``    PASS: 0.189% at the partitions' supply pins,
+                        0.540% at the worst own instance (channel 0's
+                        ring SRAM), against 1.8%; on the second run's
+                        folders
+``make ir-clock-cells`` PASS: worst clock cell 0.95% at 1.25 x virus
+                        power (``u_chan2/clkbuf_3_6_0_u_llr.stage_clk``),
+                        against 2%
 ======================  =============================================
 
 Flat timing passes with 0.3 ps to spare, where the top's sign-off, on the

@@ -140,3 +140,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 029,2026-12-27,signoff dmap_top (run 029's top, first run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 10 beside the partition's, 04:18 to 05:43: SIGNOFF FAIL, 27 checks pass; slack fails only on the pending row dmap_top:slack; levels and record open, since the partition's sign-off folder was being rewritten (power 55.99 mW without the copies); setup +6.431 ps SS, hold +3.983 ps FF, ir, drc 0, lvs, electrical and clocks pass"
 029,2026-12-27,flat timing of both levels (run 029's final netlists),0.3,0,3.1,,,,,9e8fdab,"make flat-timing on the top's first sign-off folder of run 029 and the partition's second: func SS setup +0.3 ps (u_chan2/index_s1[2] to g_channel[2].u_dist.epoch[7]), hold func +23.4 ps SS / +3.1 ps FF, shift +7.6 ps SS / +3.1 ps FF; spread 85.8 ps SS, 80.8 ps FF; PASS"
 029,2026-12-27,signoff dmap_top (run 029's top, second run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 11 after the rows dmap_top:slack, levels and record went, 05:56 to 07:20: SIGNOFF PASS, 30 checks; setup +6.431 ps SS (u_chan2/in_ready to g_channel[2].u_dist.epoch[7]), hold +3.983 ps FF, ir 1.540% VDD / 1.592% VSS, drc 0, lvs, electrical and clocks pass, levels reads the partition's PASS, record 17 of 17, power 283.02 mW; netlist the same file as the first run's"
+029,2026-12-27,own checks on run 029's sign-off folders,,,,,,,,9e8fdab,"four-state-sim PASS at both levels; scan-shift-sim PASS 8 of 8 chains (partition 6084 flops, top 11173); scan-shift-flat PASS 8 of 8 chains, 35509 flops; slvt-share PASS 18.5% partition, 4.4% top; ir-stand-in PASS 0.189% at the partitions' supply pins, 0.540% at channel 0's ring SRAM; ir-clock-cells PASS 0.95% at 1.25 x"

@@ -83,7 +83,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 028's placed top, `signoff/pending`) | 028 |
 | skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.4 ps (run 029); top: sign-off's `clock_skew_ns` 150.9 ps (its own registers only), its clocks check passing (run 029); the requirement's spread of the clk flops of both levels, flat, 85.8 ps at SS (`make flat-timing`, run 029) | 029 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.572% VDD, 0.556% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 028 sign-off); `dmap_top` 1.55% VDD and 1.60% VSS at the copies' nodes (run 027 sign-off); the stand-in (`make ir-stand-in`) 0.190% at the partitions' supply pins (run 027); clock cells 0.93% at 1.25 x against 2% (`make ir-clock-cells`, run 027) | 028, 027 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.572% VDD, 0.556% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 029 sign-off); `dmap_top` 1.540% VDD and 1.592% VSS at the copies' nodes (run 029 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance, the ring SRAM of channel 0 (run 029); clock cells 0.95% at 1.25 x against 2% (`make ir-clock-cells`, run 029) | 029 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 029) | 029 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
 | testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 029 sign-off); `make llr-unit` passes at one, two and three taps | 029 |
