@@ -50,7 +50,8 @@ stage calls in run 028's clone, not by `make signoff` from a clean clone.
   spread of 85.8 ps at SS against 100 (`make flat-timing`).
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
-021 and 022). It is not signed off, and no later commit is tagged as a release.
+021 and 022). It is not signed off, and no later commit is tagged as a release;
+no `signoff run --release` was made on run 029.
 Every check that is not met stands in `signoff/pending` with its figure and
 cause.
 
@@ -66,7 +67,7 @@ the record cache and the logic bands between them) is in
 
 ## Targets and results
 
-Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases, (`runs/029-slew-and-gate-eco.rst`). Figures are from the runs in `runs/runs.csv`, with report excerpts in
+Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Figures are from the runs in `runs/runs.csv`, with report excerpts in
 `runs/NNN-excerpts.txt`, and sign-off's own figures in `runs/signoff.csv`. Rows
 that name older runs carry the commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
