@@ -26,7 +26,7 @@ Partition: a twin for the slew buffer
 extracted in a session of its own and lists every pin over
 ``CHAN_ECO_SLEW_GUARD`` (300 ps, 20 ps under the limit) at either corner. It
 found one net, ``net8316`` (``place8316``, BUFx10, 81 loads), 30 pins over at
-SS and 30 at FF (worst 320.2 and 335.1 ps). A twin BUFx10 fed from the same
+SS and 33 at FF (worst 320.2 and 335.1 ps). A twin BUFx10 fed from the same
 input net takes the 41 loads beyond the median along the longer side of the
 loads' box, at their centre (114.04, 97.29 um); only the twin is legalised
 (1.6 um), and the three nets that changed lose their wires. The detailed route
