@@ -4,7 +4,7 @@ CORES ?= 8
 SIGNOFF ?= signoff
 LEVELS := dmap_chan dmap_top
 
-.PHONY: all ci function bench mutants coverage model signoff handoff handoff-folders top-views lock \
+.PHONY: all ci function $(addprefix function-,$(LEVELS)) bench mutants coverage model signoff handoff handoff-folders top-views lock \
   clean
 
 all: ci
@@ -38,11 +38,16 @@ include tb/llr_unit.mk
 ci: lock
 	$(MAKE) --no-print-directory -j2 function ci-flow
 
+# The unit bench and each level's bench, mutants and coverage run side by side: one after
+# another they made CI's longest path (24 min 22 s for f3849ab), while the machine stood
+# mostly idle (107 min of CPU time in all)
 function:
-	$(MAKE) --no-print-directory llr-unit
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory mutants
-	$(MAKE) --no-print-directory coverage
+	$(MAKE) --no-print-directory -j3 llr-unit $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench -j $(CORES)
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*.mutants -j $(CORES)
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out build/signoff/$*.coverage -j $(CORES)
 
 clean:
 	rm -rf build/*
