@@ -129,15 +129,14 @@ run --only`. Beside them it synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the frozen outline and the floorplan and scan targets (and the check against two
 bad inputs), and runs `signoff run --early` on the placed partition and the
-top's netlist. A run of `.ci/run` from a clean clone of f3849ab with an empty HOME passed in
-24 min 22 s on this machine with nothing else running, over the 20 minutes
-that CI aims at; 1d8bf11 passed in 29 min 36 s beside the top's sign-off of
-run 029, and 992ce17 in 26 min 43 s alone
-(e674799, alone: 16 min 49 s; release 1.0, 94fa548: 18 min 7 s). The unit
-bench, bench, mutants and coverage run one after another and take the longest
-path: in the logs of the last four runs the mutants alone took 540 to 638 s at
-the top and 288 to 331 s at the partition. Their time at e674799 was not
-measured, so the growth is not yet traced to a change. Other targets:
+top's netlist. The unit bench and each level's bench, mutants and coverage run side by side
+(`make function`: `function-dmap_top` and `function-dmap_chan`). A run of
+`.ci/run` from a clean clone of d6146af with an empty HOME passed in 15 min 12 s
+on this machine with nothing else running, within the 20 minutes that CI aims
+at. With those runs one after another, f3849ab took 24 min 22 s alone, since
+they made the longest path (the mutants alone 540 to 638 s at the top and 288
+to 331 s at the partition) while the machine stood mostly idle (107 min of CPU
+time in all); e674799 took 16 min 49 s and release 1.0 (94fa548) 18 min 7 s. Other targets:
 
 | target | what it does |
 |---|---|
