@@ -133,34 +133,35 @@ in one case, the channel deadlocks:
   decoder that holds ``llrN_ready`` low until its decision is taken deadlocks
   the channel.
 * The decoder is reset with ``rst_n``.
-* Each decode takes at most 1.60 us (1,800 ``clk`` cycles), from the transfer
-  of the codeword's last LLR word until its first decision is offered on
-  ``decN_data``. Its other decisions follow as ``decN_ready`` allows. The
-  bound assumes live bins evenly spaced at 196 M a second.
+* Every decode takes the same number of ``clk`` cycles, no more than the table
+  below gives for the loading, from the transfer of the codeword's last LLR
+  word until its first decision is offered on ``decN_data``. Its other
+  decisions follow as ``decN_ready`` allows.
 * When pass 1 and pass 3 decisions are both waiting, pass 1 decisions go first.
+  Pass 5 decisions, if returned, go after waiting pass 1 and pass 3 decisions.
 * Skip words (all slots -32) are decoded like other words, with the decoder
   keeping its earlier LLRs for those bins, and their decisions return too.
 
-Under this contract every bin gets all five passes at 4096-QAM. The bound
-counts the block's own latency and was measured with ``llrN_ready`` held at 1
-and no pass 5 decisions returned. A slower decoder costs some of a codeword's
-first bins their second round, and those bins get three passes. At lower
-loadings the ring, which holds 2,560 bins (13.1 us), runs out first:
+Under this contract, with ``llrN_ready`` at 1 and live bins evenly spaced at
+196 M a second, every bin gets all five passes. Decode times that vary, or are
+longer, cost some of a codeword's first bins their second round, and those bins
+get three passes. At lower loadings the ring, which holds 2,560 bins (13.1 us),
+runs out first:
 
 ==========  ========================================================
-Loading     Five passes for every bin
+Loading     Each decode, for five passes for every bin
 ==========  ========================================================
-4096-QAM    Each decode within the contract's bound
-2048-QAM    Each decode within 1.15 us, derived and not measured
-1024-QAM    Each decode within 0.62 us, derived and not measured
+4096-QAM    1,793 cycles
+2048-QAM    1,280 cycles
+1024-QAM    697 cycles
 512-QAM     Not possible. The second round is skipped for the bins
 and below   that have left the ring
 64-QAM      The first round is skipped too for a codeword's first
 and below   bins
 ==========  ========================================================
 
-The specification derives these bounds from the ring life and the measured
-latency.
+The decode times are measured in a simulation of ``dmap_top`` with pass 5
+decisions returned. The specification gives the simulation and its results.
 
 A skipped replay is counted in the channel's ``REPLAY_SKIPS`` and sent as the
 skip word, so the decoder always receives a pass 3 and a pass 5 word for every

@@ -641,13 +641,18 @@ Five passes rely on the decoder keeping this contract:
   which those words left. The two streams may interleave.
 * ``llrN_ready`` never waits on ``decN_ready`` or on a decision being taken.
 * The decoder is reset with ``rst_n``.
-* Each decode takes at most 313 live-bin times (1.60 us), from the transfer of
-  the codeword's last LLR word until its first decision is offered on
-  ``decN_data``. Its other decisions follow as ``decN_ready`` allows. The
-  bound assumes live bins evenly spaced at 196 M a second.
+* Every decode takes the same number of ``clk`` cycles, no more than the
+  loading table below gives, from the transfer of the codeword's last LLR word
+  until its first decision is offered on ``decN_data``. Its other decisions
+  follow as ``decN_ready`` allows.
 * When pass 1 and pass 3 decisions are both waiting, pass 1 decisions go first.
+  Pass 5 decisions, if returned, go after waiting pass 1 and pass 3 decisions.
 * Skip words (all slots -32) are decoded like other words, with the decoder
   keeping its earlier LLRs for those bins, and their decisions return too.
+
+Under this contract, with ``llrN_ready`` at 1 and live bins evenly spaced at
+196 M a second, every bin gets all five passes. Decode times that vary, or are
+longer, cost some of a codeword's first bins their second round.
 
 The turnaround follows from the ring life. A codeword of N bins (16,200 bits
 over m bits a bin) is complete N live-bin times after its first bin. Its first
@@ -663,56 +668,72 @@ again::
 
     N + D1 + X + D2 + L <= 2560
 
-L is taken from a simulation of ``dmap_top`` on all four channels with live bins
-evenly spaced as the contract assumes, codewords of 16,200 bits, every decode a
-fixed time as the contract counts it, pass 1 decisions first, no pass 5
-decisions returned and ``llrN_ready`` held at 1. This simulation is not one of
-the bench runs under Verification.
+The decode times are measured, not derived, since L depends on the loading. They
+come from a simulation of ``dmap_top`` with all four channels enabled (channels
+0 to 2 in 4K mode, channel 3 in 8K mode, taps on), live bins evenly spaced as
+the contract assumes, codewords of 16,200 bits, every decode a fixed time as the
+contract counts it, pass 1 decisions first and ``llrN_ready`` held at 1. Where
+pass 5 decisions are returned, every one is, each offered only in a cycle in
+which no pass 1 or pass 3 decision waits. This simulation is not one of the
+bench runs under Verification. ``REPLAY_SKIPS`` is read at the end:
 
-==========  ===========  ===================  ==================  ==========
-Loading     Each decode  ``REPLAY_SKIPS``,    ``REPLAY_SKIPS``,   Bins a
-            (cycles)     each 4K channel      8K channel          channel
-==========  ===========  ===================  ==================  ==========
-4096-QAM    1,833        97                   50                  9,450
-4096-QAM    1,815        51                   0                   9,450
-4096-QAM    1,800        0                    0                   9,450
-2048-QAM    1,350        97                   60                  8,000
-1024-QAM    731          40                   3                   8,000
-==========  ===========  ===================  ==================  ==========
+==========  ===========  ==========  ===================  ==================  ==========
+Loading     Each decode  Pass 5      ``REPLAY_SKIPS``,    ``REPLAY_SKIPS``,   Bins a
+            (cycles)     decisions   each 4K channel      8K channel          channel
+==========  ===========  ==========  ===================  ==================  ==========
+4096-QAM    1,833        none        97                   50                  9,450
+4096-QAM    1,815        none        51                   0                   9,450
+4096-QAM    1,805        none        19                   0                   9,450
+4096-QAM    1,800        none        0                    0                   9,450
+4096-QAM    1,800        returned    4                    0                   9,450
+4096-QAM    1,796        returned    2                    0                   9,450
+4096-QAM    1,793        returned    0                    0                   9,450
+2048-QAM    1,350        none        97                   60                  8,000
+2048-QAM    1,293        none        5                    0                   8,000
+2048-QAM    1,284        none        0                    0                   8,000
+2048-QAM    1,284        returned    4                    0                   8,000
+2048-QAM    1,280        returned    0                    0                   8,000
+1024-QAM    731          none        40                   3                   8,000
+1024-QAM    700          returned    1                    0                   8,000
+1024-QAM    697          either      0                    0                   8,000
+==========  ===========  ==========  ===================  ==================  ==========
 
 Every skip in this simulation is the pass 5 replay of one of a codeword's first
-bins, sent as the skip word, so that bin gets three passes. At 4096-QAM the
-budget without L leaves 640 live-bin times for the two decodes, but two decodes
-of 1,800 cycles (627 live-bin times) are the most that kept every bin at five
-passes. L is therefore 13 live-bin times, about 75 cycles. The 2048-QAM and
-1024-QAM bounds below are derived from the formula with this L and have not been
-measured. The simulated decodes at those loadings are longer than these bounds,
-and they lose second rounds.
+bins, sent as the skip word, so that bin gets three passes. Shorter fixed
+decodes than those that kept every bin at five passes kept them too at every
+point tried. With decode times drawn at random for each codeword, second rounds
+were lost although every decode was inside the bound: from 0 to 1,800 cycles at
+4096-QAM, skips in six of eight runs and up to 304 on one channel; from 700 to
+1,700 cycles, skips in two of four runs and up to 101.
 
-==========  =====  =====  ========  ========================  ===========  ========
-Loading     Bits   N      X         D1 + D2 (live-bin times)  Each decode  Source
-==========  =====  =====  ========  ========================  ===========  ========
-4096-QAM    12     1350   570       627                       1.60 us      measured
-2048-QAM    11     1473   622       452                       1.15 us      derived
-1024-QAM    10     1620   684       243                       0.62 us      derived
-512-QAM     9      1800   760       none                      none
-256-QAM     8      2025   855       none                      none
-==========  =====  =====  ========  ========================  ===========  ========
+The bound is the longest fixed decode that kept every bin at five passes with
+pass 5 decisions returned. L is what the formula leaves after two such decodes,
+in live-bin times of 5.74 cycles:
+
+==========  =====  =====  =====  ==================  ===========  ======
+Loading     Bits   N      X      2560 - N - X        Each decode  L
+                                 (live-bin times)    (cycles)
+==========  =====  =====  =====  ==================  ===========  ======
+4096-QAM    12     1350   570    640                 1,793        15
+2048-QAM    11     1473   622    465                 1,280        19
+1024-QAM    10     1620   684    256                 697          13
+512-QAM     9      1800   760    0                   none
+256-QAM     8      2025   855    -320                none
+==========  =====  =====  =====  ==================  ===========  ======
 
 The budget assumes that a codeword's first round has the spare slots to itself.
-In steady state it overlaps the second round of the codeword before. If a
-decoder spends most of D1 + D2 on one decode, or serves waiting pass 3 decisions
-ahead of pass 1 decisions, the first round runs at about half rate and the
-second round of the codeword's first bins comes too late. The contract
-therefore bounds each decode at half of D1 + D2 and puts pass 1 first, which
-keeps every bin at five passes at 4096-QAM.
+In steady state it overlaps the second round of the codeword before. If one
+decode takes longer than the next, or a decoder serves waiting pass 3 or pass 5
+decisions ahead of pass 1 decisions, the first round runs at about half rate and
+the second round of the codeword's first bins comes too late. Returned pass 5
+decisions take decision slots from the others, which is why the bound is
+measured with them returned.
 
-At lower loadings each decode must be shorter, as the table gives. At 512-QAM
-and below a codeword outlives the ring with no decode time at all, so the second
-round is skipped for the bins that have left the ring. At 64-QAM and below
-(N >= 2,700) even the first round is skipped for a codeword's first bins. A
-skipped replay is counted and answered with the skip word, so the decoder
-always receives a pass 3 and a pass 5 word for every pass 1 word.
+At 512-QAM and below a codeword outlives the ring with no decode time at all,
+so the second round is skipped for the bins that have left the ring. At 64-QAM
+and below (N >= 2,700) even the first round is skipped for a codeword's first
+bins. A skipped replay is counted and answered with the skip word, so the
+decoder always receives a pass 3 and a pass 5 word for every pass 1 word.
 
 A decoder that holds ``llrN_ready`` low until a decision is taken deadlocks the
 channel. The skid buffer fills, refines stop, the decision FIFO fills and
