@@ -22,28 +22,36 @@ bench, held to constants from the specification's arithmetic, and `make
 llr-unit` drives `chan_llr` alone at one, two and three taps. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
-Run 028 (`runs/028-partition-repairs.rst`) rebuilt both levels from synthesis
-with `make signoff` from a clean clone of 1948961. Run 029
-(`runs/029-slew-and-gate-eco.rst`) took both routed databases on from their
-last ECO stage with the stages of 2761986 and 0dd9ea1, run by the flow's own
-stage calls in run 028's clone, not by `make signoff` from a clean clone.
+**The design is not signed off.** Two things stand in the way:
 
-- **`dmap_chan` is signed off: SIGNOFF PASS, 29 checks** (run 029, 9e8fdab).
+- `make top-outline` fails on the lane between `u_chan0` and `u_chan1`, a plain
+  channel over 12 um with 0.2% cell fill (`signoff/pending`, outline_channels).
+  Closing it needs a floorplan change.
+- No `make signoff` from a clean clone has passed since the repairs. Run 028
+  (`runs/028-partition-repairs.rst`), the last one, rebuilt both levels from
+  synthesis on a clean clone of 1948961 and gave SIGNOFF FAIL at both levels.
+  Run 029 (`runs/029-slew-and-gate-eco.rst`) took run 028's routed databases on
+  from their last ECO stage with the stages of 2761986 and 0dd9ea1, run by the
+  flow's own stage calls in run 028's clone, and its top's stages before the
+  touch-up are run 028's, made on run 028's partition views.
+
+Each level gives SIGNOFF PASS on run 029's databases:
+
+- **`dmap_chan`: SIGNOFF PASS, 29 checks** (run 029, 9e8fdab).
   The slew ECO, now a stage of the chain (`5_7_slew`,
   `flow/scripts/eco_slew_chan.tcl`), gave run 028's BUFx10 with 81 loads a
   twin for the 41 farther ones, routed with 0 markers. The worst slew is now
   276.6 ps at FF against 320 ps; setup +3.663 ps at SS, hold +3.053 ps at FF,
   ir 0.572% VDD and 0.556% VSS against 0.6%, drc, lvs, the frozen die
   (202.392 x 135.810 um) and the record check against `runs/signoff.csv` pass.
-- **`dmap_top` is signed off.** Run 029's top is run 028's routed top with the touch-up's new
-  step: the live-FIFO entry gates whose enables missed (ICGx1 in RVT, with
+- **`dmap_top`: SIGNOFF PASS, 30 checks** (run 029, 9e8fdab). Run 029's top
+  is run 028's routed top with the touch-up's new step: the live-FIFO entry gates whose enables missed (ICGx1 in RVT, with
   about 66 ps of enable setup at SS) take their SLVT or LVT form while the
   branches below keep their margins. 40 gates changed, and no wire. Its flow
   reads setup +6.4 ps at SS and hold +2.3 ps at FF, and sign-off reads setup
-  +6.431 ps at SS and hold +3.983 ps at FF. **Its sign-off gives SIGNOFF
-  PASS, 30 checks** (run 029, 9e8fdab), with levels reading the partition's
-  PASS and record within 2% of `runs/signoff.csv`; ir 1.540% VDD and 1.592%
-  VSS against 1.8%, drc, lvs and electrical pass, power 283.02 mW.
+  +6.431 ps at SS and hold +3.983 ps at FF. Its sign-off has levels
+  reading the partition's PASS and record within 2% of `runs/signoff.csv`; ir
+  1.540% VDD and 1.592% VSS against 1.8%, drc, lvs and electrical pass, power 283.02 mW.
 - **Flat timing of both levels passes** on run 029's final netlists and
   sign-off SPEFs: setup +0.3 ps at SS (from `u_chan2/index_s1[2]` into
   `g_channel[2].u_dist.epoch[7]`), hold +3.1 ps at FF in both modes, and a
@@ -91,7 +99,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 029 sign-off); no survivor left can change an output (`doc/specification.rst`) | 029 |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 029 sign-off) | 029 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 029) | 029 |
-| sign-off | SIGNOFF PASS at both levels | `dmap_chan` **SIGNOFF PASS**, 29 checks (run 029, 9e8fdab); `dmap_top` **SIGNOFF PASS**, 30 checks, levels reading the partition's PASS (run 029, 9e8fdab) | 029 |
+| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: `dmap_chan` SIGNOFF PASS, 29 checks, and `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS, on run 029's databases (9e8fdab), which no clean `make signoff` made; the last clean run, 028, gave SIGNOFF FAIL at both levels; `make top-outline` fails | 029 |
 
 ## Layout of the repository
 
