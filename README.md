@@ -27,15 +27,21 @@ floorplan takes its frozen core as an input (1948961), as the top's does.
 - `make top-outline` fails on the lane between `u_chan0` and `u_chan1`, a plain
   channel over 12 um with 0.2% cell fill (`signoff/pending`, outline_channels).
   Closing it needs a floorplan change.
-- No `make signoff` from a clean clone has passed since the repairs. Run 028
-  (`runs/028-partition-repairs.rst`), the last one, rebuilt both levels from
-  synthesis on a clean clone of 1948961 and gave SIGNOFF FAIL at both levels.
-  Run 029 (`runs/029-slew-and-gate-eco.rst`) took run 028's routed databases on
+- No `make signoff` from a clean clone has passed at both levels since the
+  repairs. Run 030 (`runs/030-clean-make-signoff.rst`) is `make signoff` from
+  a clean clone of d373f39, the head with the slew ECO and the top's
+  clock-gate step in the chain: its partition gives **SIGNOFF PASS, 29
+  checks** (setup +3.162 ps at SS, hold +2.875 ps at FF, worst slew 282.2 ps,
+  ir 0.560% VDD and 0.545% VSS), and its top was still in its flow, at global
+  route, when these figures landed, so run 030 gives no figure of the top and
+  its own checks had not run. Run 028 (`runs/028-partition-repairs.rst`), the
+  clean run before it, gave SIGNOFF FAIL at both levels. Run 029 (`runs/029-slew-and-gate-eco.rst`) took run 028's routed databases on
   from their last ECO stage with the stages of 2761986 and 0dd9ea1, run by the
   flow's own stage calls in run 028's clone, and its top's stages before the
   touch-up are run 028's, made on run 028's partition views.
 
-Each level gives SIGNOFF PASS on run 029's databases:
+Each level gives SIGNOFF PASS on run 029's databases, and the top's figures
+below are still run 029's:
 
 - **`dmap_chan`: SIGNOFF PASS, 29 checks** (run 029, 9e8fdab).
   The slew ECO, now a stage of the chain (`5_7_slew`,
@@ -68,7 +74,7 @@ cause.
 The picture is `dmap_top` of run 029 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 029 (its four record macros on the south edge,
+south strips and in the lanes. The partition of run 030 (its four record macros on the south edge,
 the record cache and the logic bands between them) is in
 `runs/dmap_chan_routed.png`, drawn by `scripts/layout_picture.py` from its
 `6_final.def`.
@@ -82,24 +88,24 @@ resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.663 ps at SS, met at every corner and mode (run 029 sign-off); `dmap_top` +6.431 ps at SS (run 029 sign-off; run 028 -13.845 ps); flat timing across both levels +0.3 ps at SS in the functional mode (`make flat-timing` on run 029; run 028 -20.8 ps) | 029 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +3.053 ps at FF (run 029 sign-off); `dmap_top` +3.983 ps at FF (run 029 sign-off); flat timing with every register clocked passes hold on run 029 (+3.1 ps at FF in the functional and the shift mode) | 029 |
-| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes, worst slew 276.6 ps at FF (run 029 sign-off; run 028 failed at 335.1 ps on one buffer's loads); `dmap_top` passes (run 029 sign-off) | 029 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.162 ps at SS, met at every corner and mode (run 030 sign-off; run 029 +3.663 ps); `dmap_top` +6.431 ps at SS (run 029 sign-off; run 028 -13.845 ps); flat timing across both levels +0.3 ps at SS in the functional mode (`make flat-timing` on run 029; run 028 -20.8 ps) | 029 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.875 ps at FF (run 030 sign-off; run 029 +3.053 ps); `dmap_top` +3.983 ps at FF (run 029 sign-off); flat timing with every register clocked passes hold on run 029 (+3.1 ps at FF in the functional and the shift mode) | 029 |
+| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes, worst slew 282.2 ps at SS (run 030 sign-off; run 029 276.6 ps; run 028 failed at 335.1 ps on one buffer's loads); `dmap_top` passes (run 029 sign-off) | 029 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
-| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 029 sign-off bench |
-| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 029 sign-off bench |
+| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 029 and 030 sign-off bench |
+| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 029 and 030 sign-off bench |
 | SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.4% of the final `dmap_top` netlist (`make slvt-share`, run 029) | 029 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 028's placed top, `signoff/pending`) | 028 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.4 ps (run 029); top: sign-off's `clock_skew_ns` 150.9 ps (its own registers only), its clocks check passing (run 029); the requirement's spread of the clk flops of both levels, flat, 85.8 ps at SS (`make flat-timing`, run 029) | 029 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.572% VDD, 0.556% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 029 sign-off); `dmap_top` 1.540% VDD and 1.592% VSS at the copies' nodes (run 029 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance, the ring SRAM of channel 0 (run 029); clock cells 0.95% at 1.25 x against 2% (`make ir-clock-cells`, run 029) | 029 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 50.2 ps (run 030; run 029 64.4 ps); top: sign-off's `clock_skew_ns` 150.9 ps (its own registers only), its clocks check passing (run 029); the requirement's spread of the clk flops of both levels, flat, 85.8 ps at SS (`make flat-timing`, run 029) | 029 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.540% VDD and 1.592% VSS at the copies' nodes (run 029 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance, the ring SRAM of channel 0 (run 029); clock cells 0.95% at 1.25 x against 2% (`make ir-clock-cells`, run 029) | 029 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 029) | 029 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 029 sign-off); `make llr-unit` passes at one, two and three taps | 029 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 029 sign-off); no survivor left can change an output (`doc/specification.rst`) | 029 |
-| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 029 sign-off) | 029 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 030 sign-off) and 16 of 16 at the top (run 029 sign-off); `make llr-unit` passes at one, two and three taps | 029 |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 030 sign-off); no survivor left can change an output (`doc/specification.rst`) | 029 |
+| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 030 sign-off) | 029 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 029) | 029 |
-| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: `dmap_chan` SIGNOFF PASS, 29 checks, and `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS, on run 029's databases (9e8fdab), which no clean `make signoff` made; the last clean run, 028, gave SIGNOFF FAIL at both levels; `make top-outline` fails | 029 |
+| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: the clean `make signoff` of run 030 (d373f39) gives `dmap_chan` SIGNOFF PASS, 29 checks, and had not reached the top's sign-off when its figures landed; `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS, on run 029's databases (9e8fdab), which no clean `make signoff` made; `make top-outline` fails | 030, 029 |
 
 ## Layout of the repository
 
