@@ -3,7 +3,7 @@ Clean make signoff of d373f39: run 030
 
 Run 030 is ``make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4`` from a clean
 clone of d373f39, the first head that holds the slew ECO (``5_7_slew``) and
-the top's clock-gate step as stages of the chain. It started at 09:35 on a
+the top's clock-gate step as stages of the chain. It started at 09:33 on a
 machine whose build folder was empty, so both levels were rebuilt from
 synthesis and nothing was copied from an earlier build. The commits after
 d373f39 that this record's figures land with change only documents and
@@ -12,7 +12,7 @@ d373f39 that this record's figures land with change only documents and
 The partition's layout
 ----------------------
 
-The partition's chain ran from 09:35 to 13:57 (4 h 22 min at 11 threads). A
+The partition's chain ran from 09:33 to 13:57 (4 h 24 min at 11 threads). A
 clean-clone CI run of 6806adb (10:00 to 10:13) ran beside its global route.
 
 ==============================  ====================  ====================
@@ -76,6 +76,6 @@ The top's layout
 The top's flow started at 13:58 on run 030's partition views, at 11 threads:
 floorplan at 53.15% of the core, placement with setup +28.4 ps, the clock tree
 by 14:22 and global route from 14:22. At the time these figures landed
-(14:50) it was in global route, and its sign-off and the own checks, which
+(14:42) it was in global route, and its sign-off and the own checks, which
 ``make signoff`` runs after both levels, had not started. This record gives
 no figure of the top of run 030.
