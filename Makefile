@@ -54,11 +54,16 @@ clean:
 
 # Both levels to GDS, sign-off of each, and the own checks on the final databases. The
 # partition is built to its views first; its sign-off (CHAN_SIGNOFF_CORES) then runs beside
-# the top's flow (NUM_CORES), which only reads those views. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# the top's flow (NUM_CORES), which only reads those views. The top's sign-off starts only
+# once the partition's has ended, since its power and levels checks read the partition's
+# sign-off folder, which a running sign-off empties: a top whose flow ends first, as when
+# only its last stages run again, would otherwise be judged against an empty folder. Every
+# part runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory -k chan-views; chan=$$?; \
-	$(MAKE) --no-print-directory -k -j2 chan-signoff top-signoff; levels=$$?; \
+	$(MAKE) --no-print-directory -k -j2 chan-signoff top-final; first=$$?; \
+	$(MAKE) --no-print-directory -k top-signoff; top=$$?; \
+	levels=$$(( first || top )); \
 	$(MAKE) --no-print-directory -k checks; checks=$$?; \
 	$(MAKE) --no-print-directory signoff-verdicts; verdicts=$$?; \
 	echo "make signoff: partition views $$chan, sign-off runs $$levels, own checks $$checks, verdicts $$verdicts"; \

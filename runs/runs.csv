@@ -137,9 +137,9 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 029,2026-12-27,dmap_chan slew ECO and final (run 028's 5_6_touchup.odb),3.7,0,3.1,0,0,8087,64356,2761986,"stage 5_7_slew (flow/scripts/eco_slew_chan.tcl) by the flow's stage call at 11 threads in run 028's clone: 1 net over 300 ps (net8316, BUFx10, 81 loads; 320.2 ps SS, 335.1 ps FF), a twin BUFx10 for 41 loads at 114.04 97.29 um; detailed route 37 min, 218/134/142/2/0 markers, peak 26.9 GB; no pin over 300 ps on its own extraction; final stage setup +3.7 ps SS, hold +3.1 ps FF; GDS, abstract (unchanged) and six one-corner views"
 029,2026-12-27,signoff dmap_chan (run 029's partition),3.663,0,3.053,0,0,8087,64356,9e8fdab,"signoff run signoff/dmap_chan.toml -j 4: first run (04:12 to 05:05, on 2761986) failed only on the pending row dmap_chan:electrical, with every slew within the limit; second run after the row went (05:06 to 05:53): SIGNOFF PASS, 29 checks; worst slew 276.6 ps at FF; setup +3.663 ps SS, hold +3.053 ps FF, ir 0.572% VDD / 0.556% VSS, drc 0, power 56.755 mW, skew 64.4 ps, record 16 of 16"
 029,2026-12-27,dmap_top touch-up and final (run 028's 5_6_clock_pins.odb on run 029's partition views),6.4,0,2.3,0,0,,,0dd9ea1,"extraction, touch-up, final stage and GDS merge by the flow's stage calls at 11 threads in run 028's clone: 8 clock cells to SLVT for the spread, 40 clock gates at enables under 8 ps to a faster threshold (27 SLVT, 9 LVT, 4 with their first gated buffer slowed to RVT), 41 cells to SLVT; final setup +6.4 ps SS, hold +2.3 ps FF"
-029,2026-12-27,signoff dmap_top (run 029's top, first run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 10 beside the partition's, 04:18 to 05:43: SIGNOFF FAIL, 27 checks pass; slack fails only on the pending row dmap_top:slack; levels and record open, since the partition's sign-off folder was being rewritten (power 55.99 mW without the copies); setup +6.431 ps SS, hold +3.983 ps FF, ir, drc 0, lvs, electrical and clocks pass"
+029,2026-12-27,signoff dmap_top (run 029's top; first run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 10 beside the partition's, 04:18 to 05:43: SIGNOFF FAIL, 27 checks pass; slack fails only on the pending row dmap_top:slack; levels and record open, since the partition's sign-off folder was being rewritten (power 55.99 mW without the copies); setup +6.431 ps SS, hold +3.983 ps FF, ir, drc 0, lvs, electrical and clocks pass"
 029,2026-12-27,flat timing of both levels (run 029's final netlists),0.3,0,3.1,,,,,9e8fdab,"make flat-timing on the top's first sign-off folder of run 029 and the partition's second: func SS setup +0.3 ps (u_chan2/index_s1[2] to g_channel[2].u_dist.epoch[7]), hold func +23.4 ps SS / +3.1 ps FF, shift +7.6 ps SS / +3.1 ps FF; spread 85.8 ps SS, 80.8 ps FF; PASS"
-029,2026-12-27,signoff dmap_top (run 029's top, second run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 11 after the rows dmap_top:slack, levels and record went, 05:56 to 07:20: SIGNOFF PASS, 30 checks; setup +6.431 ps SS (u_chan2/in_ready to g_channel[2].u_dist.epoch[7]), hold +3.983 ps FF, ir 1.540% VDD / 1.592% VSS, drc 0, lvs, electrical and clocks pass, levels reads the partition's PASS, record 17 of 17, power 283.02 mW; netlist the same file as the first run's"
+029,2026-12-27,signoff dmap_top (run 029's top; second run),6.431,0,3.983,0,0,7930,50476,9e8fdab,"signoff run signoff/dmap_top.toml -j 11 after the rows dmap_top:slack, levels and record went, 05:56 to 07:20: SIGNOFF PASS, 30 checks; setup +6.431 ps SS (u_chan2/in_ready to g_channel[2].u_dist.epoch[7]), hold +3.983 ps FF, ir 1.540% VDD / 1.592% VSS, drc 0, lvs, electrical and clocks pass, levels reads the partition's PASS, record 17 of 17, power 283.02 mW; netlist the same file as the first run's"
 029,2026-12-27,own checks on run 029's sign-off folders,,,,,,,,9e8fdab,"four-state-sim PASS at both levels; scan-shift-sim PASS 8 of 8 chains (partition 6084 flops, top 11173); scan-shift-flat PASS 8 of 8 chains, 35509 flops; slvt-share PASS 18.5% partition, 4.4% top; ir-stand-in PASS 0.189% at the partitions' supply pins, 0.540% at channel 0's ring SRAM; ir-clock-cells PASS 0.95% at 1.25 x"
 030,2026-12-27,synth to final dmap_chan (make signoff from a clean clone of d373f39),3.2,0,2.6,0,0,,,d373f39,"make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4, partition chain 09:33 to 13:57 at 11 threads: placed -3.6 ps (as run 028), global route -51.3 ps (run 028 -45.5), detailed route 1 h 39 min to 0 markers, routed ECO 366 cells to SLVT, 101 slowed for hold, 5 clock cells slowed; hold route 6 buffers; touch-up 97 to SLVT; slew ECO twin for 41 of net8316's 81 loads (24 pins over 300 ps at SS, 29 at FF), routed in 41 min to 0 markers; final setup +3.2 ps SS, hold +2.6 ps"
 030,2026-12-27,signoff dmap_chan (run 030),3.162,0,2.875,0,0,8087,64355,d373f39,"signoff run signoff/dmap_chan.toml -j 4 as make signoff calls it, 13:58 to 14:41 beside the top's flow: SIGNOFF PASS, 29 checks; setup +3.162 ps SS, hold +2.875 ps FF, worst slew 282.2 ps SS, ir 0.560% VDD / 0.545% VSS, skew 50.2 ps, drc 0, record 16 of 16, power 56.709 mW"

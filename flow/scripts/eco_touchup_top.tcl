@@ -276,51 +276,36 @@ proc gated_buffer { gate } {
   }
   return [lindex $loads 0]
 }
-set gate_misses {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
-                -endpoint_path_count 1 -slack_max $guard] {
-  set endpoint [get_property $path endpoint]
-  set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
-  if { $gate != "NULL" && [string match ICG* [[$gate getMaster] getName]]
-       && [get_property $endpoint lib_pin_name] == "ENA" } {
-    lappend gate_misses [list [get_full_name $endpoint] $gate]
-  }
-}
-set gate_swaps 0
-foreach miss $gate_misses {
-  lassign $miss endpoint_name gate
-  set endpoint [get_pins [string map {[ \\[ ] \\]} $endpoint_name]]
-  set master [[$gate getMaster] getName]
-  set leaves [clock_leaves $gate]
-  set before [get_property $endpoint slack_max]
-  if { $before >= $guard } {
-    continue
-  }
-  set hold_before [input_hold_slack [$gate getName]]
-  set kept ""
-  foreach twin [faster_forms $master] {
-    replace_cell [get_cells [$gate getName]] $twin
-    set after [get_property $endpoint slack_max]
-    set clean [branch_clean $leaves $guard $hold_floor]
-    if { $clean && [input_hold_slack [$gate getName]] < min($hold_before, $hold_floor) } {
-      set clean 0
-      set ::branch_lost [format "hold %.1f ps at its own inputs" [input_hold_slack [$gate getName]]]
+# A swap moves the hold of the scan paths between gates: a gate that each entry's scan
+# path crosses into captures later or earlier once its neighbour has been swapped. Run
+# 030 tried channel 2's entry 14 gate while entry 0's was still RVT, read 2.1 ps of hold at
+# entry 0's SI from entry 14 and kept the LVT form at -2.1 ps; with entry 0 in SLVT the
+# SLVT form gave +8.3 ps and 11.2 ps of that hold. So the gates are tried again in a
+# second pass, from their new forms, while any swap in the first pass was kept.
+set gate_swaps_total 0
+for { set gate_pass 1 } { $gate_pass <= 2 } { incr gate_pass } {
+  set gate_misses {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $guard] {
+    set endpoint [get_property $path endpoint]
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    if { $gate != "NULL" && [string match ICG* [[$gate getMaster] getName]]
+         && [get_property $endpoint lib_pin_name] == "ENA" } {
+      lappend gate_misses [list [get_full_name $endpoint] $gate]
     }
-    puts [format "touch-up: trying gate %s %s to %s (%d cells below): %.1f to %.1f ps, %s" \
-      [$gate getName] $master $twin [llength $leaves] $before $after \
-      [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
-    if { $after > $before && $clean } {
-      set kept $twin
-      break
-    }
-    replace_cell [get_cells [$gate getName]] $master
   }
-  # The gated clock's first buffer in its slower form gives the branch back the time that the
-  # faster gate takes from it, while the enable keeps the gate's shorter setup
-  set first [gated_buffer $gate]
-  if { $kept == "" && $first != "NULL" && [slower_twin [[$first getMaster] getName]] != "" } {
-    set first_master [[$first getMaster] getName]
-    replace_cell [get_cells [$first getName]] [slower_twin $first_master]
+  set gate_swaps 0
+  foreach miss $gate_misses {
+    lassign $miss endpoint_name gate
+    set endpoint [get_pins [string map {[ \\[ ] \\]} $endpoint_name]]
+    set master [[$gate getMaster] getName]
+    set leaves [clock_leaves $gate]
+    set before [get_property $endpoint slack_max]
+    if { $before >= $guard } {
+      continue
+    }
+    set hold_before [input_hold_slack [$gate getName]]
+    set kept ""
     foreach twin [faster_forms $master] {
       replace_cell [get_cells [$gate getName]] $twin
       set after [get_property $endpoint slack_max]
@@ -329,24 +314,53 @@ foreach miss $gate_misses {
         set clean 0
         set ::branch_lost [format "hold %.1f ps at its own inputs" [input_hold_slack [$gate getName]]]
       }
-      puts [format "touch-up: trying gate %s %s to %s with %s %s to %s (%d cells below): %.1f to %.1f ps, %s" \
-        [$gate getName] $master $twin [$first getName] $first_master [slower_twin $first_master] \
-        [llength $leaves] $before $after [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
+      puts [format "touch-up: trying gate %s %s to %s (%d cells below): %.1f to %.1f ps, %s" \
+        [$gate getName] $master $twin [llength $leaves] $before $after \
+        [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
       if { $after > $before && $clean } {
         set kept $twin
         break
       }
       replace_cell [get_cells [$gate getName]] $master
     }
-    if { $kept == "" } {
-      replace_cell [get_cells [$first getName]] $first_master
+    # The gated clock's first buffer in its slower form gives the branch back the time that the
+    # faster gate takes from it, while the enable keeps the gate's shorter setup
+    set first [gated_buffer $gate]
+    if { $kept == "" && $first != "NULL" && [slower_twin [[$first getMaster] getName]] != "" } {
+      set first_master [[$first getMaster] getName]
+      replace_cell [get_cells [$first getName]] [slower_twin $first_master]
+      foreach twin [faster_forms $master] {
+        replace_cell [get_cells [$gate getName]] $twin
+        set after [get_property $endpoint slack_max]
+        set clean [branch_clean $leaves $guard $hold_floor]
+        if { $clean && [input_hold_slack [$gate getName]] < min($hold_before, $hold_floor) } {
+          set clean 0
+          set ::branch_lost [format "hold %.1f ps at its own inputs" [input_hold_slack [$gate getName]]]
+        }
+        puts [format "touch-up: trying gate %s %s to %s with %s %s to %s (%d cells below): %.1f to %.1f ps, %s" \
+          [$gate getName] $master $twin [$first getName] $first_master [slower_twin $first_master] \
+          [llength $leaves] $before $after [expr { $clean ? "margins kept" : "lost $::branch_lost" }]]
+        if { $after > $before && $clean } {
+          set kept $twin
+          break
+        }
+        replace_cell [get_cells [$gate getName]] $master
+      }
+      if { $kept == "" } {
+        replace_cell [get_cells [$first getName]] $first_master
+      }
+    }
+    if { $kept != "" } {
+      incr gate_swaps
     }
   }
-  if { $kept != "" } {
-    incr gate_swaps
+  puts "touch-up gate pass $gate_pass: [llength $gate_misses] clock-gate enables under $guard ps, $gate_swaps gates to a faster threshold"
+  incr gate_swaps_total $gate_swaps
+  if { $gate_swaps == 0 } {
+    break
   }
 }
-puts "touch-up: [llength $gate_misses] clock-gate enables under $guard ps, $gate_swaps gates to a faster threshold"
+puts "touch-up: $gate_swaps_total gates to a faster threshold"
 
 set swapped 0
 for { set pass 1 } { $pass <= 4 } { incr pass } {

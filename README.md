@@ -168,7 +168,7 @@ time in all); e674799 took 16 min 49 s and release 1.0 (94fa548) 18 min 7 s. Oth
 | `make top-outline`, `chan-outline` | `scripts/check_outline.tcl` (utilization, aspect, plain channels) |
 | `make checks-placed`, `checks`, `checks-bad` | the own checks (four-state simulation, scan shift simulation, SLVT share, flat timing, the top's IR stand-in, clock-cell IR) on the placed partition, on the final databases, and on their bad inputs |
 | `make ir-stand-in`, `ir-stand-in-whole`, `ir-stand-in-bad` | the top's static IR at the partitions' supply pins on sign-off's database and load (`scripts/ir_stand_in.py`), its control run on the abstract's whole pins, and its case that must fail |
-| `make signoff` | both levels to GDS, `signoff run` on each, whole (the partition's beside the top's flow), the own checks on the final databases, and each level's verdict (`make signoff-verdicts`: `signoff run` exits 0 on SIGNOFF OPEN, so the target fails unless both reports say PASS) |
+| `make signoff` | both levels to GDS, `signoff run` on each, whole (the partition's beside the top's flow, and the top's once the partition's has ended), the own checks on the final databases, and each level's verdict (`make signoff-verdicts`: `signoff run` exits 0 on SIGNOFF OPEN, so the target fails unless both reports say PASS) |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make top-chan-views`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top with the partition's real views: clock tree, global and detailed route, fill and GDS, and `signoff run` on it |
 | `make top-bumps` | the bump feed points under `[power]` in `signoff/dmap_top.toml` (`scripts/bump_sources.tcl`) |
