@@ -143,3 +143,10 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 029,2026-12-27,own checks on run 029's sign-off folders,,,,,,,,9e8fdab,"four-state-sim PASS at both levels; scan-shift-sim PASS 8 of 8 chains (partition 6084 flops, top 11173); scan-shift-flat PASS 8 of 8 chains, 35509 flops; slvt-share PASS 18.5% partition, 4.4% top; ir-stand-in PASS 0.189% at the partitions' supply pins, 0.540% at channel 0's ring SRAM; ir-clock-cells PASS 0.95% at 1.25 x"
 030,2026-12-27,synth to final dmap_chan (make signoff from a clean clone of d373f39),3.2,0,2.6,0,0,,,d373f39,"make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4, partition chain 09:33 to 13:57 at 11 threads: placed -3.6 ps (as run 028), global route -51.3 ps (run 028 -45.5), detailed route 1 h 39 min to 0 markers, routed ECO 366 cells to SLVT, 101 slowed for hold, 5 clock cells slowed; hold route 6 buffers; touch-up 97 to SLVT; slew ECO twin for 41 of net8316's 81 loads (24 pins over 300 ps at SS, 29 at FF), routed in 41 min to 0 markers; final setup +3.2 ps SS, hold +2.6 ps"
 030,2026-12-27,signoff dmap_chan (run 030),3.162,0,2.875,0,0,8087,64355,d373f39,"signoff run signoff/dmap_chan.toml -j 4 as make signoff calls it, 13:58 to 14:41 beside the top's flow: SIGNOFF PASS, 29 checks; setup +3.162 ps SS, hold +2.875 ps FF, worst slew 282.2 ps SS, ir 0.560% VDD / 0.545% VSS, skew 50.2 ps, drc 0, record 16 of 16, power 56.709 mW"
+030,2026-12-27,dmap_top flow to final (part 2: make signoff carried on at f79e7c8),-1.6,-1.6,0.3,0,0,,,d373f39,make signoff in run 030's clone from 15:13: the top's detailed route from its global route (18 min 25 s at 11 threads; 14341 markers first; 0 at the end; peak 10.7 GB); routed ECO; hold route; route repair; touch-up with 55 gates faster; 9 clock cells and 112 cells to SLVT; final setup -1.6 ps SS (channel 2 entry 14 gate enable); hold +0.3 ps SS / +2.3 ps FF
+030,2026-12-27,signoff dmap_top (part 2),-1.635,-1.635,0.328,0,0,7916,50269,d373f39,signoff run signoff/dmap_top.toml -j 11 as make signoff calls it; 16:22 to 17:08: SIGNOFF FAIL; 29 checks pass; slack fails on u_chan2/in_ready to g_channel[2].u_dist.u_live_fifo.g_entry[14].u_gate.u_icg/ENA (1 of 24042 endpoints); ir 1.538% VDD / 1.590% VSS; drc 0; levels and record pass; power 282.71 mW
+030,2026-12-27,own checks (part 2),-8.4,-22.3,,,,,,d373f39,flat-timing FAIL: setup -8.4 ps func SS on the same endpoint; spread 77.6 ps SS; four-state-sim; scan-shift-sim; scan-shift-flat (35509 flops); slvt-share (18.5% / 4.5%); ir-stand-in and ir-clock-cells PASS; make signoff: partition views 0; sign-off runs 2; own checks 2; verdicts 2
+030,2026-12-27,dmap_top touch-up and final (part 3: make signoff carried on at 1b1734d),5.8,0,0.3,0,0,,,1b1734d,second gate pass: 5 more gates faster (entry 14 of channel 2 from LVT at -1.6 ps to SLVT at +8.3 ps); 112 cells to SLVT; final setup +5.8 ps SS; hold +0.3 ps SS / +2.3 ps FF
+030,2026-12-27,signoff dmap_chan (part 3),3.162,0,2.875,0,0,8087,64355,1b1734d,signoff run signoff/dmap_chan.toml -j 4; 18:00 to 18:31 beside the top's last stages: SIGNOFF PASS; 29 checks; every figure as in part 2 but the RTL simulation's run time
+030,2026-12-27,signoff dmap_top (part 3),5.833,0,0.328,0,0,7916,50269,1b1734d,signoff run signoff/dmap_top.toml -j 11 after the partition's; 18:31 to 19:02: SIGNOFF PASS; 30 checks; setup +5.833 ps SS (u_chan2/in_ready to channel 2's entry 0 gate); hold +0.328 ps SS / +1.524 ps FF; ir 1.538% VDD / 1.590% VSS; skew 151.6 ps; drc 0; levels reads the partition's PASS; record 17 of 17; power 282.71 mW
+030,2026-12-27,own checks (part 3),-0.9,-1.7,0.3,,,,,1b1734d,flat-timing FAIL: setup -0.9 ps func SS (u_chan2/index_s1[2] to channel 2's entry 0 gate enable); hold +3.3 ps FF func; +0.3 ps SS / +2.3 ps FF shift; spread 77.6 ps SS; four-state-sim; scan-shift-sim; scan-shift-flat (35509 flops); slvt-share (18.5% / 4.5%); ir-stand-in (0.540%); ir-clock-cells (0.94%) and signoff-verdicts PASS; make signoff 103 min 47 s: own checks 2

@@ -22,56 +22,48 @@ bench, held to constants from the specification's arithmetic, and `make
 llr-unit` drives `chan_llr` alone at one, two and three taps. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
-**The design is not signed off.** Two things stand in the way:
+**The design is not signed off.** Two own checks fail:
 
+- `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
+  mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
+  2's live-FIFO entry 0 gate. The top's sign-off reads that path at +5.833 ps
+  through the partition's view, which counts the partition's path to
+  `in_ready` 6 to 7 ps shorter than flat timing does (`signoff/pending`,
+  flat_timing).
 - `make top-outline` fails on the lane between `u_chan0` and `u_chan1`, a plain
   channel over 12 um with 0.2% cell fill (`signoff/pending`, outline_channels).
   Closing it needs a floorplan change.
-- No `make signoff` from a clean clone has passed at both levels since the
-  repairs. Run 030 (`runs/030-clean-make-signoff.rst`) is `make signoff` from
-  a clean clone of d373f39, the head with the slew ECO and the top's
-  clock-gate step in the chain: its partition gives **SIGNOFF PASS, 29
-  checks** (setup +3.162 ps at SS, hold +2.875 ps at FF, worst slew 282.2 ps,
-  ir 0.560% VDD and 0.545% VSS), and its top was still in its flow, at global
-  route, when these figures landed, so run 030 gives no figure of the top and
-  its own checks had not run. Run 028 (`runs/028-partition-repairs.rst`), the
-  clean run before it, gave SIGNOFF FAIL at both levels. Run 029 (`runs/029-slew-and-gate-eco.rst`) took run 028's routed databases on
-  from their last ECO stage with the stages of 2761986 and 0dd9ea1, run by the
-  flow's own stage calls in run 028's clone, and its top's stages before the
-  touch-up are run 028's, made on run 028's partition views.
 
-Each level gives SIGNOFF PASS on run 029's databases, and the top's figures
-below are still run 029's:
+Run 030 (`runs/030-clean-make-signoff.rst`) is `make signoff` from a clean
+clone of d373f39, carried on in the same clone at f79e7c8 (documents only) and
+at 1b1734d (the top's touch-up and the order of `make signoff`). Its last part
+gives SIGNOFF PASS at both levels, the first since the repairs:
 
-- **`dmap_chan`: SIGNOFF PASS, 29 checks** (run 029, 9e8fdab).
-  The slew ECO, now a stage of the chain (`5_7_slew`,
-  `flow/scripts/eco_slew_chan.tcl`), gave run 028's BUFx10 with 81 loads a
-  twin for the 41 farther ones, routed with 0 markers. The worst slew is now
-  276.6 ps at FF against 320 ps; setup +3.663 ps at SS, hold +3.053 ps at FF,
-  ir 0.572% VDD and 0.556% VSS against 0.6%, drc, lvs, the frozen die
-  (202.392 x 135.810 um) and the record check against `runs/signoff.csv` pass.
-- **`dmap_top`: SIGNOFF PASS, 30 checks** (run 029, 9e8fdab). Run 029's top
-  is run 028's routed top with the touch-up's new step: the live-FIFO entry gates whose enables missed (ICGx1 in RVT, with
-  about 66 ps of enable setup at SS) take their SLVT or LVT form while the
-  branches below keep their margins. 40 gates changed, and no wire. Its flow
-  reads setup +6.4 ps at SS and hold +2.3 ps at FF, and sign-off reads setup
-  +6.431 ps at SS and hold +3.983 ps at FF. Its sign-off has levels
-  reading the partition's PASS and record within 2% of `runs/signoff.csv`; ir
-  1.540% VDD and 1.592% VSS against 1.8%, drc, lvs and electrical pass, power 283.02 mW.
-- **Flat timing of both levels passes** on run 029's final netlists and
-  sign-off SPEFs: setup +0.3 ps at SS (from `u_chan2/index_s1[2]` into
-  `g_channel[2].u_dist.epoch[7]`), hold +3.1 ps at FF in both modes, and a
-  spread of 85.8 ps at SS against 100 (`make flat-timing`).
+- **`dmap_chan`: SIGNOFF PASS, 29 checks.** Setup +3.162 ps at SS, hold
+  +2.875 ps at FF, worst slew 282.2 ps at SS against 320 ps, ir 0.560% VDD and
+  0.545% VSS against 0.6%, skew 50.2 ps, drc 0, lvs, the frozen die (202.392 x
+  135.810 um) and the record check against `runs/signoff.csv` pass; power
+  56.709 mW. The slew stage (`5_7_slew`, `flow/scripts/eco_slew_chan.tcl`)
+  gives the BUFx10 of `net8316` a twin for 41 of its 81 loads.
+- **`dmap_top`: SIGNOFF PASS, 30 checks.** Setup +5.833 ps at SS, hold +0.328
+  ps at SS and +1.524 ps at FF, ir 1.538% VDD and 1.590% VSS against 1.8%, drc
+  0, lvs and electrical pass, levels reads the partition's PASS, record 17 of
+  17; power 282.71 mW. The touch-up (`flow/scripts/eco_touchup_top.tcl`) gives
+  the live-FIFO entry gates whose enables miss their SLVT or LVT form, in two
+  passes, while the branches below keep their margins.
+- **Own checks:** four-state-sim, scan-shift-sim, scan-shift-flat (8 of 8
+  chains, 35,509 flops), slvt-share, ir-stand-in and ir-clock-cells pass;
+  flat-timing fails as above. `make signoff` therefore fails.
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
 021 and 022). It is not signed off, and no later commit is tagged as a release;
-no `signoff run --release` was made on run 029.
+no `signoff run --release` was made on run 030.
 Every check that is not met stands in `signoff/pending` with its figure and
 cause.
 
 ![dmap_top after routing](runs/dmap_top_routed.png)
 
-The picture is `dmap_top` of run 029 after routing and its ECOs, from its `6_final.def`: the four
+The picture is `dmap_top` of run 030 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
 south strips and in the lanes. The partition of run 030 (its four record macros on the south edge,
@@ -81,31 +73,31 @@ the record cache and the logic bands between them) is in
 
 ## Targets and results
 
-Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39 (`runs/030-clean-make-signoff.rst`); its partition figures are in bf21255, and it gives no figure of the top. Figures are from the runs in `runs/runs.csv`, with report excerpts in
+Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in the commit that follows 1b1734d (top, own checks and the pictures). Figures are from the runs in `runs/runs.csv`, with report excerpts in
 `runs/NNN-excerpts.txt`, and sign-off's own figures in `runs/signoff.csv`. Rows
 that name older runs carry the commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.162 ps at SS, met at every corner and mode (run 030 sign-off; run 029 +3.663 ps); `dmap_top` +6.431 ps at SS (run 029 sign-off; run 028 -13.845 ps); flat timing across both levels +0.3 ps at SS in the functional mode (`make flat-timing` on run 029; run 028 -20.8 ps) | 029 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.875 ps at FF (run 030 sign-off; run 029 +3.053 ps); `dmap_top` +3.983 ps at FF (run 029 sign-off); flat timing with every register clocked passes hold on run 029 (+3.1 ps at FF in the functional and the shift mode) | 029 |
-| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes, worst slew 282.2 ps at SS (run 030 sign-off; run 029 276.6 ps; run 028 failed at 335.1 ps on one buffer's loads); `dmap_top` passes (run 029 sign-off) | 029 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.162 ps at SS, met at every corner and mode (run 030 sign-off); `dmap_top` +5.833 ps at SS (run 030 sign-off); flat timing across both levels **-0.9 ps** at SS in the functional mode, TNS -1.7 ps, into channel 2's entry 0 gate enable (`make flat-timing` on run 030, missed, `signoff/pending`) | 030 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.875 ps at FF (run 030 sign-off); `dmap_top` +1.524 ps at FF and +0.328 ps at SS (run 030 sign-off); flat timing with every register clocked passes hold on run 030 (+3.3 ps at FF functional, +0.3 ps at SS and +2.3 ps at FF shift) | 030 |
+| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes, worst slew 282.2 ps at SS (run 030 sign-off); `dmap_top` passes (run 030 sign-off) | 030 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
-| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 029 and 030 sign-off bench |
-| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 029 and 030 sign-off bench |
-| SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.4% of the final `dmap_top` netlist (`make slvt-share`, run 029) | 029 |
+| latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 030 sign-off bench |
+| partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 030 sign-off bench |
+| SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.5% of the final `dmap_top` netlist (`make slvt-share`, run 030) | 030 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 028's placed top, `signoff/pending`) | 028 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 50.2 ps (run 030; run 029 64.4 ps); top: sign-off's `clock_skew_ns` 150.9 ps (its own registers only), its clocks check passing (run 029); the requirement's spread of the clk flops of both levels, flat, 85.8 ps at SS (`make flat-timing`, run 029) | 029 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.540% VDD and 1.592% VSS at the copies' nodes (run 029 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance, the ring SRAM of channel 0 (run 029); clock cells 0.95% at 1.25 x against 2% (`make ir-clock-cells`, run 029) | 029 |
-| layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 029) | 029 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 50.2 ps (run 030); top: sign-off's `clock_skew_ns` 151.6 ps (its own registers only), its clocks check passing (run 030); the requirement's spread of the clk flops of both levels, flat, 77.6 ps at SS (`make flat-timing`, run 030) | 030 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 030 |
+| layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 030) | 030 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 030 sign-off) and 16 of 16 at the top (run 029 sign-off); `make llr-unit` passes at one, two and three taps | 029 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 030 sign-off); no survivor left can change an output (`doc/specification.rst`) | 029 |
-| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 030 sign-off) | 029 |
-| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 029) | 029 |
-| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: the clean `make signoff` of run 030 (d373f39) gives `dmap_chan` SIGNOFF PASS, 29 checks, and had not reached the top's sign-off when its figures landed; `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS, on run 029's databases (9e8fdab), which no clean `make signoff` made; `make top-outline` fails | 030, 029 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps | 030 |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 030 sign-off); no survivor left can change an output (`doc/specification.rst`) | 030 |
+| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 030 sign-off) | 030 |
+| scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 030) | 030 |
+| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: `make signoff` of run 030 (a clean clone of d373f39, carried on at 1b1734d) gives `dmap_chan` SIGNOFF PASS, 29 checks, and `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS; `make flat-timing` fails at -0.9 ps, so `make signoff` fails, and `make top-outline` fails | 030 |
 
 ## Layout of the repository
 
