@@ -197,8 +197,14 @@ below). A scratch session on part 3's ``5_7_touchup.odb``, outside the chain,
 put that buffer in RVT. The four enables gained 7.6 to 7.9 ps (entry 0 to
 +13.7 ps), and the scan hold from entry 9 into
 ``g_channel[2].u_dist.u_live_fifo.read_index[3]`` fell from 5.47 to 4.97 ps,
-under the touch-up's 5 ps floor. That step is not in the tree, and no layout
-or sign-off has been made with it.
+under the touch-up's 5 ps floor. Flat timing of part 3's sign-off netlists
+with only that buffer changed, on the same parasitics, read -0.7 ps at SS on
+another endpoint of the same port, ``g_channel[2].u_dist.epoch[7]`` (run 029's
+flat worst path, then +0.3 ps). So the buffer alone does not close flat timing.
+The partition's part of the path runs through two AND5x1 cells in RVT
+(``u_chan2/_053105_`` and ``_053112_``, 61 and 68 ps at SS), which the
+partition's own timing does not show as critical. That step is not in the
+tree, and no layout or sign-off has been made with it.
 
 The own check ``make top-outline`` is not part of ``make signoff``. It still
 fails on the lane between ``u_chan0`` and ``u_chan1`` (``signoff/pending``).
