@@ -202,9 +202,9 @@ with only that buffer changed, on the same parasitics, read -0.7 ps at SS on
 another endpoint of the same port, ``g_channel[2].u_dist.epoch[7]`` (run 029's
 flat worst path, then +0.3 ps). So the buffer alone does not close flat timing.
 The partition's part of the path runs through two AND5x1 cells in RVT
-(``u_chan2/_053105_`` and ``_053112_``, 61 and 68 ps at SS), which the
-partition's own timing does not show as critical. That step is not in the
-tree, and no layout or sign-off has been made with it.
+(``u_chan2/_053105_`` and ``_053112_``, 61 and 68 ps at SS in part 2's flat
+timing); the partition's own slack on its ``in_ready`` output was not read.
+That step is not in the tree, and no layout or sign-off has been made with it.
 
 The own check ``make top-outline`` is not part of ``make signoff``. It still
 fails on the lane between ``u_chan0`` and ``u_chan1`` (``signoff/pending``).
