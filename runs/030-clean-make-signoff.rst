@@ -206,5 +206,8 @@ The partition's part of the path runs through two AND5x1 cells in RVT
 timing); the partition's own slack on its ``in_ready`` output was not read.
 That step is not in the tree, and no layout or sign-off has been made with it.
 
-The own check ``make top-outline`` is not part of ``make signoff``. It still
-fails on the lane between ``u_chan0`` and ``u_chan1`` (``signoff/pending``).
+The own check ``make top-outline`` is not part of ``make signoff``. Run at
+b3c099e on run 030's placed top, it fails as on run 028's: the lane between
+``u_chan0`` and ``u_chan1`` is 97.08 um wide and 51.81 um long with 0.2% cell
+fill, a plain channel over 12 um; aspect 5.986:1 and the average cell fill of
+5.3% pass (``signoff/pending``).

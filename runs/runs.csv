@@ -150,3 +150,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 030,2026-12-27,signoff dmap_chan (part 3),3.162,0,2.875,0,0,8087,64355,1b1734d,signoff run signoff/dmap_chan.toml -j 4; 18:00 to 18:31 beside the top's last stages: SIGNOFF PASS; 29 checks; every figure as in part 2 but the RTL simulation's run time
 030,2026-12-27,signoff dmap_top (part 3),5.833,0,0.328,0,0,7916,50269,1b1734d,signoff run signoff/dmap_top.toml -j 11 after the partition's; 18:31 to 19:02: SIGNOFF PASS; 30 checks; setup +5.833 ps SS (u_chan2/in_ready to channel 2's entry 0 gate); hold +0.328 ps SS / +1.524 ps FF; ir 1.538% VDD / 1.590% VSS; skew 151.6 ps; drc 0; levels reads the partition's PASS; record 17 of 17; power 282.71 mW
 030,2026-12-27,own checks (part 3),-0.9,-1.7,0.3,,,,,1b1734d,flat-timing FAIL: setup -0.9 ps func SS (u_chan2/index_s1[2] to channel 2's entry 0 gate enable); hold +3.3 ps FF func; +0.3 ps SS / +2.3 ps FF shift; spread 77.6 ps SS; four-state-sim; scan-shift-sim; scan-shift-flat (35509 flops); slvt-share (18.5% / 4.5%); ir-stand-in (0.540%); ir-clock-cells (0.94%) and signoff-verdicts PASS; make signoff 103 min 47 s: own checks 2
+030,2026-12-27,make top-outline (run 030's placed top),,,,,,,,b3c099e,FAIL: lane u_chan0 | u_chan1 97.08 x 51.81 um; 0.2% cell fill; plain over 12 um; lanes 1|2 and 2|3 at 4.5% and 4.6% pass as logic; aspect 5.986:1 and cell fill 5.3% pass

@@ -30,14 +30,16 @@ floorplan takes its frozen core as an input (1948961), as the top's does.
   through the partition's view, which counts the partition's path to
   `in_ready` 6 to 7 ps shorter than flat timing does (`signoff/pending`,
   flat_timing).
-- `make top-outline` fails on the lane between `u_chan0` and `u_chan1`, a plain
-  channel over 12 um with 0.2% cell fill (`signoff/pending`, outline_channels).
+- `make top-outline` fails on run 030's placed top, on the lane between
+  `u_chan0` and `u_chan1`, a plain channel over 12 um with 0.2% cell fill
+  (`signoff/pending`, outline_channels).
   Closing it needs a floorplan change.
 
 Run 030 (`runs/030-clean-make-signoff.rst`) is `make signoff` from a clean
 clone of d373f39, carried on in the same clone at f79e7c8 (documents only) and
 at 1b1734d (the top's touch-up and the order of `make signoff`). Its last part
-gives SIGNOFF PASS at both levels, the first since the repairs:
+gives SIGNOFF PASS at both levels, the first since the repairs (figures in
+bf21255 for the partition and 120fafb for the top and the own checks):
 
 - **`dmap_chan`: SIGNOFF PASS, 29 checks.** Setup +3.162 ps at SS, hold
   +2.875 ps at FF, worst slew 282.2 ps at SS against 320 ps, ir 0.560% VDD and
@@ -88,7 +90,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 030 sign-off bench |
 | SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.5% of the final `dmap_top` netlist (`make slvt-share`, run 030) | 030 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
-| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 028's placed top, `signoff/pending`) | 028 |
+| top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 030's placed top as on run 028's, `signoff/pending`) | 030 |
 | skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 50.2 ps (run 030); top: sign-off's `clock_skew_ns` 151.6 ps (its own registers only), its clocks check passing (run 030); the requirement's spread of the clk flops of both levels, flat, 77.6 ps at SS (`make flat-timing`, run 030) | 030 |
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 030 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 030) | 030 |
