@@ -205,7 +205,8 @@ top-early:
 # early sign-off of both levels, two jobs at a time
 ci-flow:
 	$(FLOW_MAKE) -j2 chan-global-place top-synth
-	$(FLOW_MAKE) chan-check chan-check-bad CHAN_CHECK_DATABASE=3_1_place_gp.odb
+	$(FLOW_MAKE) chan-check chan-check-bad chan-layout-rules chan-layout-rules-bad \
+	  CHAN_CHECK_DATABASE=3_1_place_gp.odb
 	$(FLOW_MAKE) -j2 chan-early top-early
 	$(FLOW_MAKE) ci-cases
 
@@ -213,4 +214,4 @@ ci-flow:
 ci-cases:
 	GRID_DATABASE=$(CHAN_RESULTS)/2_floorplan.odb $(GRID_CHECK)
 	$(FLOW_MAKE) grid-stacks-bad top-scan-order-case ir-clock-cells-trial ir-clock-cells-bad \
-	  route-markers-bad signoff-verdicts-case
+	  route-markers-bad signoff-verdicts-case layout-rules-cases

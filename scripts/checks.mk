@@ -14,17 +14,20 @@ SLVT_INPUTS ?= $(SIGNOFF_OUT)/dmap_chan/layout/final.v $(SIGNOFF_OUT)/dmap_top/l
 .PHONY: checks checks-placed checks-bad four-state-sim four-state-sim-bad scan-shift-sim \
   scan-shift-sim-placed scan-shift-sim-trial scan-shift-sim-bad slvt-share slvt-share-placed \
   slvt-share-bad flat-timing flat-timing-trial flat-timing-bad ir-clock-cells ir-clock-cells-trial ir-clock-cells-bad \
-  ir-stand-in ir-stand-in-whole ir-stand-in-bad route-markers-bad signoff-verdicts-case
+  ir-stand-in ir-stand-in-whole ir-stand-in-bad route-markers-bad signoff-verdicts-case layout-rules \
+  layout-rules-cases chan-layout-rules chan-layout-rules-bad
 
 # On the final databases, as make signoff runs them
-checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-stand-in ir-clock-cells
+checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-stand-in ir-clock-cells \
+  layout-rules
 
 # On the placed partition, while nothing is routed
 checks-placed: four-state-sim scan-shift-sim-placed slvt-share-placed flat-timing-trial ir-clock-cells-trial
 
 # Each check on its bad input, where it must fail
 checks-bad: four-state-sim-bad scan-shift-sim-bad scan-shift-flat-bad slvt-share-bad ir-clock-cells-bad \
-  flat-timing-bad ir-stand-in-bad route-markers-bad signoff-verdicts-case
+  flat-timing-bad ir-stand-in-bad route-markers-bad signoff-verdicts-case layout-rules-cases \
+  chan-layout-rules-bad
 
 # Four-state reset simulation
 four-state-sim:
@@ -78,6 +81,45 @@ slvt-share-bad: $(SCAN_CHAN_PLACED)
 	mkdir -p $(CHECKS_WORK)/slvt_share
 	sed -f tests/cases/slvt_all_low_vt.sed $< > $(CHECKS_WORK)/slvt_share/all_low_vt.v
 	! SLVT_INPUT=$(CHECKS_WORK)/slvt_share/all_low_vt.v $(OPENROAD_BATCH) scripts/slvt_share.tcl
+
+# Back-end metal rules over the whole die, which sign-off's deck reads in windows
+PYTHON_EXE ?= python3
+LAYOUT_RULES := $(CHECKS_WORK)/layout_rules
+LAYOUT_RULES_GDS ?= build/dmap_chan/final/dmap_chan.gds build/dmap_top/final/dmap_top.gds
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_RULES_LEFS := $(addprefix --lef $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+layout-rules:
+	failed=0; for gds in $(LAYOUT_RULES_GDS); do \
+	  $(PYTHON_EXE) scripts/check_layout.py $$gds --out $(LAYOUT_RULES)/$$(basename $$gds .gds) || failed=1; \
+	done; test $$failed = 0
+
+# Shapes at each rule's limit must pass, and one fault for each rule must fail that rule
+# and no other
+layout-rules-cases:
+	$(PYTHON_EXE) tests/cases/layout_rule_cases.py $(LAYOUT_RULES)/cases
+	$(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/cases/legal.gds --out $(LAYOUT_RULES)/cases/legal
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/cases/broken.gds \
+	  --out $(LAYOUT_RULES)/cases/broken | tee $(LAYOUT_RULES)/cases/broken.log
+	while read -r rule; do grep -qF "FAIL $$rule: 1" $(LAYOUT_RULES)/cases/broken.log || \
+	  { echo "layout rules: $$rule not caught"; exit 1; }; done < $(LAYOUT_RULES)/cases/broken.txt
+	test $$(grep -c "^layout rules: FAIL .*: [0-9]" $(LAYOUT_RULES)/cases/broken.log) = \
+	  $$(wc -l < $(LAYOUT_RULES)/cases/broken.txt)
+
+# The placed partition's pins and power grid, and the same with the clock pin 400 nm long
+$(LAYOUT_RULES)/dmap_chan_placed.def: $(CHAN_RESULTS)/$(CHAN_CHECK_DATABASE)
+	mkdir -p $(dir $@)
+	PICTURE_DATABASE=$< PICTURE_DEF=$@ openroad -exit -no_init -no_splash scripts/write_def.tcl
+
+chan-layout-rules: $(LAYOUT_RULES)/dmap_chan_placed.def
+	$(PYTHON_EXE) scripts/check_layout.py $< $(LAYOUT_RULES_LEFS) --out $(LAYOUT_RULES)/dmap_chan_placed
+
+chan-layout-rules-bad: $(LAYOUT_RULES)/dmap_chan_placed.def
+	sed -f tests/cases/layout_clock_pin_short.sed $< > $(LAYOUT_RULES)/clock_pin_short.def
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/clock_pin_short.def \
+	  $(LAYOUT_RULES_LEFS) --out $(LAYOUT_RULES)/clock_pin_short | tee $(LAYOUT_RULES)/clock_pin_short.log
+	grep -q "FAIL M5.W.3: 1$$" $(LAYOUT_RULES)/clock_pin_short.log
 
 # Flat timing across the hierarchy
 flat-timing:

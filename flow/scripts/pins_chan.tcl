@@ -39,9 +39,13 @@ proc place_chan_pins { args } {
   set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
   set middle [expr { round(([$core xMin] + [$core xMax]) / 2.0 / $dbu / $site_width) * $site_width }]
   # place_pin takes the pin's centre, so the centre stands half the pin's length below the
-  # edge: centred on the edge, the pin stood 0.2 um outside the outline, where the top's wire
-  # joined it and the merged shape gave the two M5.AUX.3 markers of runs 013 to 016
-  set pin_length 0.4
+  # edge and the pin lies wholly inside the outline (a pin reaching past it merges with the
+  # top's wire into a bent M5 shape, M5.AUX.3). The pin is 48 nm wide, so that it holds an
+  # M5 track whatever the middle's offset from the track grid; the deck forbids a 48 nm wide
+  # M5 shape shorter than 481 nm (M5.W.3, even multiples of the minimum width), so the pin
+  # is 500 nm long, as is the top's run onto it (clock_pins_top.py). check_layout.py reads
+  # the rule over the whole GDS.
+  set pin_length 0.5
   place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
     -location [list $middle [expr { double([$die yMax]) / $dbu - $pin_length / 2.0 }]] \
     -pin_size [list 0.048 $pin_length]
