@@ -4,7 +4,7 @@ CORES ?= 8
 SIGNOFF ?= signoff
 LEVELS := dmap_chan dmap_top
 
-.PHONY: all ci function $(addprefix function-,$(LEVELS)) bench mutants coverage model signoff handoff handoff-folders top-views lock \
+.PHONY: all ci function unit-benches $(addprefix function-,$(LEVELS)) bench mutants coverage model signoff handoff handoff-folders top-views lock \
   clean
 
 all: ci
@@ -33,6 +33,7 @@ include scripts/grid.mk
 include scripts/scan_flat.mk
 include scripts/handoff.mk
 include tb/llr_unit.mk
+include tb/chan_taps.mk
 
 # What CI runs on every landing: function checks and the flow side by side
 ci: lock
@@ -42,7 +43,11 @@ ci: lock
 # another they made CI's longest path (24 min 22 s for f3849ab), while the machine stood
 # mostly idle (107 min of CPU time in all)
 function:
-	$(MAKE) --no-print-directory -j3 llr-unit $(addprefix function-,$(LEVELS))
+	$(MAKE) --no-print-directory -j3 unit-benches $(addprefix function-,$(LEVELS))
+
+# The unit benches, and the partition's bench on its two faults
+unit-benches:
+	$(MAKE) --no-print-directory llr-unit chan-taps chan-taps-bad
 
 $(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench -j $(CORES)

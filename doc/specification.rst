@@ -1420,9 +1420,19 @@ from the ports (live traffic at a constant latency, and replays in 4K symbols of
 at least 2,560 bins), and accepts both outcomes where the specification leaves
 the order free. The runs cover one tap only, since the bench does not override
 parameters. The two- and three-tap arithmetic of the model was checked by hand
-against worked values, and ``make llr-unit`` runs ``chan_llr`` alone at one,
-two and three taps against the model, about 38,000 words each. Counter
-saturation is not tested.
+against worked values, and two own benches run the other tap counts against the
+model. ``make llr-unit`` runs ``chan_llr`` alone at one, two and three taps,
+about 38,000 words each. ``make chan-taps`` (``tb/chan_taps_tb.sv``) runs
+``dmap_chan`` alone at one, two and three taps, about 26,000 words each, and
+holds every word and tag at its ports to the model. Its traffic saturates the
+pass history, changes averaging shift, tap enable and FFT mode between idle
+phases, and mixes replay passes, backpressure, input gaps and one reset in
+mid-traffic. ``make chan-taps-bad`` puts two faults into a copy of the RTL
+(``tests/cases/chan_taps_*.sed``: the pass-history depth let past three, where
+two bits wrap it to 0, and a wrong sign in one term of a three-tap minor), and
+the bench at three taps must fail on each. It does not aim at the record
+store's hazards, record exponents or the saturation corners at two and three
+taps, and runs one seed per tap count. Counter saturation is not tested.
 
 Mutants at the top (run 005) were caught at 27 of 30 and 15 of 20 in control
 logic, above the bars. Of the eight survivors, five are now caught by checks

@@ -19,10 +19,19 @@ targets.
 The partition's RTL of b403311 gives the most confident LLR its right sign at
 x' = -4096 and no longer lets bin 0 follow bin 8191. Both cases are in the
 bench, held to constants from the specification's arithmetic, and `make
-llr-unit` drives `chan_llr` alone at one, two and three taps. The partition's
+llr-unit` drives `chan_llr` alone at one, two and three taps, and `make
+chan-taps` the whole partition. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
-**The design is not signed off.** Two own checks fail:
+**The design is not signed off.** The partition's clock pin was 48 x 400 nm
+on M5 up to cf898b0, which breaks M5.W.3 (a 48 nm wide M5 shape shorter than
+481 nm) in `dmap_chan`'s GDS at (101.196, 135.810) um. Sign-off's deck reads a
+sample of 10 um windows on a die this size, and none of run 030's windows held
+that place, so its SIGNOFF PASS at both levels does not stand for the layout.
+Since 562d1d6 the pin is 500 nm long, and `make layout-rules`
+(`scripts/check_layout.py`) reads the back-end rules that the deck samples or
+misses over the whole die. Run 031 rebuilds the partition with that pin; the
+top has not been rebuilt around it. Two more own checks fail on run 030:
 
 - `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
   mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
@@ -95,18 +104,18 @@ resting on the SRAM models, which have typical views only, are estimates.
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 030 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 030) | 030 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps | 030 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,195 and 26,193 words on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 030 |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 030 sign-off); no survivor left can change an output (`doc/specification.rst`) | 030 |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 030 sign-off) | 030 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 030) | 030 |
-| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: `make signoff` of run 030 (a clean clone of d373f39, carried on at 1b1734d) gives `dmap_chan` SIGNOFF PASS, 29 checks, and `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS; `make flat-timing` fails at -0.9 ps, so `make signoff` fails, and `make top-outline` fails | 030 |
+| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: `make signoff` of run 030 (a clean clone of d373f39, carried on at 1b1734d) gives `dmap_chan` SIGNOFF PASS, 29 checks, and `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS; `make flat-timing` fails at -0.9 ps, so `make signoff` fails, and `make top-outline` fails; the partition's GDS of run 030 breaks M5.W.3 at its clock pin, outside the windows that sign-off's deck read (fixed in 562d1d6, `make layout-rules` added) | 030 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file (`chan_*` in the partition, `top_*` in the top, wrappers for SRAMs, clock gates and synchronizers) |
-| `tb/` | the self-checking top-level testbench (`dmap_tb`, twelve runs) and the unit testbench of `chan_llr` (`llr_unit_tb`) |
+| `tb/` | the self-checking top-level testbench (`dmap_tb`, twelve runs), the unit testbench of `chan_llr` (`llr_unit_tb`) and the partition's testbench at one to three taps (`chan_taps_tb`) |
 | `model/` | the bit-accurate reference model (`dmap_model.sv`) and the Murphi models (`model/murphi/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the project's own Tcl stages |
@@ -131,13 +140,15 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It checks the locked limits, runs `chan_llr`'s unit bench at three tap counts,
-and runs the testbench, the mutants and coverage at both levels through `signoff
+It checks the locked limits, runs `chan_llr`'s unit bench and the partition's
+own bench at three tap counts (and the partition's bench on two faults, where it
+must fail), and runs the testbench, the mutants and coverage at both levels through `signoff
 run --only`. Beside them it synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the frozen outline and the floorplan and scan targets (and the check against two
-bad inputs), and runs `signoff run --early` on the placed partition and the
-top's netlist. The unit bench and each level's bench, mutants and coverage run side by side
+bad inputs), reads the layout rules on the placed partition's pins and power
+grid (and on the clock pin at its old 400 nm, where they must fail), and runs
+`signoff run --early` on the placed partition and the top's netlist. The unit bench and each level's bench, mutants and coverage run side by side
 (`make function`: `function-dmap_top` and `function-dmap_chan`). A run of
 `.ci/run` from a clean clone of d6146af with an empty HOME passed in 15 min 12 s
 on this machine with nothing else running, within the 20 minutes that CI aims
@@ -150,6 +161,7 @@ time in all); e674799 took 16 min 49 s and release 1.0 (94fa548) 18 min 7 s. Oth
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make llr-unit` | `chan_llr` alone at one, two and three taps against the reference model (Verilator), part of `make function` |
+| `make chan-taps`, `chan-taps-bad` | `dmap_chan` alone at one, two and three taps, every output word and tag against the reference model (Verilator, `tb/chan_taps_tb.sv`), and the same bench at three taps on two faults put into a copy of the RTL, where it must fail; part of `make function` |
 | `make mutants` | mutants on both levels |
 | `make model` | both Murphi models, outside CI |
 | `make chan-place` | `dmap_chan` through detailed placement |
@@ -160,7 +172,9 @@ time in all); e674799 took 16 min 49 s and release 1.0 (94fa548) 18 min 7 s. Oth
 | `make chan-signoff` | `signoff run` on the partition, whole |
 | `make top-floorplan`, `top-place` | the top's floorplan, grid, scan chains and placement, with stand-in partition views until `TOP_CHAN_VIEWS` names the real ones |
 | `make top-outline`, `chan-outline` | `scripts/check_outline.tcl` (utilization, aspect, plain channels) |
-| `make checks-placed`, `checks`, `checks-bad` | the own checks (four-state simulation, scan shift simulation, SLVT share, flat timing, the top's IR stand-in, clock-cell IR) on the placed partition, on the final databases, and on their bad inputs |
+| `make checks-placed`, `checks`, `checks-bad` | the own checks (four-state simulation, scan shift simulation, SLVT share, flat timing, the top's IR stand-in, clock-cell IR, layout rules) on the placed partition, on the final databases, and on their bad inputs |
+| `make layout-rules` | `scripts/check_layout.py` on both final GDS files (`LAYOUT_RULES_GDS` names others): W.3 on M4 to M7, facing line ends within 40 nm on one track or on adjacent tracks, S.1 measured in every direction on M4 to M7, and the end-to-end gaps of short M2 and M3 edges, over the whole die |
+| `make chan-layout-rules`, `chan-layout-rules-bad`, `layout-rules-cases` | the same rules on the placed partition's pins and power grid (DEF), on that DEF with the clock pin at 48 x 400 nm, where M5.W.3 must fail, and on a legal and a broken set of shapes, where each broken rule must fail alone |
 | `make ir-stand-in`, `ir-stand-in-whole`, `ir-stand-in-bad` | the top's static IR at the partitions' supply pins on sign-off's database and load (`scripts/ir_stand_in.py`), its control run on the abstract's whole pins, and its case that must fail |
 | `make signoff` | both levels to GDS, `signoff run` on each, whole (the partition's beside the top's flow, and the top's once the partition's has ended), the own checks on the final databases, and each level's verdict (`make signoff-verdicts`: `signoff run` exits 0 on SIGNOFF OPEN, so the target fails unless both reports say PASS) |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
@@ -187,7 +201,7 @@ reads each partition view with `read_liberty -max` and its earliest-arrival twin
 more stages on the routed database: `eco_route_repair_top.tcl` (slew buffers,
 hold buffers to 8 ps on the extracted wires and a whole route; it fails while a
 router marker is left), `clock_pins_top.py` (the top's M5 on each partition
-clock pin at the pin's 48 nm width) and `eco_touchup_top.tcl` (the launch
+clock pin at the pin's 48 nm width, from the pin's inner end and at least 500 nm long) and `eco_touchup_top.tcl` (the launch
 clocks of lockup latches, SLVT clock cells above registers that are late for
 the 100 ps of skew through the hierarchy, faster thresholds for clock gates
 whose enables miss by less than 8 ps, then SLVT swaps on paths under 8 ps).
