@@ -151,3 +151,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 030,2026-12-27,signoff dmap_top (part 3),5.833,0,0.328,0,0,7916,50269,1b1734d,signoff run signoff/dmap_top.toml -j 11 after the partition's; 18:31 to 19:02: SIGNOFF PASS; 30 checks; setup +5.833 ps SS (u_chan2/in_ready to channel 2's entry 0 gate); hold +0.328 ps SS / +1.524 ps FF; ir 1.538% VDD / 1.590% VSS; skew 151.6 ps; drc 0; levels reads the partition's PASS; record 17 of 17; power 282.71 mW
 030,2026-12-27,own checks (part 3),-0.9,-1.7,0.3,,,,,1b1734d,flat-timing FAIL: setup -0.9 ps func SS (u_chan2/index_s1[2] to channel 2's entry 0 gate enable); hold +3.3 ps FF func; +0.3 ps SS / +2.3 ps FF shift; spread 77.6 ps SS; four-state-sim; scan-shift-sim; scan-shift-flat (35509 flops); slvt-share (18.5% / 4.5%); ir-stand-in (0.540%); ir-clock-cells (0.94%) and signoff-verdicts PASS; make signoff 103 min 47 s: own checks 2
 030,2026-12-27,make top-outline (run 030's placed top),,,,,,,,b3c099e,FAIL: lane u_chan0 | u_chan1 97.08 x 51.81 um; 0.2% cell fill; plain over 12 um; lanes 1|2 and 2|3 at 4.5% and 4.6% pass as logic; aspect 5.986:1 and cell fill 5.3% pass
+031,2026-12-28,"synth to global route dmap_chan (clock pin 500 nm, 562d1d6)",-62.0,-38605.6,-0.5,0,,,,562d1d6,"make chan-views NUM_CORES=11 in the work tree at 562d1d6 from 14:13; placed -5.6 ps (run 030 -3.6), global route -62.0 ps setup and -0.5 ps hold at 0 overflow (run 030 -51.3 ps); stopped at 15:26 in its detailed route, so no routed, final or sign-off figures; make chan-layout-rules passes on its global-placed DEF (clock pin 48 x 500 nm) and make chan-layout-rules-bad fails M5.W.3 with the pin at 48 x 400 nm"

@@ -30,8 +30,11 @@ sample of 10 um windows on a die this size, and none of run 030's windows held
 that place, so its SIGNOFF PASS at both levels does not stand for the layout.
 Since 562d1d6 the pin is 500 nm long, and `make layout-rules`
 (`scripts/check_layout.py`) reads the back-end rules that the deck samples or
-misses over the whole die. Run 031 rebuilds the partition with that pin; the
-top has not been rebuilt around it. Two more own checks fail on run 030:
+misses over the whole die. Run 031 (`runs/runs.csv`) took the partition with
+that pin only to global route (-62.0 ps setup at SS, 0 overflow), where it was
+stopped, so no routed layout with the new pin has been read by `make
+layout-rules` or sign-off (`signoff/pending`, layout_rules), and the top is not
+rebuilt around it. Two more own checks fail on run 030:
 
 - `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
   mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
