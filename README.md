@@ -34,7 +34,8 @@ misses over the whole die. Run 031 (`runs/runs.csv`) took the partition with
 that pin only to global route (-62.0 ps setup at SS, 0 overflow), where it was
 stopped, so no routed layout with the new pin has been read by `make
 layout-rules` or sign-off (`signoff/pending`, layout_rules), and the top is not
-rebuilt around it. Two more own checks fail on run 030:
+rebuilt around it. Its excerpts are in `runs/031-excerpts.txt` and its
+globally routed partition is drawn in `runs/dmap_chan_031_global_route.png`. Two more own checks fail on run 030:
 
 - `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
   mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
@@ -107,7 +108,7 @@ resting on the SRAM models, which have typical views only, are estimates.
 | static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 030 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 030) | 030 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,196 and 26,203 words, `make unit-benches` on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 030 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,196 and 26,203 words, `make unit-benches` at 7d8790f, on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 030 |
 | mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 030 sign-off); no survivor left can change an output (`doc/specification.rst`) | 030 |
 | coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 030 sign-off) | 030 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 030) | 030 |
