@@ -35,7 +35,8 @@ that pin only to global route (-62.0 ps setup at SS, 0 overflow), where it was
 stopped, so no routed layout with the new pin has been read by `make
 layout-rules` or sign-off (`signoff/pending`, layout_rules), and the top is not
 rebuilt around it. Its excerpts are in `runs/031-excerpts.txt` and its
-globally routed partition is drawn in `runs/dmap_chan_031_global_route.png`. Two more own checks fail on run 030:
+partition after global route (cells, macros and grid; global route draws no wires) is in
+`runs/dmap_chan_031_global_route.png`. Two more own checks fail on run 030:
 
 - `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
   mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
