@@ -135,19 +135,12 @@ $(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/eco_r
 	  ECO_EXTRACT_DB=5_5_hold.odb ECO_EXTRACT_SPEF=5_5_repair.spef)
 	$(call top_stage,eco_route_repair_top.tcl,5_5_route_repair,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 
-# The top's M5 on each partition clock pin drawn at the pin's width, so that wire and pin
-# merge into one rectangle (flow/scripts/clock_pins_top.py)
-$(TOP_RESULTS)/5_6_clock_pins.odb: $(TOP_RESULTS)/5_5_repair.odb $(FLOW_SCRIPTS)/clock_pins_top.py
-	set -o pipefail; openroad -python -exit -no_init -no_splash $(FLOW_SCRIPTS)/clock_pins_top.py \
-	  $(TOP_RESULTS)/5_5_repair.odb $@ $(TOP_ROUTED_VIEWS)/dmap_chan.lef \
-	  2>&1 | tee $(TOP_WORK)/logs/asap7/dmap_top/base/5_6_clock_pins.log
-
 # Setup touch-up: SLVT swaps on paths under 8 ps and faster clock gates at enables under 8 ps,
 # on parasitics extracted in a session of their own (flow/scripts/eco_touchup_top.tcl)
-$(TOP_RESULTS)/5_7_touchup.odb: $(TOP_RESULTS)/5_6_clock_pins.odb $(FLOW_SCRIPTS)/eco_touchup_top.tcl \
+$(TOP_RESULTS)/5_7_touchup.odb: $(TOP_RESULTS)/5_5_repair.odb $(FLOW_SCRIPTS)/eco_touchup_top.tcl \
     $(FLOW_SCRIPTS)/extract_top.tcl $(FLOW_SCRIPTS)/eco_skew.tcl $(TOP_TIMING)
 	$(call top_stage,extract_top.tcl,5_7_touchup_extract,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \
-	  ECO_EXTRACT_DB=5_6_clock_pins.odb ECO_EXTRACT_SPEF=5_7_touchup.spef)
+	  ECO_EXTRACT_DB=5_5_repair.odb ECO_EXTRACT_SPEF=5_7_touchup.spef)
 	$(call top_stage,eco_touchup_top.tcl,5_7_touchup,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 
 # Fill, netlist, parasitics, GDS through the flow's merge with the partition's GDS, and the

@@ -3,8 +3,12 @@
 The flow's ASAP7 deck, which sign-off runs on a sample of 10 um windows, codes the rules
 below in ways that leave gaps, and we measure them here over every shape:
 
-- W.3 on M4 to M7: a shape as wide as an even multiple of the minimum width, where it is
-  shorter than 481 nm (M4, M5) or 641 nm (M6, M7) along the track, as the deck reads it.
+- W.3 on M4 to M7: no part of a shape may be as wide across the track as an even multiple
+  of the minimum width (48, 96, ... nm on M4 and M5; 64, 128, ... nm on M6 and M7), at any
+  length. Each merged shape is cut into slices along the track at every corner, and each
+  slice's extent across the track is its width there. The deck codes the rule only for
+  shapes shorter than 481 nm (M4, M5) or 641 nm (M6, M7) along the track, and so passes a
+  48 nm wide M5 shape 500 nm long.
 - S.2 and S.3 on M4 to M7: line ends facing each other closer than 40 nm along the track,
   on one track or on adjacent tracks. The deck's S.3 grows the wires before its projection
   check, so it never sees two tips on adjacent tracks.
@@ -38,7 +42,6 @@ METALS = {
 PIN_DATATYPE = 251
 WIDE_LAYERS = ("M4", "M5", "M6", "M7")
 TIP_SPACING = 40
-W3_LIMIT = {"M4": 481, "M5": 481, "M6": 641, "M7": 641}
 END_TO_END = ((24, 31), (36, 27))
 SHOWN = 20
 
@@ -88,16 +91,19 @@ def along(box, direction):
 
 
 def width_w3(region, name, dbu):
+    """Slices whose width across the track is an even multiple of the minimum width"""
     direction, width = METALS[name][1], METALS[name][2]
-    limit = round(W3_LIMIT[name] / 1000.0 / dbu)
-    pairs = region.width_check(limit, False, db.Metrics.Projection)
-    edges = pairs.edges()
-    # Edges across the track: vertical on a horizontal layer
-    across = edges.with_angle(90, False) if direction == "H" else edges.with_angle(0, False)
-    found = db.Edges()
-    for multiple in range(2, 21, 2):
-        found += across.with_length(round(multiple * width / 1000.0 / dbu), False)
-    return [polygon.bbox() for polygon in region.interacting(found).each()]
+    step = round(2 * width / 1000.0 / dbu)
+    # Slices cut by a horizontal line through every corner (KLayout's simple trapezoid
+    # decomposition, a horizontal scan), so that on a vertical layer each slice's x extent
+    # is the shape's width there. A horizontal layer is turned a quarter first.
+    turn = db.Trans(db.Trans.R90) if direction == "H" else db.Trans()
+    found = db.Region()
+    for piece in region.transformed(turn).decompose_trapezoids_to_region(db.Polygon.TD_simple).each():
+        box = piece.bbox()
+        if box.width() % step == 0:
+            found.insert(box)
+    return [box.bbox() for box in found.transformed(turn.inverted()).merged().each()]
 
 
 def line_ends(region, name, dbu):

@@ -102,12 +102,14 @@ layout-rules-cases:
 	$(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/cases/legal.gds --out $(LAYOUT_RULES)/cases/legal
 	set -o pipefail; ! $(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/cases/broken.gds \
 	  --out $(LAYOUT_RULES)/cases/broken | tee $(LAYOUT_RULES)/cases/broken.log
-	while read -r rule; do grep -qF "FAIL $$rule: 1" $(LAYOUT_RULES)/cases/broken.log || \
-	  { echo "layout rules: $$rule not caught"; exit 1; }; done < $(LAYOUT_RULES)/cases/broken.txt
+	sort $(LAYOUT_RULES)/cases/broken.txt | uniq -c | while read -r count rule; do \
+	  grep -qxF "layout rules: FAIL $$rule: $$count" $(LAYOUT_RULES)/cases/broken.log || \
+	  { echo "layout rules: $$rule not caught $$count times"; exit 1; }; done
 	test $$(grep -c "^layout rules: FAIL .*: [0-9]" $(LAYOUT_RULES)/cases/broken.log) = \
-	  $$(wc -l < $(LAYOUT_RULES)/cases/broken.txt)
+	  $$(sort -u $(LAYOUT_RULES)/cases/broken.txt | wc -l)
 
-# The placed partition's pins and power grid, and the same with the clock pin 400 nm long
+# The placed partition's pins and power grid, and the same with the clock pin at 48 nm,
+# 400 nm long (M5.W.3 as the deck codes it) and 500 nm long (the rule at any length)
 $(LAYOUT_RULES)/dmap_chan_placed.def: $(CHAN_RESULTS)/$(CHAN_CHECK_DATABASE)
 	mkdir -p $(dir $@)
 	PICTURE_DATABASE=$< PICTURE_DEF=$@ openroad -exit -no_init -no_splash scripts/write_def.tcl
@@ -116,10 +118,16 @@ chan-layout-rules: $(LAYOUT_RULES)/dmap_chan_placed.def
 	$(PYTHON_EXE) scripts/check_layout.py $< $(LAYOUT_RULES_LEFS) --out $(LAYOUT_RULES)/dmap_chan_placed
 
 chan-layout-rules-bad: $(LAYOUT_RULES)/dmap_chan_placed.def
-	sed -f tests/cases/layout_clock_pin_short.sed $< > $(LAYOUT_RULES)/clock_pin_short.def
-	set -o pipefail; ! $(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/clock_pin_short.def \
-	  $(LAYOUT_RULES_LEFS) --out $(LAYOUT_RULES)/clock_pin_short | tee $(LAYOUT_RULES)/clock_pin_short.log
-	grep -q "FAIL M5.W.3: 1$$" $(LAYOUT_RULES)/clock_pin_short.log
+	for case in short wide; do \
+	  sed -f tests/cases/layout_clock_pin_$$case.sed $< > $(LAYOUT_RULES)/clock_pin_$$case.def; \
+	  if cmp -s $< $(LAYOUT_RULES)/clock_pin_$$case.def; then \
+	    echo "layout rules: clock_pin_$$case.sed changed nothing"; exit 1; fi; \
+	  set -o pipefail; ! $(PYTHON_EXE) scripts/check_layout.py $(LAYOUT_RULES)/clock_pin_$$case.def \
+	    $(LAYOUT_RULES_LEFS) --out $(LAYOUT_RULES)/clock_pin_$$case | tee $(LAYOUT_RULES)/clock_pin_$$case.log \
+	    || exit 1; \
+	  grep -q "FAIL M5.W.3: 1$$" $(LAYOUT_RULES)/clock_pin_$$case.log || exit 1; \
+	  grep -q "FAIL, 1 of " $(LAYOUT_RULES)/clock_pin_$$case.log || exit 1; \
+	done
 
 # Flat timing across the hierarchy
 flat-timing:

@@ -1,19 +1,24 @@
 # dmap_top: the top's M5 on each partition clock pin widened to the pin's width
 #
-# The partition's clock pin is 48 nm wide on M5 (pins_chan.tcl), and sign-off draws it as
-# metal; the top's open abstract narrows it to one 24 nm track, on which the router lands. In
-# runs 020 and 021 the merged M5 bent where the 24 nm wire met the pin at the partition's
+# Not part of the flow. It ran as the top's stage 5_6_clock_pins (flow/top.mk) up to commit
+# 910902c, while the partition's clock pin was 48 nm wide. The pin is now one M5 track wide
+# and the top's wire lands on it along that track, so nothing is widened; on such a pin the
+# script stops with an error. It is kept for the layouts made at that commit.
+#
+# At that commit the partition's clock pin was 48 nm wide on M5 (pins_chan.tcl), and sign-off
+# drew it as metal; the top's open abstract narrowed it to one 24 nm track, on which the
+# router landed. In runs 020 and 021 the merged M5 bent where the 24 nm wire met the pin at the partition's
 # edge (M5.AUX.3, M5 may not bend; two markers a copy). Here the top's M5 run that lands on
 # the pin is drawn at the pin's width over its whole length, from the pin's inner end up, so
 # that wire and pin merge into one rectangle:
-#   - the run must be at least 481 nm long, since the deck forbids a 48 nm wide M5 shape
-#     shorter than that (M5.W.3, even multiples of the minimum width); a short run is
-#     lengthened on its own track;
+#   - the run is made at least 481 nm long, since the deck's coding of M5.W.3 (even
+#     multiples of the minimum width) flags a 48 nm wide M5 shape only below that length; the
+#     rule itself forbids the width at any length, so the widened run breaks it too;
 #   - a V4 under the run becomes as wide as the run (V4.M5.AUX.2: V4 as wide as its M5), with
 #     M4 around it 12 nm beyond on both ends (V4.M4.EN.1 asks 11);
 #   - a V5 over the run needs nothing more (V5.M5.EN.1: 11 nm on two opposite sides; the run
 #     gives 12).
-# The blockages that global_route_top.tcl put beside each pin are removed. Any other net's
+# The blockages that global_route_top.tcl put beside each pin at that commit are removed. Any other net's
 # M4 or M5 within spacing of the new shapes stops the stage with an error, as does a run that
 # leaves its track.
 #

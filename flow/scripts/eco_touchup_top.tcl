@@ -1,4 +1,4 @@
-# dmap_top setup touch-up on the routed database after the hold ECO and the clock pins:
+# dmap_top setup touch-up on the routed database after the hold ECO and the route repair:
 # cells on paths that miss setup at the slow corner by less than 8 ps take their SLVT form
 # where their output keeps 5 ps of hold slack, and clock gates whose enable misses by less
 # than that take a faster threshold. A threshold swap keeps every wire.
@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] timing_top.tcl]
 source [file join [file dirname [info script]] eco_skew.tcl]
 set guard 8.0
 set hold_floor 5.0
-load_corners 5_6_clock_pins.odb
+load_corners 5_5_repair.odb
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_7_touchup.spef
 }

@@ -11,7 +11,8 @@ read_built_constraints
 # M7 (M4.W.3 to M7.W.3; run 020's double width left 24 M4.W.3 and 6 M5.W.3 markers), and an
 # odd multiple would need vias as wide as the wire (V3.M4.AUX.2 and the like), which the
 # kit's via definitions, one width each, do not give. The last net into each partition keeps
-# the default rule, since the top's open abstract gives the partition's clock pin one track.
+# the default rule, since it lands on the partition's clock pin, one M5 track wide, along
+# that track.
 create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -32,56 +33,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "clock trunk: $trunk_nets nets at double spacing"
-
-# Partition clock pins
-# The partition's clock pin is 48 nm wide on M5 (pins_chan.tcl), sign-off draws it as metal,
-# and the top's open abstract narrows it to one track. The top's 24 nm wire onto it met the
-# 48 nm pin at the partition's edge, and the merged M5 bent there: two M5.AUX.3 markers a copy
-# in runs 020 and 021. After routing, clock_pins_top.py widens the top's M5 on each pin to the
-# pin's width; until then, blockages on the M5 tracks beside each pin, from the pin's inner
-# end to 3 um above the partition, keep other nets off the room that the wider wire needs.
-set ::clock_pin_clear 3.0
-
-proc clock_pin_track_boxes { } {
-  set block [ord::get_db_block]
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set pitch [$m5 getPitch]
-  set half [expr { [$m5 getWidth] / 2 }]
-  set clear [expr { round($::clock_pin_clear * [$block getDbUnitsPerMicron]) }]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] != "dmap_chan" } {
-      continue
-    }
-    set pin [[$inst findITerm clk] getBBox]
-    set edge [[$inst getBBox] yMax]
-    if { [$pin yMax] != $edge } {
-      utl::error FLW 9421 "[$inst getName]/clk does not end on the block's north edge"
-    }
-    set center [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-    foreach side { -1 1 } {
-      set track [expr { $center + $side * $pitch }]
-      lappend boxes [list [expr { $track - $half }] [$pin yMin] [expr { $track + $half }] \
-        [expr { $edge + $clear }]]
-    }
-  }
-  if { [llength $boxes] == 0 } {
-    utl::error FLW 9422 "no partition clock pin found"
-  }
-  return $boxes
-}
-
-proc block_clock_pin_tracks { } {
-  set block [ord::get_db_block]
-  set m5 [[ord::get_db_tech] findLayer M5]
-  foreach box [clock_pin_track_boxes] {
-    lassign $box x0 y0 x1 y1
-    odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1
-  }
-  puts "clock pins: [llength [clock_pin_track_boxes]] M5 tracks blocked beside the partition clock pins"
-}
-
-block_clock_pin_tracks
 
 source $::env(FASTROUTE_TCL)
 pin_access

@@ -35,20 +35,31 @@ proc place_chan_pins { args } {
   }
 
   # The top's clock trunk runs along its north strip, so the clock enters at the middle
-  # of the north edge, where the rows above the macros join both logic bands
+  # of the north edge, where the rows above the macros join both logic bands. The pin is one
+  # M5 wire wide (24 nm) and is centred on the M5 track nearest the middle, so that the top's
+  # wire lands on it along the same track and merges with it into one straight rectangle.
+  # place_pin takes the pin's centre, so the centre stands half the pin's length below the
+  # edge and the pin lies wholly inside the outline (a pin reaching past the edge merges with
+  # the top's wire into a bent M5 shape, M5.AUX.3).
   set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
   set middle [expr { round(([$core xMin] + [$core xMax]) / 2.0 / $dbu / $site_width) * $site_width }]
-  # place_pin takes the pin's centre, so the centre stands half the pin's length below the
-  # edge and the pin lies wholly inside the outline (a pin reaching past it merges with the
-  # top's wire into a bent M5 shape, M5.AUX.3). The pin is 48 nm wide, so that it holds an
-  # M5 track whatever the middle's offset from the track grid; the deck forbids a 48 nm wide
-  # M5 shape shorter than 481 nm (M5.W.3, even multiples of the minimum width), so the pin
-  # is 500 nm long, as is the top's run onto it (clock_pins_top.py). check_layout.py reads
-  # the rule over the whole GDS.
+  set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+  set grid [$block findTrackGrid $layer]
+  if { $grid == "NULL" } {
+    utl::error FLW 9433 "no $::env(IO_PLACER_V) track grid for the clock pin"
+  }
+  set track ""
+  foreach x [$grid getGridX] {
+    if { $track == "" || abs($x - $middle * $dbu) < abs($track - $middle * $dbu) } {
+      set track $x
+    }
+  }
+  set middle [expr { double($track) / $dbu }]
+  set pin_width [expr { double([$layer getWidth]) / $dbu }]
   set pin_length 0.5
   place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
     -location [list $middle [expr { double([$die yMax]) / $dbu - $pin_length / 2.0 }]] \
-    -pin_size [list 0.048 $pin_length]
+    -pin_size [list $pin_width $pin_length]
 
   # The pin placer does not see the clock pin, and put cfg_avg_shift[1] 12 nm from it
   # (a spacing marker that no router can clear in run 012), so the clock keeps 1 um each side

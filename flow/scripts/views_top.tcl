@@ -102,8 +102,9 @@ foreach line $lines {
 }
 
 # Signal pins wider than their layer's wire are drawn at the wire's width in the copy,
-# centred on the pin and so on its track. The router found no access point on the
-# partition's clock pin, 48 nm wide on M5, and reaches it at 24 nm.
+# centred on the pin, where the router finds its access points. The partition's pins,
+# its clock pin included (pins_chan.tcl), are one wire wide, and the copy keeps them as
+# written.
 proc narrow_pin { line layer_name } {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   if { $layer == "NULL" || [$layer getType] != "ROUTING" } {

@@ -23,20 +23,17 @@ llr-unit` drives `chan_llr` alone at one, two and three taps, and `make
 chan-taps` the whole partition. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
-**The design is not signed off.** The partition's clock pin was 48 x 400 nm
-on M5 up to cf898b0, which breaks M5.W.3 (a 48 nm wide M5 shape shorter than
-481 nm) in `dmap_chan`'s GDS at (101.196, 135.810) um. Sign-off's deck reads a
-sample of 10 um windows on a die this size, and none of run 030's windows held
-that place, so its SIGNOFF PASS at both levels does not stand for the layout.
-Since 562d1d6 the pin is 500 nm long, and `make layout-rules`
-(`scripts/check_layout.py`) reads the back-end rules that the deck samples or
-misses over the whole die. Run 031 (`runs/runs.csv`) took the partition with
-that pin only to global route (-62.0 ps setup at SS, 0 overflow), where it was
-stopped, so no routed layout with the new pin has been read by `make
-layout-rules` or sign-off (`signoff/pending`, layout_rules), and the top is not
-rebuilt around it. Its excerpts are in `runs/031-excerpts.txt` and its
-partition after global route (cells, macros and grid; global route draws no wires) is in
-`runs/dmap_chan_031_global_route.png`. Two more own checks fail on run 030:
+**The design is not signed off.** Every layout that has reached sign-off (run
+030 and earlier) holds the partition's clock pin at 48 nm wide on M5, which
+breaks M5.W.3 (no M5 shape as wide as an even multiple of the 24 nm minimum
+width), in `dmap_chan`'s GDS and in each of its copies at the top. Sign-off's
+deck codes the rule only below 481 nm of length and reads a sample of 10 um
+windows, so its SIGNOFF PASS of run 030 does not stand for the layout. The pin
+is now one M5 track wide, and `make layout-rules` (`scripts/check_layout.py`)
+reads W.3 at any length, with the other back-end rules that the deck samples
+or misses, over the whole die. No layout with the new pin has yet been routed,
+signed off or read by `make layout-rules` (`signoff/pending`, layout_rules).
+Two more own checks fail on run 030:
 
 - `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
   mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
@@ -152,7 +149,7 @@ run --only`. Beside them it synthesizes both levels, takes `dmap_chan` through
 floorplan, power grid and global placement, checks the placed database against
 the frozen outline and the floorplan and scan targets (and the check against two
 bad inputs), reads the layout rules on the placed partition's pins and power
-grid (and on the clock pin at its old 400 nm, where they must fail), and runs
+grid (and on the clock pin at 48 nm wide, 400 and 500 nm long, where they must fail), and runs
 `signoff run --early` on the placed partition and the top's netlist. The unit bench and each level's bench, mutants and coverage run side by side
 (`make function`: `function-dmap_top` and `function-dmap_chan`). A run of
 `.ci/run` from a clean clone of d6146af with an empty HOME passed in 15 min 12 s
@@ -178,8 +175,8 @@ time in all); e674799 took 16 min 49 s and release 1.0 (94fa548) 18 min 7 s. Oth
 | `make top-floorplan`, `top-place` | the top's floorplan, grid, scan chains and placement, with stand-in partition views until `TOP_CHAN_VIEWS` names the real ones |
 | `make top-outline`, `chan-outline` | `scripts/check_outline.tcl` (utilization, aspect, plain channels) |
 | `make checks-placed`, `checks`, `checks-bad` | the own checks (four-state simulation, scan shift simulation, SLVT share, flat timing, the top's IR stand-in, clock-cell IR, layout rules) on the placed partition, on the final databases, and on their bad inputs |
-| `make layout-rules` | `scripts/check_layout.py` on both final GDS files (`LAYOUT_RULES_GDS` names others): W.3 on M4 to M7, facing line ends within 40 nm on one track or on adjacent tracks, S.1 measured in every direction on M4 to M7, and the end-to-end gaps of short M2 and M3 edges, over the whole die |
-| `make chan-layout-rules`, `chan-layout-rules-bad`, `layout-rules-cases` | the same rules on the placed partition's pins and power grid (DEF), on that DEF with the clock pin at 48 x 400 nm, where M5.W.3 must fail, and on a legal and a broken set of shapes, where each broken rule must fail alone |
+| `make layout-rules` | `scripts/check_layout.py` on both final GDS files (`LAYOUT_RULES_GDS` names others): W.3 on M4 to M7 (no part of a shape as wide across the track as an even multiple of the minimum width, at any length), facing line ends within 40 nm on one track or on adjacent tracks, S.1 measured in every direction on M4 to M7, and the end-to-end gaps of short M2 and M3 edges, over the whole die |
+| `make chan-layout-rules`, `chan-layout-rules-bad`, `layout-rules-cases` | the same rules on the placed partition's pins and power grid (DEF), on that DEF with the clock pin at 48 x 400 nm and at 48 x 500 nm, where M5.W.3 must fail, and on a legal and a broken set of shapes, where each broken rule must fail alone |
 | `make ir-stand-in`, `ir-stand-in-whole`, `ir-stand-in-bad` | the top's static IR at the partitions' supply pins on sign-off's database and load (`scripts/ir_stand_in.py`), its control run on the abstract's whole pins, and its case that must fail |
 | `make signoff` | both levels to GDS, `signoff run` on each, whole (the partition's beside the top's flow, and the top's once the partition's has ended), the own checks on the final databases, and each level's verdict (`make signoff-verdicts`: `signoff run` exits 0 on SIGNOFF OPEN, so the target fails unless both reports say PASS) |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
@@ -202,11 +199,10 @@ of its loads, routed incrementally, and the stage fails while a router marker
 or a pin over 300 ps is left on its own extraction; with no such pin it writes
 the touch-up's database unchanged. From the clock tree on, the top
 reads each partition view with `read_liberty -max` and its earliest-arrival twin
-(`flow/scripts/views_min.tcl`) with `-min`. The top's final stage follows three
+(`flow/scripts/views_min.tcl`) with `-min`. The top's final stage follows two
 more stages on the routed database: `eco_route_repair_top.tcl` (slew buffers,
 hold buffers to 8 ps on the extracted wires and a whole route; it fails while a
-router marker is left), `clock_pins_top.py` (the top's M5 on each partition
-clock pin at the pin's 48 nm width, from the pin's inner end and at least 500 nm long) and `eco_touchup_top.tcl` (the launch
+router marker is left) and `eco_touchup_top.tcl` (the launch
 clocks of lockup latches, SLVT clock cells above registers that are late for
 the 100 ps of skew through the hierarchy, faster thresholds for clock gates
 whose enables miss by less than 8 ps, then SLVT swaps on paths under 8 ps).
@@ -214,6 +210,12 @@ The partition's views and GDS are only checked by the top's targets, never
 rebuilt from there, so a top stage reads whatever partition views its build
 holds when it starts. `make handoff`, `handoff-check` and `handoff-check-bad`
 last ran on run 023c's databases.
+
+The partition's clock pin is one M5 track wide (24 x 500 nm, centred on the
+M5 track nearest the middle of the north edge, `flow/scripts/pins_chan.tcl`),
+and the top's wire lands on it along that track. `flow/scripts/clock_pins_top.py`,
+which widened the top's M5 on a 48 nm pin, is no longer part of the flow or
+of CI; it runs as the top's stage `5_6_clock_pins` at commit 910902c.
 
 `make ir-stand-in` reads the top's drop at the partitions' supply pins.
 Sign-off's solver takes each partition supply strap as one terminal at its
