@@ -152,3 +152,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 030,2026-12-27,own checks (part 3),-0.9,-1.7,0.3,,,,,1b1734d,flat-timing FAIL: setup -0.9 ps func SS (u_chan2/index_s1[2] to channel 2's entry 0 gate enable); hold +3.3 ps FF func; +0.3 ps SS / +2.3 ps FF shift; spread 77.6 ps SS; four-state-sim; scan-shift-sim; scan-shift-flat (35509 flops); slvt-share (18.5% / 4.5%); ir-stand-in (0.540%); ir-clock-cells (0.94%) and signoff-verdicts PASS; make signoff 103 min 47 s: own checks 2
 030,2026-12-27,make top-outline (run 030's placed top),,,,,,,,b3c099e,FAIL: lane u_chan0 | u_chan1 97.08 x 51.81 um; 0.2% cell fill; plain over 12 um; lanes 1|2 and 2|3 at 4.5% and 4.6% pass as logic; aspect 5.986:1 and cell fill 5.3% pass
 031,2026-12-28,"synth to global route dmap_chan (clock pin 500 nm, 562d1d6)",-62.0,-38605.6,-0.5,0,,,,562d1d6,"make chan-views NUM_CORES=11 in the work tree at 562d1d6 from 14:13; placed -5.6 ps (run 030 -3.6), global route -62.0 ps setup and -0.5 ps hold at 0 overflow (run 030 -51.3 ps); stopped at 15:26 in its detailed route, so no routed, final or sign-off figures; make chan-layout-rules passes on its global-placed DEF (clock pin 48 x 500 nm) and make chan-layout-rules-bad fails M5.W.3 with the pin at 48 x 400 nm"
+032,2026-12-28,"synth to views dmap_chan (clock pin 24 x 500 nm on one M5 track, af7ca51)",3.2,0,-3.2,0,0,,,af7ca51,"make chan-views in the work tree: NUM_CORES=11 from 16:44 to global route, restarted at 17:39 with NUM_CORES=14 from detailed route, views at 20:13; placed -5.6 ps and global route -62.0 ps before the stage's repair and -72.7 ps / -8.0 ps hold at its end, 0 overflow (the same figures as run 031, 48 x 500 nm pin); detailed route 1 h 0 min at 14 threads, 16936 markers first, 0 after the eighth iteration; routed ECO 1378 cells to SLVT (run 030: 366), 40 clock cells slowed; hold route 50 buffers, 43 min; touch-up 64 to SLVT; slew ECO 2 nets (346.3 ps at SS), 2 twins, route 27 min, 0 markers; final +3.2 ps setup, hold -3.2 ps at SS on three scan inputs in u_records"
+032,2026-12-28,signoff dmap_chan,3.234,0,-5.31,0,0,8083,64297,af7ca51,"signoff run signoff/dmap_chan.toml -j 4 from make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4, 20:13 to 20:47 beside the top's flow: SIGNOFF FAIL, 28 checks pass, slack fails on hold: -5.31 ps at FF (in_dec[10] to decision_s0[10], 4 input-port endpoints, 14.18 ps in all), -3.248 ps at SS (u_records data_out[9] scan path, 3 endpoints), -0.029 ps at TT, both modes; setup +3.234 ps SS; skew 64.9 ps; ir 0.371%; power 56.84 mW; drc passes on 59 of 294 windows with 35 M4.S.3 and 21 M4.S.4 among 29750 markers of stock rules, not judged; lvs, electrical, record 16 of 16 pass"
+032,2026-12-28,own layout rules dmap_chan (run 032 final GDS),,,,,,,,af7ca51,"check_layout.py on build/dmap_chan/final/dmap_chan.gds: W.3 passes on M4 to M7 at any length (the clock pin one track wide) and every rule passes but M4.S.3 tips on adjacent tracks, 50 places: a signal M4 line end (49 at a VIA34) 8, 15 or 21 nm along the track from the M4 of the grid's via stack (VIA45_1_2_58_58) from an M2 rail to an M5 strap, on the next M4 shape across; the flow's deck on 4 um clips around the first six places flags M4.S.3 at each; sign-off's drc counts M4.S.3 among the rules that stock blocks break and does not judge it. The same check on run 031's placed DEF (48 x 500 nm pin) fails M5.W.3 at 101.172 135.310 101.220 135.810 um"

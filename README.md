@@ -23,17 +23,41 @@ llr-unit` drives `chan_llr` alone at one, two and three taps, and `make
 chan-taps` the whole partition. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
-**The design is not signed off.** Every layout that has reached sign-off (run
-030 and earlier) holds the partition's clock pin at 48 nm wide on M5, which
-breaks M5.W.3 (no M5 shape as wide as an even multiple of the 24 nm minimum
-width), in `dmap_chan`'s GDS and in each of its copies at the top. Sign-off's
-deck codes the rule only below 481 nm of length and reads a sample of 10 um
-windows, so its SIGNOFF PASS of run 030 does not stand for the layout. The pin
-is now one M5 track wide, and `make layout-rules` (`scripts/check_layout.py`)
-reads W.3 at any length, with the other back-end rules that the deck samples
-or misses, over the whole die. No layout with the new pin has yet been routed,
-signed off or read by `make layout-rules` (`signoff/pending`, layout_rules).
-Two more own checks fail on run 030:
+**The design is not signed off.** Every layout that reached sign-off up to
+run 030 holds the partition's clock pin at 48 nm wide on M5, which breaks
+M5.W.3 (no M5 shape as wide as an even multiple of the 24 nm minimum width) in
+`dmap_chan`'s GDS and in each of its copies at the top. Sign-off's deck codes
+the rule only below 481 nm of length and reads a sample of 10 um windows, so
+run 030's SIGNOFF PASS at both levels does not stand for the layout. Since
+af7ca51 the pin is one M5 track wide (24 x 500 nm), the top's wire lands on it
+along that track, and `make layout-rules` (`scripts/check_layout.py`) reads W.3
+at any length, with the other back-end rules that the deck samples or misses,
+over the whole die.
+
+Run 032 (`runs/032-one-track-clock-pin.rst`, figures in `runs/runs.csv`,
+excerpts in `runs/032-excerpts.txt`) built the partition with that pin from
+synthesis on the flow of af7ca51 and ran its sign-off from `make signoff`:
+
+- **Layout rules:** on the partition's final GDS, W.3 passes on M4 to M7 and
+  the pin fault is gone, but M4.S.3 (facing line ends within 40 nm on adjacent
+  tracks) fails at 50 places, where a signal M4 line end stands 8 to 21 nm
+  along the track from the M4 of the grid's via stack from an M2 rail to an M5
+  strap. The flow's deck flags M4.S.3 at each of the six places read on clips;
+  sign-off counts the rule among those that stock blocks break and does not
+  judge it (`signoff/pending`, layout_rules).
+- **`dmap_chan`: SIGNOFF FAIL, 28 checks pass, slack fails on hold:** -5.31 ps
+  at FF from `in_dec[10]` (four input ports into their input registers) and
+  -3.248 ps at SS on three scan inputs of `u_records`, in both modes; setup
+  +3.234 ps at SS, skew 64.9 ps, ir 0.371%, drc on 59 of 294 windows, lvs,
+  electrical and record 16 of 16 pass; power 56.84 mW
+  (`signoff/pending`, dmap_chan:slack). The chain's hold route reads only the
+  fast corner on its own timing, where the final stage read +1.34 ps; no hold
+  ECO after the slew stage exists yet.
+- **`dmap_top`** was being rebuilt around run 032's partition views when these
+  figures were committed; no figure of it with the new pin is in this README,
+  and its figures below are run 030's, on the 48 nm pin.
+
+The other misses stand as on run 030:
 
 - `make flat-timing` fails on run 030: setup -0.9 ps at SS in the functional
   mode (TNS -1.7 ps), from `u_chan2/index_s1[2]` into the enable of channel
@@ -49,23 +73,23 @@ Two more own checks fail on run 030:
 Run 030 (`runs/030-clean-make-signoff.rst`) is `make signoff` from a clean
 clone of d373f39, carried on in the same clone at f79e7c8 (documents only) and
 at 1b1734d (the top's touch-up and the order of `make signoff`). Its last part
-gives SIGNOFF PASS at both levels, the first since the repairs (figures in
-bf21255 for the partition and 120fafb for the top and the own checks):
+gave SIGNOFF PASS at both levels on the 48 nm pin (figures in bf21255 for the
+partition and 120fafb for the top and the own checks):
 
-- **`dmap_chan`: SIGNOFF PASS, 29 checks.** Setup +3.162 ps at SS, hold
-  +2.875 ps at FF, worst slew 282.2 ps at SS against 320 ps, ir 0.560% VDD and
-  0.545% VSS against 0.6%, skew 50.2 ps, drc 0, lvs, the frozen die (202.392 x
-  135.810 um) and the record check against `runs/signoff.csv` pass; power
-  56.709 mW. The slew stage (`5_7_slew`, `flow/scripts/eco_slew_chan.tcl`)
-  gives the BUFx10 of `net8316` a twin for 41 of its 81 loads.
-- **`dmap_top`: SIGNOFF PASS, 30 checks.** Setup +5.833 ps at SS, hold +0.328
-  ps at SS and +1.524 ps at FF, ir 1.538% VDD and 1.590% VSS against 1.8%, drc
-  0, lvs and electrical pass, levels reads the partition's PASS, record 17 of
-  17; power 282.71 mW. The touch-up (`flow/scripts/eco_touchup_top.tcl`) gives
-  the live-FIFO entry gates whose enables miss their SLVT or LVT form, in two
-  passes, while the branches below keep their margins.
-- **Own checks:** four-state-sim, scan-shift-sim, scan-shift-flat (8 of 8
-  chains, 35,509 flops), slvt-share, ir-stand-in and ir-clock-cells pass;
+- **`dmap_chan` (run 030): SIGNOFF PASS, 29 checks.** Setup +3.162 ps at SS,
+  hold +2.875 ps at FF, worst slew 282.2 ps at SS against 320 ps, ir 0.560% VDD
+  and 0.545% VSS against 0.6%, skew 50.2 ps, drc 0, lvs, the frozen die
+  (202.392 x 135.810 um) and the record check against `runs/signoff.csv` pass;
+  power 56.709 mW.
+- **`dmap_top` (run 030): SIGNOFF PASS, 30 checks.** Setup +5.833 ps at SS,
+  hold +0.328 ps at SS and +1.524 ps at FF, ir 1.538% VDD and 1.590% VSS against
+  1.8%, drc 0, lvs and electrical pass, levels reads the partition's PASS,
+  record 17 of 17; power 282.71 mW. The touch-up
+  (`flow/scripts/eco_touchup_top.tcl`) gives the live-FIFO entry gates whose
+  enables miss their SLVT or LVT form, in two passes, while the branches below
+  keep their margins.
+- **Own checks (run 030):** four-state-sim, scan-shift-sim, scan-shift-flat (8
+  of 8 chains, 35,509 flops), slvt-share, ir-stand-in and ir-clock-cells pass;
   flat-timing fails as above. `make signoff` therefore fails.
 
 Release 1.0 is the commit tagged `v1.0` (the RTL of 1506cf0, figures of runs
@@ -79,10 +103,10 @@ cause.
 The picture is `dmap_top` of run 030 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 030 (its four record macros on the south edge,
-the record cache and the logic bands between them) is in
-`runs/dmap_chan_routed.png`, drawn by `scripts/layout_picture.py` from its
-`6_final.def`.
+south strips and in the lanes. The partition of run 032 (its four record macros on the south edge,
+the record cache and the logic bands between them, with the clock pin one M5
+track wide) is in `runs/dmap_chan_routed.png`, drawn by
+`scripts/layout_picture.py` from a DEF of its `6_final.odb`.
 
 ## Targets and results
 
@@ -93,24 +117,24 @@ resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.162 ps at SS, met at every corner and mode (run 030 sign-off); `dmap_top` +5.833 ps at SS (run 030 sign-off); flat timing across both levels **-0.9 ps** at SS in the functional mode, TNS -1.7 ps, into channel 2's entry 0 gate enable (`make flat-timing` on run 030, missed, `signoff/pending`) | 030 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` +2.875 ps at FF (run 030 sign-off); `dmap_top` +1.524 ps at FF and +0.328 ps at SS (run 030 sign-off); flat timing with every register clocked passes hold on run 030 (+3.3 ps at FF functional, +0.3 ps at SS and +2.3 ps at FF shift) | 030 |
-| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes, worst slew 282.2 ps at SS (run 030 sign-off); `dmap_top` passes (run 030 sign-off) | 030 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.234 ps at SS, met at every corner and mode (run 032 sign-off); `dmap_top` +5.833 ps at SS (run 030 sign-off); flat timing across both levels **-0.9 ps** at SS in the functional mode, TNS -1.7 ps, into channel 2's entry 0 gate enable (`make flat-timing` on run 030, missed, `signoff/pending`) | 032, 030 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` **-5.31 ps** at FF (four input ports) and **-3.248 ps** at SS (three scan inputs), missed (run 032 sign-off, `signoff/pending`); `dmap_top` +1.524 ps at FF and +0.328 ps at SS (run 030 sign-off); flat timing with every register clocked passes hold on run 030 (+3.3 ps at FF functional, +0.3 ps at SS and +2.3 ps at FF shift) | 032, 030 |
+| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes (run 032 sign-off); `dmap_top` passes (run 030 sign-off) | 032, 030 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 030 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 030 sign-off bench |
 | SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.5% of the final `dmap_top` netlist (`make slvt-share`, run 030) | 030 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 030's placed top as on run 028's, `signoff/pending`) | 030 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 50.2 ps (run 030); top: sign-off's `clock_skew_ns` 151.6 ps (its own registers only), its clocks check passing (run 030); the requirement's spread of the clk flops of both levels, flat, 77.6 ps at SS (`make flat-timing`, run 030) | 030 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.560% VDD, 0.545% VSS at `clkbuf_3_6_0_u_llr.stage_clk` (run 030 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 030 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.9 ps (run 032); top: sign-off's `clock_skew_ns` 151.6 ps (its own registers only), its clocks check passing (run 030); the requirement's spread of the clk flops of both levels, flat, 77.6 ps at SS (`make flat-timing`, run 030) | 032, 030 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.371% (run 032 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 032, 030 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 030) | 030 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,196 and 26,203 words, `make unit-benches` at 7d8790f, on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 030 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 030 sign-off); no survivor left can change an output (`doc/specification.rst`) | 030 |
-| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 030 sign-off) | 030 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 032 sign-off) and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,196 and 26,203 words, `make unit-benches` at 7d8790f, on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 032, 030 |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 032 sign-off); no survivor left can change an output (`doc/specification.rst`) | 032, 030 |
+| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 032 sign-off) | 032 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 030) | 030 |
-| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: `make signoff` of run 030 (a clean clone of d373f39, carried on at 1b1734d) gives `dmap_chan` SIGNOFF PASS, 29 checks, and `dmap_top` SIGNOFF PASS, 30 checks, levels reading the partition's PASS; `make flat-timing` fails at -0.9 ps, so `make signoff` fails, and `make top-outline` fails; the partition's GDS of run 030 breaks M5.W.3 at its clock pin, outside the windows that sign-off's deck read (fixed in 562d1d6, `make layout-rules` added) | 030 |
+| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: run 032 (the partition with its clock pin one M5 track wide, af7ca51) gives `dmap_chan` **SIGNOFF FAIL** on hold, 28 checks passing, and its final GDS fails `make layout-rules` on M4.S.3 at 50 places; the top has no sign-off with the new pin; run 030's SIGNOFF PASS at both levels stands on a 48 nm wide M5 clock pin that breaks M5.W.3; `make flat-timing` and `make top-outline` fail on run 030 | 032, 030 |
 
 ## Layout of the repository
 
