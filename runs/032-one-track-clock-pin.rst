@@ -112,11 +112,20 @@ The hold misses:
   worst from ``data_out[9]`` of ``line_slice[0].lane_slice[0]`` at -3.248 ps.
   The flow's final stage reads the same -3.25 ps.
 
-The chain's hold route (``eco_hold_route_chan.tcl``) buffers inputs that miss
-3 ps at the fast corner on the flow's own timing, which read +1.34 ps for the
-worst FF hold at the final stage, and it does not read the slow corner. No
-hold ECO after the slew stage exists yet; the misses stand as the pending row
-``dmap_chan:slack``.
+The chain's hold route (``eco_hold_route_chan.tcl``) as run buffered inputs
+that missed 3 ps at the fast corner only, and it read the SDC before the
+parasitics, so that the port budgets did not count from sign-off's reference
+register; it buffered none of the four input registers. A probe on run 032's
+``5_3_eco.odb`` (the hold route's input) with the SDC read after the
+parasitics, as the touch-up reads it, lists 56 endpoints under 3 ps at the fast
+corner, the worst ``decision_s0[10]/D`` at -4.9 ps with ``tag_line[28]``,
+``q_line[1]`` and ``tag_line[29]`` among them, and 17 at the slow corner, among
+them ``u_records.line_slice[1].lane_slice[2].u_record.data_out[9]/SI`` at -2.2
+ps. A one-corner session at FF on sign-off's database, parasitics and SDC reads
+``decision_s0[10]`` at -5.31 ps, as sign-off does. The hold route now reads the
+SDC after the parasitics and takes the endpoints of both corners; the final
+stage reads the SDC after its parasitics too. That change has not been run: the
+misses stand as the pending row ``dmap_chan:slack``.
 
 What was not run
 ----------------

@@ -1,6 +1,6 @@
-# dmap_chan hold ECO with routing: a buffer in front of each input that misses hold at the
-# fast corner after the threshold and skew swaps, where that input has setup to spare, then
-# an incremental global route and a detailed route of the changed nets only
+# dmap_chan hold ECO with routing: a buffer in front of each input that misses hold at either
+# corner after the threshold and skew swaps, where that input has setup to spare, then an
+# incremental global route and a detailed route of the changed nets only
 #
 # The useful-skew swaps (eco_skew.tcl) delay the record lines' clocks, and the scan hops into
 # those registers lose the hold slack that the capture moves by; threshold swaps alone left
@@ -11,11 +11,15 @@
 source [file join [file dirname [info script]] chan_load.tcl]
 source [file join [file dirname [info script]] timing_chan.tcl]
 load_corners 5_3_eco.odb
-read_built_constraints
-# The swaps kept every wire, so the routed parasitics still hold
+# The swaps kept every wire, so the routed parasitics still hold. The SDC is read after them,
+# so that the port budgets count from the register that sign-off picks as their reference,
+# as in the touch-up. Read before them, the inputs into the input registers read over the
+# guard at the fast corner: run 032's stage buffered none of them, and its sign-off missed
+# four (-5.31 ps at FF on in_dec[10]); read after them, the same database reads -4.9 ps there.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
+read_built_constraints
 report_corner_slack
 
 set chan_block [ord::get_db_block]
@@ -30,11 +34,18 @@ global_route -start_incremental
 set inserted 0
 set touched [dict create]
 for { set pass 1 } { $pass <= $::env(CHAN_ECO_HOLD_ROUTE_PASSES) } { incr pass } {
-  # A slack query updates timing, which frees the paths, so the endpoints are taken first
+  # A slack query updates timing, which frees the paths, so the endpoints are taken first.
+  # Both corners are read: the scan hops into the record lines missed hold at the slow corner
+  # only in run 032 (-3.248 ps at SS in sign-off).
   set failing {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
-                  -endpoint_path_count 1 -slack_max $::env(CHAN_ECO_HOLD_ROUTE_GUARD)] {
-    lappend failing [get_property $path endpoint]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $::env(CHAN_ECO_HOLD_ROUTE_GUARD)] {
+      set endpoint [get_property $path endpoint]
+      if { [lsearch -exact $failing $endpoint] < 0 } {
+        lappend failing $endpoint
+      }
+    }
   }
   set pins {}
   foreach pin $failing {

@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] chan_load.tcl]
 source [file join [file dirname [info script]] timing_chan.tcl]
 load_corners 5_7_slew.odb
-read_built_constraints
 
 # Fill
 # Every row is filled, with decaps where they fit, since the kit's deck checks full rows
@@ -25,6 +24,9 @@ write_spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# The SDC is read after the parasitics, so that the port budgets count from the register that
+# sign-off picks as their reference
+read_built_constraints
 
 report_clock_arrivals "extracted"
 report_corner_slack

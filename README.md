@@ -50,9 +50,11 @@ synthesis on the flow of af7ca51 and ran its sign-off from `make signoff`:
   -3.248 ps at SS on three scan inputs of `u_records`, in both modes; setup
   +3.234 ps at SS, skew 64.9 ps, ir 0.371%, drc on 59 of 294 windows, lvs,
   electrical and record 16 of 16 pass; power 56.84 mW
-  (`signoff/pending`, dmap_chan:slack). The chain's hold route reads only the
-  fast corner on its own timing, where the final stage read +1.34 ps; no hold
-  ECO after the slew stage exists yet.
+  (`signoff/pending`, dmap_chan:slack). The chain's hold route as run read
+  the fast corner only, with the SDC read before the parasitics, so that it
+  buffered none of the four input registers. It now reads both corners with the
+  SDC after the parasitics (`runs/032-one-track-clock-pin.rst`); that has not
+  been run.
 - **`dmap_top`** was being rebuilt around run 032's partition views when these
   figures were committed; no figure of it with the new pin is in this README,
   and its figures below are run 030's, on the 48 nm pin.
