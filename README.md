@@ -35,7 +35,7 @@ at any length, with the other back-end rules that the deck samples or misses,
 over the whole die.
 
 Run 032 (`runs/032-one-track-clock-pin.rst`, figures in `runs/runs.csv`,
-excerpts in `runs/032-excerpts.txt`) built the partition with that pin from
+excerpts in `runs/032-excerpts.txt`, committed in 2a05031 and 32f8872) built the partition with that pin from
 synthesis on the flow of af7ca51 and ran its sign-off from `make signoff`:
 
 - **Layout rules:** on the partition's final GDS, W.3 passes on M4 to M7 and
@@ -112,7 +112,7 @@ track wide) is in `runs/dmap_chan_routed.png`, drawn by
 
 ## Targets and results
 
-Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in 120fafb (top, own checks and the top's picture). Figures are from the runs in `runs/runs.csv`, with report excerpts in
+Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in 120fafb (top, own checks and the top's picture). Run 032 is `make chan-views` and `make signoff` in the work tree on the flow of af7ca51 (`runs/032-one-track-clock-pin.rst`); its partition figures, excerpts and picture are in 2a05031, and its hold probe in 32f8872. Figures are from the runs in `runs/runs.csv`, with report excerpts in
 `runs/NNN-excerpts.txt`, and sign-off's own figures in `runs/signoff.csv`. Rows
 that name older runs carry the commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
