@@ -70,6 +70,8 @@ chan-place: chan-global-place
 
 # Clock tree and timing repair at both corners
 CHAN_TIMING := $(FLOW_SCRIPTS)/timing_chan.tcl
+# Line ends that break S.2 or S.3, mended in each routing ECO (flow/scripts/tip_mend.tcl)
+TIP_MEND := $(FLOW_SCRIPTS)/tip_mend.tcl scripts/tip_places.py scripts/check_layout.py
 
 $(CHAN_RESULTS)/4_cts.odb: $(CHAN_RESULTS)/3_place.odb $(CHAN_SDC) $(FLOW_SCRIPTS)/cts_chan.tcl \
     $(CHAN_TIMING)
@@ -96,7 +98,7 @@ $(CHAN_RESULTS)/5_3_eco.odb: $(CHAN_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_c
 
 # Hold buffers in front of the scan hops that the useful skew left short, routed incrementally
 $(CHAN_RESULTS)/5_5_hold.odb: $(CHAN_RESULTS)/5_3_eco.odb $(FLOW_SCRIPTS)/eco_hold_route_chan.tcl $(FLOW_SCRIPTS)/route_markers.tcl \
-    $(CHAN_TIMING)
+    $(TIP_MEND) $(CHAN_TIMING)
 	$(call chan_stage,eco_hold_route_chan.tcl,5_5_hold_route)
 
 # Setup touch-up by threshold swaps after the hold ECO, on its own extraction
@@ -111,7 +113,7 @@ $(CHAN_RESULTS)/5_6_touchup.odb: $(CHAN_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/ec
 # (flow/scripts/eco_slew_chan.tcl). With no pin over the guard it writes the touch-up's
 # database unchanged.
 $(CHAN_RESULTS)/5_7_slew.odb: $(CHAN_RESULTS)/5_6_touchup.odb $(FLOW_SCRIPTS)/eco_slew_chan.tcl \
-    $(FLOW_SCRIPTS)/eco_extract_chan.tcl $(FLOW_SCRIPTS)/route_markers.tcl $(CHAN_TIMING)
+    $(FLOW_SCRIPTS)/eco_extract_chan.tcl $(FLOW_SCRIPTS)/route_markers.tcl $(TIP_MEND) $(CHAN_TIMING)
 	$(call chan_stage,eco_extract_chan.tcl,5_7_slew_extract,ECO_EXTRACT_DB=5_6_touchup.odb \
 	  ECO_EXTRACT_SPEF=5_7_slew.spef)
 	$(call chan_stage,eco_slew_chan.tcl,5_7_slew)
@@ -214,4 +216,4 @@ ci-flow:
 ci-cases:
 	GRID_DATABASE=$(CHAN_RESULTS)/2_floorplan.odb $(GRID_CHECK)
 	$(FLOW_MAKE) grid-stacks-bad top-scan-order-case ir-clock-cells-trial ir-clock-cells-bad \
-	  route-markers-bad signoff-verdicts-case layout-rules-cases
+	  route-markers-bad signoff-verdicts-case layout-rules-cases tip-places-case

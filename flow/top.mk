@@ -130,7 +130,7 @@ top-route: top-cts
 # left, routed again (flow/scripts/eco_route_repair_top.tcl); the stage fails while any
 # marker is left
 $(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_5_hold.odb $(FLOW_SCRIPTS)/eco_route_repair_top.tcl \
-    $(FLOW_SCRIPTS)/extract_top.tcl $(TOP_TIMING)
+    $(FLOW_SCRIPTS)/extract_top.tcl $(TIP_MEND) $(TOP_TIMING)
 	$(call top_stage,extract_top.tcl,5_5_repair_extract,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \
 	  ECO_EXTRACT_DB=5_5_hold.odb ECO_EXTRACT_SPEF=5_5_repair.spef)
 	$(call top_stage,eco_route_repair_top.tcl,5_5_route_repair,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))

@@ -124,9 +124,11 @@ def line_ends(region, name, dbu):
     return tips
 
 
-def tip_gaps(region, name, dbu):
-    """Facing line ends closer than 40 nm along the track, on one track or adjacent ones"""
-    direction, pitch = METALS[name][1], METALS[name][3]
+def tip_pairs(region, name, dbu):
+    """Facing line ends closer than 40 nm along the track, on one track or adjacent ones:
+    (kind, tip facing up or right, tip facing down or left), each tip as (position along the
+    track, low and high across it), and kind 'same' or 'beside'"""
+    pitch = METALS[name][3]
     gap_limit = round(TIP_SPACING / 1000.0 / dbu)
     adjacent = round(pitch / 1000.0 / dbu)
     tips = line_ends(region, name, dbu)
@@ -134,7 +136,7 @@ def tip_gaps(region, name, dbu):
     for position, low, high, face in tips:
         if face < 0:
             ends.setdefault(position // gap_limit, []).append((position, low, high))
-    same, beside = [], []
+    pairs = []
     for position, low, high, face in tips:
         if face < 0:
             continue
@@ -145,16 +147,28 @@ def tip_gaps(region, name, dbu):
                     continue
                 across = max(other_low, low) - min(other_high, high)
                 if across < 0:
-                    found = same
+                    kind = "same"
                 elif across < adjacent:
-                    found = beside
+                    kind = "beside"
                 else:
                     continue
-                if direction == "V":
-                    box = db.Box(min(low, other_low), position, max(high, other_high), other)
-                else:
-                    box = db.Box(position, min(low, other_low), other, max(high, other_high))
-                found.append(box)
+                pairs.append((kind, (position, low, high), (other, other_low, other_high)))
+    return pairs
+
+
+def pair_box(pair, name):
+    """The box that spans both tips of a pair"""
+    _, (position, low, high), (other, other_low, other_high) = pair
+    if METALS[name][1] == "V":
+        return db.Box(min(low, other_low), position, max(high, other_high), other)
+    return db.Box(position, min(low, other_low), other, max(high, other_high))
+
+
+def tip_gaps(region, name, dbu):
+    """Facing line ends closer than 40 nm along the track, on one track or adjacent ones"""
+    same, beside = [], []
+    for pair in tip_pairs(region, name, dbu):
+        (same if pair[0] == "same" else beside).append(pair_box(pair, name))
     return same, beside
 
 

@@ -15,7 +15,7 @@ SLVT_INPUTS ?= $(SIGNOFF_OUT)/dmap_chan/layout/final.v $(SIGNOFF_OUT)/dmap_top/l
   scan-shift-sim-placed scan-shift-sim-trial scan-shift-sim-bad slvt-share slvt-share-placed \
   slvt-share-bad flat-timing flat-timing-trial flat-timing-bad ir-clock-cells ir-clock-cells-trial ir-clock-cells-bad \
   ir-stand-in ir-stand-in-whole ir-stand-in-bad route-markers-bad signoff-verdicts-case layout-rules \
-  layout-rules-cases chan-layout-rules chan-layout-rules-bad
+  layout-rules-cases chan-layout-rules chan-layout-rules-bad tip-places-case
 
 # On the final databases, as make signoff runs them
 checks: four-state-sim scan-shift-sim scan-shift-flat slvt-share flat-timing ir-stand-in ir-clock-cells \
@@ -27,7 +27,7 @@ checks-placed: four-state-sim scan-shift-sim-placed slvt-share-placed flat-timin
 # Each check on its bad input, where it must fail
 checks-bad: four-state-sim-bad scan-shift-sim-bad scan-shift-flat-bad slvt-share-bad ir-clock-cells-bad \
   flat-timing-bad ir-stand-in-bad route-markers-bad signoff-verdicts-case layout-rules-cases \
-  chan-layout-rules-bad
+  chan-layout-rules-bad tip-places-case
 
 # Four-state reset simulation
 four-state-sim:
@@ -107,6 +107,19 @@ layout-rules-cases:
 	  { echo "layout rules: $$rule not caught $$count times"; exit 1; }; done
 	test $$(grep -c "^layout rules: FAIL .*: [0-9]" $(LAYOUT_RULES)/cases/broken.log) = \
 	  $$(sort -u $(LAYOUT_RULES)/cases/broken.txt | wc -l)
+
+# The tip mend's reading (flow/scripts/tip_mend.tcl) on a DEF with one line end 15 nm short
+# of a supply's M4 on the next track, one wire passing beside it, one line end 40 nm away and
+# two signal tips 18 nm apart on one track: the two short places, and only they, must be
+# found, with the nets that the mend routes again
+tip-places-case:
+	mkdir -p $(LAYOUT_RULES)/tip_places
+	$(PYTHON_EXE) scripts/tip_places.py tests/cases/tip_places.def \
+	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef --out $(LAYOUT_RULES)/tip_places/places.json
+	python3 -c 'import json, sys; places = json.load(open(sys.argv[1]))["places"]; \
+	  print("\n".join(" ".join([p["rule"]] + p["reroute"]) for p in places))' \
+	  $(LAYOUT_RULES)/tip_places/places.json > $(LAYOUT_RULES)/tip_places/places.txt
+	diff tests/cases/tip_places.expected $(LAYOUT_RULES)/tip_places/places.txt
 
 # The placed partition's pins and power grid, and the same with the clock pin at 48 nm,
 # 400 nm long (M5.W.3 as the deck codes it) and 500 nm long (the rule at any length)

@@ -13,9 +13,8 @@ source [file join [file dirname [info script]] timing_chan.tcl]
 load_corners 5_3_eco.odb
 # The swaps kept every wire, so the routed parasitics still hold. The SDC is read after them,
 # so that the port budgets count from the register that sign-off picks as their reference,
-# as in the touch-up. Read before them, the inputs into the input registers read over the
-# guard at the fast corner: run 032's stage buffered none of them, and its sign-off missed
-# four (-5.31 ps at FF on in_dec[10]); read after them, the same database reads -4.9 ps there.
+# as in the touch-up; read before them, the inputs into the input registers read hold slack
+# that sign-off does not give them.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
@@ -35,8 +34,8 @@ set inserted 0
 set touched [dict create]
 for { set pass 1 } { $pass <= $::env(CHAN_ECO_HOLD_ROUTE_PASSES) } { incr pass } {
   # A slack query updates timing, which frees the paths, so the endpoints are taken first.
-  # Both corners are read: the scan hops into the record lines missed hold at the slow corner
-  # only in run 032 (-3.248 ps at SS in sign-off).
+  # Both corners are read, since the scan hops into the record lines can miss hold at the
+  # slow corner only.
   set failing {}
   foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
@@ -128,6 +127,12 @@ foreach pin_name $::env(CHAN_ECO_HOLD_ROUTE_PINS) {
   }
   dict set touched [[$iterm getNet] getName] 1
 }
+# Line ends that break S.2 or S.3 get obstructions in front of them, and their nets are
+# routed again with the stage's own (flow/scripts/tip_mend.tcl)
+source [file join [file dirname [info script]] tip_mend.tcl]
+foreach name [tip_mend $chan_block 5_5_hold_tips] {
+  dict set touched $name 1
+}
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$chan_block findNet $name]
@@ -189,4 +194,5 @@ if { ![design_is_routed] } {
 # repair does (a missing report fails too)
 source [file join [file dirname [info script]] route_markers.tcl]
 require_no_markers $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt "hold route"
+puts "hold route: [tip_count 5_5_hold_tips_left] tip places left after the route"
 write_db $::env(RESULTS_DIR)/5_5_hold.odb

@@ -181,8 +181,12 @@ check_placement -verbose
 # The buffered nets and the nets named in markers are routed again
 lassign [marker_nets $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt] count names
 puts "route repair: $count markers of the hold ECO's route on [llength $names] nets"
+# Line ends that break S.2 or S.3 after the hold ECO's whole route get obstructions in front
+# of them, and their nets are routed again with the rest (flow/scripts/tip_mend.tcl)
+source [file join [file dirname [info script]] tip_mend.tcl]
+set tip_nets [tip_mend $block 5_5_repair_tips]
 set taken 0
-foreach name [concat [dict keys $slew_nets] $names $hold_nets] {
+foreach name [concat [dict keys $slew_nets] $names $hold_nets $tip_nets] {
   set net [$block findNet $name]
   if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -224,4 +228,5 @@ global_connect
 if { ![design_is_routed] } {
   utl::error FLW 9213 "dmap_top has unrouted nets after the route repair"
 }
+puts "route repair: [tip_count 5_5_repair_tips_left] tip places left after the route"
 write_db $::env(RESULTS_DIR)/5_5_repair.odb

@@ -104,8 +104,16 @@ foreach name $nets {
     [llength $loads] [llength $far] $twin [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]]
 }
 
+# Line ends that break S.2 or S.3 after the earlier stages' routes get obstructions in front
+# of them, and their nets are routed again with the twins' (flow/scripts/tip_mend.tcl)
+source [file join [file dirname [info script]] tip_mend.tcl]
+set tip_nets [tip_mend $chan_block 5_7_slew_tips]
+foreach name $tip_nets {
+  dict set changed $name 1
+}
+
 # Only the twins move, and the nets that changed are routed again
-if { $twins == 0 } {
+if { $twins == 0 && [llength $tip_nets] == 0 } {
   write_db $::env(RESULTS_DIR)/5_7_slew.odb
   exit
 }
@@ -132,7 +140,7 @@ foreach name [dict keys $changed] {
     incr taken
   }
 }
-puts "slew eco: $twins twins, $taken wires taken up"
+puts "slew eco: $twins twins, [llength $tip_nets] nets at tip places, $taken wires taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -144,6 +152,7 @@ if { ![design_is_routed] } {
 }
 source [file join [file dirname [info script]] route_markers.tcl]
 require_no_markers $::env(REPORTS_DIR)/5_7_slew_drc.rpt "slew eco"
+puts "slew eco: [tip_count 5_7_slew_tips_left] tip places left after the route"
 write_db $::env(RESULTS_DIR)/5_7_slew.odb
 
 # The routed result on its own extraction, against the guard

@@ -202,6 +202,7 @@ time in all); e674799 took 16 min 49 s and release 1.0 (94fa548) 18 min 7 s. Oth
 | `make top-outline`, `chan-outline` | `scripts/check_outline.tcl` (utilization, aspect, plain channels) |
 | `make checks-placed`, `checks`, `checks-bad` | the own checks (four-state simulation, scan shift simulation, SLVT share, flat timing, the top's IR stand-in, clock-cell IR, layout rules) on the placed partition, on the final databases, and on their bad inputs |
 | `make layout-rules` | `scripts/check_layout.py` on both final GDS files (`LAYOUT_RULES_GDS` names others): W.3 on M4 to M7 (no part of a shape as wide across the track as an even multiple of the minimum width, at any length), facing line ends within 40 nm on one track or on adjacent tracks, S.1 measured in every direction on M4 to M7, and the end-to-end gaps of short M2 and M3 edges, over the whole die |
+| `make tip-places-case` | `scripts/tip_places.py`, the reading that the flow's tip mend (`flow/scripts/tip_mend.tcl`) runs in each routing ECO, on `tests/cases/tip_places.def`: the line end 15 nm short of a supply's M4 on the next track and the two signal tips 18 nm apart on one track must be found, with the nets to route again (`tests/cases/tip_places.expected`), and the line end 40 nm away must not |
 | `make chan-layout-rules`, `chan-layout-rules-bad`, `layout-rules-cases` | the same rules on the placed partition's pins and power grid (DEF), on that DEF with the clock pin at 48 x 400 nm and at 48 x 500 nm, where M5.W.3 must fail, and on a legal and a broken set of shapes, where each broken rule must fail alone |
 | `make ir-stand-in`, `ir-stand-in-whole`, `ir-stand-in-bad` | the top's static IR at the partitions' supply pins on sign-off's database and load (`scripts/ir_stand_in.py`), its control run on the abstract's whole pins, and its case that must fail |
 | `make signoff` | both levels to GDS, `signoff run` on each, whole (the partition's beside the top's flow, and the top's once the partition's has ended), the own checks on the final databases, and each level's verdict (`make signoff-verdicts`: `signoff run` exits 0 on SIGNOFF OPEN, so the target fails unless both reports say PASS) |
