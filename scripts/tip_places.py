@@ -53,7 +53,7 @@ def read_def(path, lefs):
 
 
 def layer_indexes(layout, name):
-    number = check_layout.METALS[name][0]
+    number = check_layout.METALS[name][0] if name in check_layout.METALS else None
     found = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -62,6 +62,43 @@ def layer_indexes(layout, name):
         if by_number or by_name:
             found.append(index)
     return found
+
+
+def neighbours(name):
+    """The metals below and above one"""
+    level = int(name[1:])
+    return [f"M{level - 1}", f"M{level + 1}"]
+
+
+def owners(layout, top, name, merged, tip, direction):
+    """Nets of the merged shape that holds a tip. Wires and pins carry their net's name, but
+    vias do not, so a shape made of vias only takes the nets of the wires on the metals
+    below and above that touch it (a grid via stack's M4 takes the rail's and the strap's
+    supply net). None stands for a shape that no named metal touches."""
+    shape = merged.interacting(db.Region(tip_box(tip, direction)))
+    names = nets_in(layout, top, layer_indexes(layout, name), shape)
+    if not names:
+        for other in neighbours(name):
+            names |= nets_in(layout, top, layer_indexes(layout, other), shape)
+    return names if names else {None}
+
+
+def nets_in(layout, top, indexes, shape):
+    """Names of the nets whose named shapes touch a region"""
+    names = set()
+    box = shape.bbox()
+    for index in indexes:
+        shapes = top.begin_shapes_rec_touching(index, box)
+        while not shapes.at_end():
+            found = shapes.shape()
+            name = found.property(NET)
+            if name is not None:
+                polygon = found.polygon
+                if polygon is not None and not shape.interacting(
+                        db.Region(polygon.transformed(shapes.trans()))).is_empty():
+                    names.add(str(name))
+            shapes.next()
+    return names
 
 
 def nets_touching(layout, top, indexes, box, inside=False):
@@ -136,9 +173,8 @@ def main():
         direction = check_layout.METALS[name][1]
         for pair in check_layout.tip_pairs(region, name, dbu):
             kind, rising, falling = pair
-            owners = [nets_touching(layout, top, indexes, tip_box(tip, direction))
-                      for tip in (rising, falling)]
-            fixed = [bool(nets & set(SUPPLIES)) or None in nets or not nets for nets in owners]
+            owned = [owners(layout, top, name, region, tip, direction) for tip in (rising, falling)]
+            fixed = [bool(nets & set(SUPPLIES)) or None in nets for nets in owned]
             if fixed[0] and fixed[1]:
                 stay, move = None, None
             elif fixed[1]:
@@ -149,7 +185,7 @@ def main():
                 "layer": name,
                 "rule": f"{name}.{'S.2' if kind == 'same' else 'S.3'}",
                 "at": um(check_layout.pair_box(pair, name), dbu),
-                "nets": [sorted(str(n) for n in nets) for nets in owners],
+                "nets": [sorted(str(n) for n in nets) for nets in owned],
             }
             if stay is None:
                 place["mendable"] = False
@@ -158,7 +194,7 @@ def main():
             else:
                 zone = zone_box((rising, falling)[stay], 1 if stay == 0 else -1, name, dbu)
                 in_zone = nets_touching(layout, top, indexes, zone, inside=True)
-                reroute = owners[move] | {n for n in in_zone if n is not None and n not in SUPPLIES}
+                reroute = owned[move] | {n for n in in_zone if n is not None and n not in SUPPLIES}
                 place["mendable"] = True
                 place["zone"] = um(zone, dbu)
                 place["reroute"] = sorted(reroute)
