@@ -118,13 +118,19 @@ $(CHAN_RESULTS)/5_7_slew.odb: $(CHAN_RESULTS)/5_6_touchup.odb $(FLOW_SCRIPTS)/ec
 	  ECO_EXTRACT_SPEF=5_7_slew.spef)
 	$(call chan_stage,eco_slew_chan.tcl,5_7_slew)
 
+# Last tip mend: line ends that the routing ECOs' own routes left against S.2 or S.3, routed
+# again around obstructions until none is left (flow/scripts/eco_tips.tcl)
+$(CHAN_RESULTS)/5_8_tips.odb: $(CHAN_RESULTS)/5_7_slew.odb $(FLOW_SCRIPTS)/eco_tips.tcl \
+    $(FLOW_SCRIPTS)/route_markers.tcl $(TIP_MEND)
+	$(call chan_stage,eco_tips.tcl,5_8_tips,TIP_INPUT=5_7_slew.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8)
+
 chan-route: chan-cts
-	$(FLOW_MAKE) $(CHAN_RESULTS)/5_7_slew.odb
+	$(FLOW_MAKE) $(CHAN_RESULTS)/5_8_tips.odb
 
 # Fill, netlist, parasitics, GDS through the flow's merge, and the copies that sign-off reads
 CHAN_FINAL := $(CHAN_WORK)/final
 
-$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_7_slew.odb $(FLOW_SCRIPTS)/final_chan.tcl \
+$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_8_tips.odb $(FLOW_SCRIPTS)/final_chan.tcl \
     $(CHAN_TIMING)
 	$(call chan_stage,final_chan.tcl,6_final)
 

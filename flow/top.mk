@@ -143,11 +143,17 @@ $(TOP_RESULTS)/5_7_touchup.odb: $(TOP_RESULTS)/5_5_repair.odb $(FLOW_SCRIPTS)/ec
 	  ECO_EXTRACT_DB=5_5_repair.odb ECO_EXTRACT_SPEF=5_7_touchup.spef)
 	$(call top_stage,eco_touchup_top.tcl,5_7_touchup,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 
+# Last tip mend, as at the partition (flow/scripts/eco_tips.tcl)
+$(TOP_RESULTS)/5_8_tips.odb: $(TOP_RESULTS)/5_7_touchup.odb $(FLOW_SCRIPTS)/eco_tips.tcl \
+    $(FLOW_SCRIPTS)/route_markers.tcl $(TIP_MEND)
+	$(call top_stage,eco_tips.tcl,5_8_tips,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \
+	  TIP_INPUT=5_7_touchup.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8)
+
 # Fill, netlist, parasitics, GDS through the flow's merge with the partition's GDS, and the
 # copies that sign-off reads. The merge reads the open abstract in place of the stand-in.
 TOP_FINAL := $(TOP_WORK)/final
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_touchup.odb $(FLOW_SCRIPTS)/final_top.tcl \
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_8_tips.odb $(FLOW_SCRIPTS)/final_top.tcl \
     $(TOP_TIMING)
 	$(call top_stage,final_top.tcl,6_final,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS))
 

@@ -1,7 +1,7 @@
 # dmap_top final: fill, database, DEF, netlist, parasitics and timing as extracted
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] timing_top.tcl]
-load_corners 5_7_touchup.odb
+load_corners 5_8_tips.odb
 read_built_constraints
 
 # Fill
