@@ -124,21 +124,13 @@ $(CHAN_RESULTS)/5_8_tips.odb: $(CHAN_RESULTS)/5_7_slew.odb $(FLOW_SCRIPTS)/eco_t
     $(FLOW_SCRIPTS)/route_markers.tcl $(TIP_MEND)
 	$(call chan_stage,eco_tips.tcl,5_8_tips,TIP_INPUT=5_7_slew.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8)
 
-# Last hold ECO: threshold swaps on the paths that the tip stage's route left within the
-# guard at either corner, which need no route (flow/scripts/eco_hold_swaps_chan.tcl)
-$(CHAN_RESULTS)/5_9_hold.odb: $(CHAN_RESULTS)/5_8_tips.odb $(FLOW_SCRIPTS)/eco_hold_swaps_chan.tcl \
-    $(FLOW_SCRIPTS)/eco_extract_chan.tcl $(FLOW_SCRIPTS)/eco_skew.tcl $(CHAN_TIMING)
-	$(call chan_stage,eco_extract_chan.tcl,5_9_hold_extract,ECO_EXTRACT_DB=5_8_tips.odb \
-	  ECO_EXTRACT_SPEF=5_9_hold.spef)
-	$(call chan_stage,eco_hold_swaps_chan.tcl,5_9_hold)
-
 chan-route: chan-cts
-	$(FLOW_MAKE) $(CHAN_RESULTS)/5_9_hold.odb
+	$(FLOW_MAKE) $(CHAN_RESULTS)/5_8_tips.odb
 
 # Fill, netlist, parasitics, GDS through the flow's merge, and the copies that sign-off reads
 CHAN_FINAL := $(CHAN_WORK)/final
 
-$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_9_hold.odb $(FLOW_SCRIPTS)/final_chan.tcl \
+$(CHAN_RESULTS)/6_final.odb: $(CHAN_RESULTS)/5_8_tips.odb $(FLOW_SCRIPTS)/final_chan.tcl \
     $(CHAN_TIMING)
 	$(call chan_stage,final_chan.tcl,6_final)
 

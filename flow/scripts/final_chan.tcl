@@ -1,7 +1,7 @@
 # dmap_chan final: fill, database, DEF, netlist, parasitics and timing as extracted
 source [file join [file dirname [info script]] chan_load.tcl]
 source [file join [file dirname [info script]] timing_chan.tcl]
-load_corners 5_9_hold.odb
+load_corners 5_8_tips.odb
 
 # Fill
 # Every row is filled, with decaps where they fit, since the kit's deck checks full rows
