@@ -87,7 +87,12 @@ proc tip_mend { block name } {
     odb::dbObstruction_create $block $layer $left $bottom $right $top
     incr zones
     foreach net_name [dict get $place reroute] {
+      # The DEF reading drops the escapes that the database keeps in bus names
       set net [$block findNet $net_name]
+      if { $net == "NULL" } {
+        set net_name [string map {[ \\[ ] \\]} $net_name]
+        set net [$block findNet $net_name]
+      }
       if { $net == "NULL" } {
         utl::error FLW 9453 "tip mend: no net $net_name in the database"
       }
