@@ -155,3 +155,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 032,2026-12-28,"synth to views dmap_chan (clock pin 24 x 500 nm on one M5 track, af7ca51)",3.2,0,-3.2,0,0,,,af7ca51,"make chan-views in the work tree: NUM_CORES=11 from 16:44 to global route, restarted at 17:39 with NUM_CORES=14 from detailed route, views at 20:13; placed -5.6 ps and global route -62.0 ps before the stage's repair and -72.7 ps / -8.0 ps hold at its end, 0 overflow (the same figures as run 031, 48 x 500 nm pin); detailed route 1 h 0 min at 14 threads, 16936 markers first, 0 after the eighth iteration; routed ECO 1378 cells to SLVT (run 030: 366), 40 clock cells slowed; hold route 50 buffers, 43 min; touch-up 64 to SLVT; slew ECO 2 nets (346.3 ps at SS), 2 twins, route 27 min, 0 markers; final +3.2 ps setup, hold -3.2 ps at SS on three scan inputs in u_records"
 032,2026-12-28,signoff dmap_chan,3.234,0,-5.31,0,0,8083,64297,af7ca51,"signoff run signoff/dmap_chan.toml -j 4 from make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4, 20:13 to 20:47 beside the top's flow: SIGNOFF FAIL, 28 checks pass, slack fails on hold: -5.31 ps at FF (in_dec[10] to decision_s0[10], 4 input-port endpoints, 14.18 ps in all), -3.248 ps at SS (u_records data_out[9] scan path, 3 endpoints), -0.029 ps at TT, both modes; setup +3.234 ps SS; skew 64.9 ps; ir 0.371%; power 56.84 mW; drc passes on 59 of 294 windows with 35 M4.S.3 and 21 M4.S.4 among 29750 markers of stock rules, not judged; lvs, electrical, record 16 of 16 pass"
 032,2026-12-28,own layout rules dmap_chan (run 032 final GDS),,,,,,,,af7ca51,"check_layout.py on build/dmap_chan/final/dmap_chan.gds: W.3 passes on M4 to M7 at any length (the clock pin one track wide) and every rule passes but M4.S.3 tips on adjacent tracks, 50 places: a signal M4 line end (49 at a VIA34) 8, 15 or 21 nm along the track from the M4 of the grid's via stack (VIA45_1_2_58_58) from an M2 rail to an M5 strap, on the next M4 shape across; the flow's deck on 4 um clips around the first six places flags M4.S.3 at each; sign-off's drc counts M4.S.3 among the rules that stock blocks break and does not judge it. The same check on run 031's placed DEF (48 x 500 nm pin) fails M5.W.3 at 101.172 135.310 101.220 135.810 um"
+033,2026-12-29,"synth to views dmap_chan (tip mend, two-corner hold route; e3d1e44 to 1893fb5)",2.6,0,-1.1,0,0,,,1893fb5,"make chan-synth; partition at NUM_CORES=11 to global route (14:53 to 15:55) and 14 for detailed route (15:55 to 16:54); make chan-views NUM_CORES=12 from the routed ECO (17:07 to 18:51); make chan-views NUM_CORES=8 for the last tip stage, final and views (18:59 to 19:48); placed -5.6 ps; global route -72.7 ps / -8.0 ps hold, 0 overflow; detailed route 16936 markers first, 0 at the end; hold route 62 buffers at both corners and 51 M4.S.3 places mended (49 nets), 0 left, 0 markers; touch-up 49 to SLVT; slew ECO 2 twins, its route left 1 place; last tip stage 1 net, 0 places left; final +2.6 ps setup, hold -1.1 ps at FF"
+033,2026-12-29,signoff dmap_chan (run 033),2.591,0,-1.119,0,0,8083.6,64309,1893fb5,"signoff run signoff/dmap_chan.toml -j 6 (make chan-signoff), 19:49 to 20:21: SIGNOFF OPEN, 28 checks pass, slack open on hold at FF: -1.119 ps (u_solve.record_s4[14] to u_records.line_slice[3].lane_slice[1] data_out[2]) and -0.6 ps, 2 endpoints, both modes; hold +0.892 ps SS, +1.472 ps TT; setup +2.591 ps SS; skew 66 ps; ir 0.371%; power 56.841 mW; drc 0; lvs, electrical, record 16 of 16 pass"
+033,2026-12-29,own layout rules dmap_chan (run 033 final GDS),,,,,,,,1893fb5,"check_layout.py on build/dmap_chan/final/dmap_chan.gds: PASS, 0 of 18 rules broken (W.3, S.1 to S.3 on M4 to M7, M2 and M3 end to end); on the GDS of the database before the last tip stage: FAIL M4.S.3, 1 place (net7141, left by the slew ECO's route)"

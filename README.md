@@ -23,41 +23,38 @@ llr-unit` drives `chan_llr` alone at one, two and three taps, and `make
 chan-taps` the whole partition. The partition's
 floorplan takes its frozen core as an input (1948961), as the top's does.
 
-**The design is not signed off.** Every layout that reached sign-off up to
-run 030 holds the partition's clock pin at 48 nm wide on M5, which breaks
-M5.W.3 (no M5 shape as wide as an even multiple of the 24 nm minimum width) in
-`dmap_chan`'s GDS and in each of its copies at the top. Sign-off's deck codes
-the rule only below 481 nm of length and reads a sample of 10 um windows, so
-run 030's SIGNOFF PASS at both levels does not stand for the layout. Since
-af7ca51 the pin is one M5 track wide (24 x 500 nm), the top's wire lands on it
-along that track, and `make layout-rules` (`scripts/check_layout.py`) reads W.3
-at any length, with the other back-end rules that the deck samples or misses,
-over the whole die.
+**The design is not signed off.** The partition's clock pin is one M5 track
+wide (24 x 500 nm, af7ca51), and the top's wire lands on it along that track.
+Every routing ECO mends the line ends that break the kit's S.2 and S.3 (40 nm
+tip to tip on one track or on adjacent tracks), which the router does not keep
+at the M4 of the grid's via stacks: `flow/scripts/tip_mend.tcl` reads them from
+a DEF of the database (`scripts/tip_places.py`), puts a routing obstruction in
+front of the tip that stays and routes the other's nets again, and the last
+tip stage (`flow/scripts/eco_tips.tcl`, `5_8_tips`) repeats it after every
+other route and fails while any place is left. The partition's hold route
+reads both corners with the SDC read after the parasitics.
+`make layout-rules` (`scripts/check_layout.py`) reads W.3 at any length and
+the other back-end rules that sign-off's deck samples or misses, over the whole
+die.
 
-Run 032 (`runs/032-one-track-clock-pin.rst`, figures in `runs/runs.csv`,
-excerpts in `runs/032-excerpts.txt`, committed in 2a05031 and 32f8872) built the partition with that pin from
-synthesis on the flow of af7ca51 and ran its sign-off from `make signoff`:
+The last finished layout of each level:
 
-- **Layout rules:** on the partition's final GDS, W.3 passes on M4 to M7 and
-  the pin fault is gone, but M4.S.3 (facing line ends within 40 nm on adjacent
-  tracks) fails at 50 places, where a signal M4 line end stands 8 to 21 nm
-  along the track from the M4 of the grid's via stack from an M2 rail to an M5
-  strap. The flow's deck flags M4.S.3 at each of the six places read on clips;
-  sign-off counts the rule among those that stock blocks break and does not
-  judge it (`signoff/pending`, layout_rules).
-- **`dmap_chan`: SIGNOFF FAIL, 28 checks pass, slack fails on hold:** -5.31 ps
-  at FF from `in_dec[10]` (four input ports into their input registers) and
-  -3.248 ps at SS on three scan inputs of `u_records`, in both modes; setup
-  +3.234 ps at SS, skew 64.9 ps, ir 0.371%, drc on 59 of 294 windows, lvs,
-  electrical and record 16 of 16 pass; power 56.84 mW
-  (`signoff/pending`, dmap_chan:slack). The chain's hold route as run read
-  the fast corner only, with the SDC read before the parasitics, so that it
-  buffered none of the four input registers. It now reads both corners with the
-  SDC after the parasitics (`runs/032-one-track-clock-pin.rst`); that has not
-  been run.
-- **`dmap_top`** was being rebuilt around run 032's partition views when these
-  figures were committed; no figure of it with the new pin is in this README,
-  and its figures below are run 030's, on the 48 nm pin.
+- **`dmap_chan`: run 033** (`runs/033-tip-mend.rst`, figures in
+  `runs/runs.csv`, excerpts in `runs/033-excerpts.txt`), on the flow of
+  1893fb5. `make layout-rules` passes on its final GDS (0 of 18 rules
+  broken). Sign-off: **SIGNOFF OPEN**, 28 checks pass, slack open on hold at
+  FF: -1.119 ps on two endpoints into `u_records` (`signoff/pending`,
+  dmap_chan:slack); hold +0.892 ps at SS, setup +2.591 ps at SS, skew 66 ps,
+  ir 0.371%, drc 0, lvs, electrical and record 16 of 16 pass; power 56.841
+  mW. The last tip stage's detailed route, run to route one net again, moved
+  wires that the hold route had judged, and no hold repair runs after it.
+- **`dmap_top`: run 030** (commit d373f39, carried on at 1b1734d), on the 48
+  nm wide clock pin of that time: each of its four partition copies breaks
+  M5.W.3, and it has neither the one-track pin, nor the tip mend, nor run
+  033's partition views. Run 033's top stopped in its route repair
+  (`runs/033-tip-mend.rst`); no top GDS with the one-track pin exists, so
+  `layout_rules` stays pending, and `make checks` and the hand-off views
+  (`make handoff`, last made from run 023c) have not been made on run 033.
 
 The other misses stand as on run 030:
 
@@ -75,7 +72,8 @@ The other misses stand as on run 030:
 Run 030 (`runs/030-clean-make-signoff.rst`) is `make signoff` from a clean
 clone of d373f39, carried on in the same clone at f79e7c8 (documents only) and
 at 1b1734d (the top's touch-up and the order of `make signoff`). Its last part
-gave SIGNOFF PASS at both levels on the 48 nm pin (figures in bf21255 for the
+gave SIGNOFF PASS at both levels on the 48 nm pin, which breaks M5.W.3, so that
+the pass does not stand for the layout (figures in bf21255 for the
 partition and 120fafb for the top and the own checks):
 
 - **`dmap_chan` (run 030): SIGNOFF PASS, 29 checks.** Setup +3.162 ps at SS,
@@ -105,38 +103,38 @@ cause.
 The picture is `dmap_top` of run 030 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 032 (its four record macros on the south edge,
+south strips and in the lanes. The partition of run 033 (its four record macros on the south edge,
 the record cache and the logic bands between them, with the clock pin one M5
 track wide) is in `runs/dmap_chan_routed.png`, drawn by
 `scripts/layout_picture.py` from a DEF of its `6_final.odb`.
 
 ## Targets and results
 
-Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in 120fafb (top, own checks and the top's picture). Run 032 is `make chan-views` and `make signoff` in the work tree on the flow of af7ca51 (`runs/032-one-track-clock-pin.rst`); its partition figures, excerpts and picture are in 2a05031, and its hold probe in 32f8872. Figures are from the runs in `runs/runs.csv`, with report excerpts in
+Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in 120fafb (top, own checks and the top's picture). Run 032 is `make chan-views` and `make signoff` in the work tree on the flow of af7ca51 (`runs/032-one-track-clock-pin.rst`); its partition figures, excerpts and picture are in 2a05031, and its hold probe in 32f8872. Run 033 is the partition from synthesis and its sign-off in the work tree on the flow of e3d1e44 to 1893fb5 (`runs/033-tip-mend.rst`); its figures, excerpts and picture are in the commit that adds that record. Figures are from the runs in `runs/runs.csv`, with report excerpts in
 `runs/NNN-excerpts.txt`, and sign-off's own figures in `runs/signoff.csv`. Rows
 that name older runs carry the commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +3.234 ps at SS, met at every corner and mode (run 032 sign-off); `dmap_top` +5.833 ps at SS (run 030 sign-off); flat timing across both levels **-0.9 ps** at SS in the functional mode, TNS -1.7 ps, into channel 2's entry 0 gate enable (`make flat-timing` on run 030, missed, `signoff/pending`) | 032, 030 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` **-5.31 ps** at FF (four input ports) and **-3.248 ps** at SS (three scan inputs), missed (run 032 sign-off, `signoff/pending`); `dmap_top` +1.524 ps at FF and +0.328 ps at SS (run 030 sign-off); flat timing with every register clocked passes hold on run 030 (+3.3 ps at FF functional, +0.3 ps at SS and +2.3 ps at FF shift) | 032, 030 |
-| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes (run 032 sign-off); `dmap_top` passes (run 030 sign-off) | 032, 030 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps, slack >= 0 | `dmap_chan`: setup +2.591 ps at SS, met at every corner and mode (run 033 sign-off); `dmap_top` +5.833 ps at SS (run 030 sign-off); flat timing across both levels **-0.9 ps** at SS in the functional mode, TNS -1.7 ps, into channel 2's entry 0 gate enable (`make flat-timing` on run 030, missed, `signoff/pending`) | 033, 030 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | `dmap_chan` **-1.119 ps** at FF on two endpoints into `u_records`, missed, and +0.892 ps at SS (run 033 sign-off, `signoff/pending`); `dmap_top` +1.524 ps at FF and +0.328 ps at SS (run 030 sign-off); flat timing with every register clocked passes hold on run 030 (+3.3 ps at FF functional, +0.3 ps at SS and +2.3 ps at FF shift) | 033, 030 |
+| electrical (slew 320 ps, capacitance) | no pin over | `dmap_chan` passes (run 033 sign-off); `dmap_top` passes (run 030 sign-off) | 033, 030 |
 | placed partition timing (trial goal) | WNS >= -45 ps | -3.6 ps after detailed placement (`3_3_place_report.log`), met | 028 |
 | latency, bin-in to LLR-out | <= 24 cycles | 23 cycles | 030 sign-off bench |
 | partition passes, lowest channel | >= 980 M/s | 1,012 M/s at 0.18 live bins a cycle offered | 030 sign-off bench |
 | SLVT share | <= 32% of cells | 18.5% of the final `dmap_chan` netlist, 4.5% of the final `dmap_top` netlist (`make slvt-share`, run 030) | 030 |
 | partition outline | 1.5:1 at 53%, frozen at RTL freeze | die 202.392 x 135.810 um = 27,486.9 um2, core 200.232 x 133.650 um (the frozen outline, an input since 1948961); sign-off's utilisation 51.5%, 52.89% by the floorplan's own count with the 15% growth allowance (run 028) | 028 |
 | top outline, channels | 6:1, plain channels <= 12 um; top cells at most 53% of the core free of hard blocks | frozen core 1202.472 x 200.880 um (5.986:1), die 1204.632 x 203.040 um = 244,588 um2; cell density 5.3% of the free core; the lane between `u_chan0` and `u_chan1` leaves 97.08 x 51.81 um beside ring 1 with 0.2% cell fill, a plain channel over 12 um (`make top-outline` fails on run 030's placed top as on run 028's, `signoff/pending`) | 030 |
-| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 64.9 ps (run 032); top: sign-off's `clock_skew_ns` 151.6 ps (its own registers only), its clocks check passing (run 030); the requirement's spread of the clk flops of both levels, flat, 77.6 ps at SS (`make flat-timing`, run 030) | 032, 030 |
-| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.371% (run 032 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 032, 030 |
+| skew | 80 ps partition, 100 ps hierarchy | partition: sign-off's `clock_skew_ns` 66 ps (run 033); top: sign-off's `clock_skew_ns` 151.6 ps (its own registers only), its clocks check passing (run 030); the requirement's spread of the clk flops of both levels, flat, 77.6 ps at SS (`make flat-timing`, run 030) | 033, 030 |
+| static IR | 3% a rail, 2% at clock cells, at 1.25 x virus; shares 0.6% partition and 1.8% top at virus power | `dmap_chan` 0.371% (run 033 sign-off); `dmap_top` 1.538% VDD and 1.590% VSS at the copies' nodes (run 030 sign-off); the stand-in (`make ir-stand-in`) 0.189% at the partitions' supply pins and 0.540% at its worst own instance (run 030); clock cells 0.94% at 1.25 x against 2% (`make ir-clock-cells`, run 030) | 033, 030 |
 | layers | partition M1-M6, top M1-M7 signal, M8-M9 power | partition settings and straps held by `scripts/check_floorplan.tcl`; sign-off's routing check passes at both levels (run 030) | 030 |
 | protocol models | no error, counterexamples as expected | 2 models pass, 8 broken configurations give their expected traces | `make model`, 009 |
-| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 032 sign-off) and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,196 and 26,203 words, `make unit-benches` at 7d8790f, on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 032, 030 |
-| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` 26 of 30 and 20 of 20 (86.7%, 100%, run 032 sign-off); no survivor left can change an output (`doc/specification.rst`) | 032, 030 |
-| coverage | 90% of lines and of branches | 99.1% and 97.5% at the partition (run 032 sign-off) | 032 |
+| testbench | 12 runs pass at both levels | 15 of 15 bench items at the partition (run 033 sign-off) and 16 of 16 at the top (run 030 sign-off); `make llr-unit` passes at one, two and three taps; `make chan-taps` passes at one, two and three taps (26,203, 26,196 and 26,203 words, `make unit-benches` at 7d8790f, on the RTL of cf898b0, unchanged since) and `make chan-taps-bad` fails on both faults | 033, 030 |
+| mutants | 26 of 30, 14 of 20 in control | `dmap_chan` mutants pass (run 033 sign-off); no survivor left can change an output (`doc/specification.rst`) | 033, 030 |
+| coverage | 90% of lines and of branches | coverage passes at the partition (run 033 sign-off) | 033 |
 | scan shift, flat | every chain of the block shifts end to end | 8 of 8 chains flush through the top's and four partitions' final netlists, 35,509 flops (Verilator, `make scan-shift-flat`, run 030) | 030 |
-| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: run 032 (the partition with its clock pin one M5 track wide, af7ca51) gives `dmap_chan` **SIGNOFF FAIL** on hold, 28 checks passing, and its final GDS fails `make layout-rules` on M4.S.3 at 50 places; the top has no sign-off with the new pin; run 030's SIGNOFF PASS at both levels stands on a 48 nm wide M5 clock pin that breaks M5.W.3; `make flat-timing` and `make top-outline` fail on run 030 | 032, 030 |
+| sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean clone, and every own script passing | not signed off: run 033 (1893fb5) gives `dmap_chan` **SIGNOFF OPEN**, 28 checks passing, hold -1.119 ps at FF pending, and `make layout-rules` passes on its GDS; no top has been laid out around the one-track clock pin (run 033's top stopped in its route repair); run 030's SIGNOFF PASS at both levels stands on a 48 nm wide M5 clock pin that breaks M5.W.3; `make flat-timing` and `make top-outline` fail on run 030 | 033, 030 |
 
 ## Layout of the repository
 
