@@ -122,7 +122,7 @@ $(CHAN_RESULTS)/5_7_slew.odb: $(CHAN_RESULTS)/5_6_touchup.odb $(FLOW_SCRIPTS)/ec
 # again around obstructions until none is left (flow/scripts/eco_tips.tcl)
 $(CHAN_RESULTS)/5_8_tips.odb: $(CHAN_RESULTS)/5_7_slew.odb $(FLOW_SCRIPTS)/eco_tips.tcl \
     $(FLOW_SCRIPTS)/route_markers.tcl $(TIP_MEND)
-	$(call chan_stage,eco_tips.tcl,5_8_tips,TIP_INPUT=5_7_slew.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8)
+	$(call chan_stage,eco_tips.tcl,5_8_tips,TIP_INPUT=5_7_slew.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8 TIP_LOG=5_8_tips)
 
 chan-route: chan-cts
 	$(FLOW_MAKE) $(CHAN_RESULTS)/5_8_tips.odb

@@ -147,7 +147,7 @@ $(TOP_RESULTS)/5_7_touchup.odb: $(TOP_RESULTS)/5_5_repair.odb $(FLOW_SCRIPTS)/ec
 $(TOP_RESULTS)/5_8_tips.odb: $(TOP_RESULTS)/5_7_touchup.odb $(FLOW_SCRIPTS)/eco_tips.tcl \
     $(FLOW_SCRIPTS)/route_markers.tcl $(TIP_MEND)
 	$(call top_stage,eco_tips.tcl,5_8_tips,TOP_ROUTED_VIEWS=$(TOP_ROUTED_VIEWS) \
-	  TIP_INPUT=5_7_touchup.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8)
+	  TIP_INPUT=5_7_touchup.odb TIP_OUTPUT=5_8_tips.odb TIP_STAGE=5_8 TIP_LOG=5_8_tips)
 
 # Fill, netlist, parasitics, GDS through the flow's merge with the partition's GDS, and the
 # copies that sign-off reads. The merge reads the open abstract in place of the stand-in.

@@ -125,8 +125,14 @@ parasitics; the early view's ``in_ready`` arc is 15 ps slower than the final
 one); its detailed route ended at 0 markers; its hold route placed 935 buffers
 and routed whole; its route repair placed 2,006 hold buffers and then stopped in
 the tip mend with FLW-9453, since the DEF reading drops the escapes of bus net
-names (mended in 6bf4de1). The top has no final database, GDS or sign-off from
-this run; ``make top-final`` was started again on 6bf4de1.
+names (mended in 6bf4de1). On 6bf4de1 ``make top-final NUM_CORES=10`` ran
+the route repair again: it mended 54 places, and its route, with the 2,006
+buffers, left 34. The last tip stage then stopped with DRT-1231 (a pin without
+an access point, ``g_channel[3].u_dist.u_dec_fifo.g_entry[2].data[31]/SE``)
+in its detailed route. The stage now takes up the named pins' nets and routes
+again, up to three times, as the partition's hold route does; on the next
+``make top-final NUM_CORES=14`` it took up one wire and routed again. The top
+has no final database, GDS or sign-off from this run.
 
 What was not run
 ----------------

@@ -13,6 +13,45 @@ set block [ord::get_db_block]
 set stage $::env(TIP_STAGE)
 set rounds [expr { [info exists ::env(TIP_ROUNDS)] ? $::env(TIP_ROUNDS) : 3 }]
 
+# The detailed route can stop with DRT-1231 (a pin without an access point) on a net that
+# kept its wire, as the hold route can: the pins named in the log lose their nets' wires and
+# the route runs again, up to three times. TIP_LOG names the stage's log in LOG_DIR.
+proc tip_route { block report } {
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $report \
+                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message] } {
+      return
+    }
+    if { ![string match *DRT-1231* $message] || $attempt == 4 } {
+      error $message
+    }
+    set log [open $::env(LOG_DIR)/$::env(TIP_LOG).log]
+    set text [read $log]
+    close $log
+    set taken 0
+    foreach { line pin_name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set pin_name [string map {\\ {}} $pin_name]
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr { $slash - 1 }]]]]
+      }
+      if { $inst == "NULL" } {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr taken
+      }
+    }
+    puts "tip eco: detailed route attempt $attempt stopped with DRT-1231, $taken wires taken up"
+    if { $taken == 0 } {
+      error $message
+    }
+  }
+}
+
 set routed 0
 for { set round 1 } { $round <= $rounds } { incr round } {
   set nets [tip_mend $block ${stage}_tips_$round]
@@ -33,7 +72,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_$round.rpt
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set report $::env(REPORTS_DIR)/${stage}_drc_$round.rpt
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  tip_route $block $report
   global_connect
   if { ![design_is_routed] } {
     utl::error FLW 9461 "[$block getName] has unrouted nets after tip round $round"
