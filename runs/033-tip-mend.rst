@@ -131,8 +131,10 @@ buffers, left 34. The last tip stage then stopped with DRT-1231 (a pin without
 an access point, ``g_channel[3].u_dist.u_dec_fifo.g_entry[2].data[31]/SE``)
 in its detailed route. The stage now takes up the named pins' nets and routes
 again, up to three times, as the partition's hold route does; on the next
-``make top-final NUM_CORES=14`` it took up one wire and routed again. The top
-has no final database, GDS or sign-off from this run.
+``make top-final NUM_CORES=14`` it took up one wire and routed again, and that
+route ended with 195 markers (``5_8_drc_1.rpt``), so the stage failed. The
+markers were not read. The top has no final database, GDS or sign-off from
+this run.
 
 What was not run
 ----------------
