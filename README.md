@@ -103,14 +103,14 @@ cause.
 The picture is `dmap_top` of run 030 after routing and its ECOs, from its `6_final.def`: the four
 partitions as their abstracts (dark, cut open around their pins), each with its
 replay ring SRAM in the lane to its west, and the top's logic in the north and
-south strips and in the lanes. The partition of run 033 (its four record macros on the south edge,
+south strips and in the lanes. The partition of run 033 (1893fb5; its four record macros on the south edge,
 the record cache and the logic bands between them, with the clock pin one M5
 track wide) is in `runs/dmap_chan_routed.png`, drawn by
 `scripts/layout_picture.py` from a DEF of its `6_final.odb`.
 
 ## Targets and results
 
-Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in 120fafb (top, own checks and the top's picture). Run 032 is `make chan-views` and `make signoff` in the work tree on the flow of af7ca51 (`runs/032-one-track-clock-pin.rst`); its partition figures, excerpts and picture are in 2a05031, and its hold probe in 32f8872. Run 033 is the partition from synthesis and its sign-off in the work tree on the flow of e3d1e44 to 1893fb5 (`runs/033-tip-mend.rst`); its figures, excerpts and picture are in the commit that adds that record. Figures are from the runs in `runs/runs.csv`, with report excerpts in
+Run 028 ran on the flow and RTL of 1948961; its figures were committed in cf79a0f (partition), 95ad2d5, 07781b9 and cfc3e73 (top) and 2ef9b6c (pictures), with the outline check read again after the run. Run 029 ran the ECO stages of 2761986 and 0dd9ea1 on run 028's routed databases (`runs/029-slew-and-gate-eco.rst`); its figures are in fec5b72, 08dfb97 and 67f3454. Run 030 is `make signoff NUM_CORES=11 CHAN_SIGNOFF_CORES=4` from a clean clone of d373f39, carried on in the same clone at f79e7c8 and 1b1734d (`runs/030-clean-make-signoff.rst`); its figures are in bf21255 (partition) and in 120fafb (top, own checks and the top's picture). Run 032 is `make chan-views` and `make signoff` in the work tree on the flow of af7ca51 (`runs/032-one-track-clock-pin.rst`); its partition figures, excerpts and picture are in 2a05031, and its hold probe in 32f8872. Run 033 is the partition from synthesis and its sign-off in the work tree on the flow of e3d1e44 to 1893fb5 (`runs/033-tip-mend.rst`); its figures, excerpts and picture are in 6c129f5, and the top's part of its record in 96a807a and 62cd562. Figures are from the runs in `runs/runs.csv`, with report excerpts in
 `runs/NNN-excerpts.txt`, and sign-off's own figures in `runs/signoff.csv`. Rows
 that name older runs carry the commit of that run in `runs/runs.csv`. Figures
 resting on the SRAM models, which have typical views only, are estimates.
